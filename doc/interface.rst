@@ -414,9 +414,11 @@ A ring word is laid out as below.
 A node passes a word with ``ring_in_valid`` low as a bubble, and a response
 word unchanged. A request whose hop is not zero leaves with its hop reduced
 by one. A request whose hop is zero is taken by the node, which puts its
-response in the same slot: the response bit set, the status, and for READ
-the read data. Other fields are kept. A request with hop 4 or more leaves the
-top as a request with its hop reduced by 4, and no node has acted on it.
+response in the same slot: the response bit set, the status, and for a READ
+answered OK the read data. Other fields are kept, so a response with REFUSED
+or ERROR, or to a WRITE or FLUSH, carries the request's own data.
+A request with hop 4 or more leaves the top as a request with its hop reduced
+by 4, and no node has acted on it.
 
 6.2 Requests and status
 -----------------------
@@ -438,14 +440,16 @@ below.
 A WRITE or FLUSH that is accepted with OK crosses to ``core_clk`` by a
 four-phase handshake. Its data is held in the ring domain until the handshake
 ends. The core domain performs the write (or starts the flush) once, within
-about 3 core cycles of the request, and the node stays busy until the
-acknowledge has been seen in the ring domain, which takes at most 4 ring
-cycles from the acceptance. A second WRITE or FLUSH to the same node in that
-time is REFUSED.
+2.0 ns of the ring edge that accepted it. A second WRITE or FLUSH that reaches
+the node 1 or 2 ring cycles after an accepted one is REFUSED, one that
+reaches it 3 cycles after is accepted unless a synchronizer resolves late,
+and one that reaches it 4 or more cycles after is accepted. Writes to one
+node are performed in the order in which they were accepted.
 
 A READ returns a copy of the counters and the status that the node keeps in
 the ring domain. The core domain refreshes the copy continuously, so a value
-read is at most 8 ring cycles old.
+read is at most 8 ring cycles old. After a core reset the copy reads zero
+until it has been refreshed.
 
 6.4 Registers
 -------------

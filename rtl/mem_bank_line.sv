@@ -3,9 +3,9 @@
 // ============================================================================
 
 module mem_bank_line (
-  input  logic           clk,
-  input  logic           enable,
-  input  logic           write,
+  input  logic          clk,
+  input  logic          enable,
+  input  logic          write,
   input  logic [7:0]    addr,
   input  logic [255:0]  wdata,
   output logic [255:0]  rdata

@@ -3,12 +3,12 @@
 // ============================================================================
 
 module mem_bank_tag (
-  input  logic           clk,
-  input  logic           enable,
-  input  logic           write,
-  input  logic [5:0]    addr,
-  input  logic [27:0]  wdata,
-  output logic [27:0]  rdata
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
 );
 
   fakeram7_64x28 u_ram (

@@ -3,9 +3,9 @@
 // ============================================================================
 
 module mem_l0_line (
-  input  logic           clk,
-  input  logic           enable,
-  input  logic           write,
+  input  logic          clk,
+  input  logic          enable,
+  input  logic          write,
   input  logic [5:0]    addr,
   input  logic [255:0]  wdata,
   output logic [255:0]  rdata

@@ -3,12 +3,12 @@
 // ============================================================================
 
 module fakeram7_64x28 (
-  input  logic           clk,
-  input  logic           ce_in,
-  input  logic           we_in,
-  input  logic [5:0]    addr_in,
-  input  logic [27:0]  wd_in,
-  output logic [27:0]  rd_out
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [5:0]  addr_in,
+  input  logic [27:0] wd_in,
+  output logic [27:0] rd_out
 );
 
   logic [27:0] mem [64];
