@@ -91,7 +91,20 @@ reset into the other domain, and the longest handshake that the reset clears.
 
 The same lengths apply to the synchronous resets of ``mau_tp``.
 
-3.2 Core reset alone
+3.2 Reset timing at the top
+---------------------------
+
+At ``mau``, each reset takes effect in its domain's logic 5 cycles of its own
+clock after the pin changes, both when it is asserted and when it is released
+(3 cycles with ``test_mode`` high). Counting the first rising edge at which
+the synchronizer samples the pin's new level as edge 1, the logic is in or
+out of reset from edge 5 on, and the first edge at which it acts after a
+release is edge 6. The rules below are stated for the logic. At the pins they
+hold with this delay: a lookup accepted in the 5 cycles after ``core_rst_n``
+falls is dropped like any lookup in flight, and a ring word presented before
+edge 6 after ``ring_rst_n`` rises is ignored.
+
+3.3 Core reset alone
 --------------------
 
 While the core domain is in reset, and until it leaves reset, the following
@@ -118,7 +131,7 @@ The ring domain keeps running. Ring words pass through every node.
 ``lkp_ready`` rises no earlier than the first cycle after the core reset
 ends, and a lookup accepted in that cycle is served in full.
 
-3.3 Ring reset alone
+3.4 Ring reset alone
 --------------------
 
 While the ring domain is in reset, ``ring_out_valid`` is low, ring input words
@@ -371,8 +384,13 @@ The outcomes that are visible at the ports are listed below.
    16 miss entries in use
    ================================================== ==================================================
 
-A line is requested from the banks at most once while a request for it is
-pending in the partition. A partition never holds one line in two L0 ways.
+A partition holds at most one miss entry for a line, so a line has one
+request outstanding at a time. After RETRY or a notify the request is sent
+again with the same ``miss_id``. A partition never holds one line in two L0
+ways. A lookup whose first tag lookup misses and whose repeated tag lookup
+in the miss check (after a stall) hits counts as a hit. A registered hit that
+waits for its data read, for any number of cycles of fetch back-pressure,
+keeps its way from being chosen as a victim.
 
 6 Register ring
 ===============
@@ -428,17 +446,23 @@ below.
 
 1. ERROR if the op is 3, or the address is not defined for the op
    (section 6.4). Nothing is done.
-2. REFUSED if the core domain of the partition is in reset, or, for WRITE and
-   FLUSH, if the node's previous WRITE or FLUSH is still crossing to the core
-   clock. Nothing is done, and the sender repeats the request.
+2. REFUSED if the ring side of the node sees the partition's core domain in
+   reset, or, for WRITE and FLUSH, if the node's previous WRITE or FLUSH is
+   still crossing to the core clock. Nothing is done, and the sender repeats
+   the request. The ring side sees the start and the end of a core reset 2 to
+   3 ring cycles after the partition's core logic does. A WRITE or FLUSH that
+   is answered OK in that window at the start of a core reset is lost, and
+   requests in that window at its end are REFUSED.
 3. OK otherwise. A WRITE or FLUSH is then carried out in the core domain, as
    described in section 6.3. A READ returns the register's value.
 
 6.3 Crossing between the clocks
 -------------------------------
 
-A WRITE or FLUSH that is accepted with OK crosses to ``core_clk`` by a
-four-phase handshake. Its data is held in the ring domain until the handshake
+A WRITE or FLUSH that is accepted with OK crosses to ``core_clk`` through one
+of two request slots, which are used in turn. Each slot has its own four-phase
+handshake, so one slot returns to zero while the other carries the next
+request. The request's data is held in the ring domain until its handshake
 ends. The core domain performs the write (or starts the flush) once, within
 2.0 ns of the ring edge that accepted it. A second WRITE or FLUSH that reaches
 the node 1 or 2 ring cycles after an accepted one is REFUSED, one that
@@ -449,7 +473,9 @@ node are performed in the order in which they were accepted.
 A READ returns a copy of the counters and the status that the node keeps in
 the ring domain. The core domain refreshes the copy continuously, so a value
 read is at most 8 ring cycles old. After a core reset the copy reads zero
-until it has been refreshed.
+until it has been refreshed. From the cycle in which a FLUSH is answered OK,
+STATUS reads busy (bit 0 set, bit 1 clear) until the copy shows that flush,
+so a read never returns the done flag of an earlier flush.
 
 6.4 Registers
 -------------
@@ -516,6 +542,9 @@ gets exactly one response on the response port, 5 cycles after the cycle in
 which it was on the miss port (the partition registers it at the end of that
 cycle, 6 edges after its own miss register). The top may send a notify in any
 cycle, with or without a response.
+
+``rsp_entry`` has a meaning only with WAIT and ``rsp_data`` only with DATA.
+``rsp_id`` always returns the request's ``miss_id``.
 
 ``miss_bank`` is the line's bank (section 8.2). ``miss_id`` names the partition's
 miss entry, and the response returns it in ``rsp_id``. ``miss_resend`` is high on
@@ -643,8 +672,10 @@ A request is sent with ``l2_req_valid`` high for one cycle, with the line in
 ``l2_req_addr`` and ``{bank, entry}`` in ``l2_req_tag``. The block sends a request
 only while it holds a request credit. Its count starts at zero when the core
 reset ends and rises by one in each cycle with ``l2_req_credit`` high, to at most
-15. The fabric returns its request credits after reset, one per cycle, and
-one more for each request that it takes in.
+15. The fabric, which ``core_rst_n`` resets too, returns its request credits
+after reset, one per cycle, the first of them no earlier than the cycle that
+ends with edge 6 after the pin rises (section 3.2), and one more credit for
+each request that it takes in.
 
 A fill is sent with ``l2_fill_valid`` high for one cycle, with the tag of the
 request it answers and the line. The fabric sends a fill only while it holds
@@ -653,7 +684,9 @@ a fill credit. After the core reset ends, the block pulses ``l2_fill_credit``
 fill. Fills are never stalled. Bank requests are sent in round-robin order
 over the banks that have one waiting. The fabric answers each request with
 exactly one fill, in any order. A fill whose tag names no entry waiting for a
-fill is discarded.
+fill is discarded, and is credited like any other fill taken outside reset.
+The block's first fill credit pulse comes in the cycle after edge 6, so a
+fabric that is out of reset by then sees every pulse.
 
 ``core_rst_n`` resets both ends of the link. The fabric drops fills in flight
 and restarts its credit counts, and the block discards fills while in reset.
@@ -666,26 +699,38 @@ tags, so that metadata rewritten in memory is fetched again. The partition
 then does the following.
 
 1. Sets STATUS bit 0 (busy), clears STATUS bit 1 (done), and lowers
-   ``lkp_ready``. A FLUSH that arrives while one is busy is merged with it.
+   ``lkp_ready`` within 3 cycles. A FLUSH that arrives while one is busy
+   restarts the sequence at step 2, so every bank is flushed after the later
+   FLUSH as well.
 2. Waits until every lookup already accepted has formed its fetch and every
    miss entry is free.
 3. Invalidates every L0 line.
-4. Sends a flush request to each bank, with ``miss_flush`` high. A bank answers
-   DONE or RETRY. The partition repeats the request to each bank that
-   answered RETRY until every bank has answered DONE.
+4. Sends a flush request to each bank, with ``miss_flush`` high, ``miss_addr``
+   and ``miss_id`` zero and ``miss_resend`` low. A bank answers DONE or RETRY,
+   and the partition knows which request a response answers from its fixed
+   latency. The partition repeats the request to each bank that answered
+   RETRY until every bank has answered DONE.
 5. Clears STATUS bit 0, sets STATUS bit 1, and raises ``lkp_ready``.
 
-A bank that gets a flush request from a partition that it has not yet
-flushed for answers RETRY, records the partition, and starts draining if it
-is not already flushing. While draining, the bank answers RETRY to requests
+A flush request takes part in the bank's arbitration like a new request, and
+one that loses gets RETRY and is not recorded. A bank that serves a flush
+request from a partition that it has not yet flushed for answers RETRY,
+records the partition, and starts draining if it is not already draining or
+clearing. A request recorded during the tag clear that follows a core reset
+is flushed for when that clear ends. While draining, the bank answers RETRY to requests
 that would allocate an entry, and serves hits and resends as usual. When its
 miss table is empty, it clears its 64 tag sets in 64 cycles and answers
 RETRY to every request meanwhile. Then every partition recorded so far is
-flushed for, and its next flush request gets DONE. A line that was in a bank
+flushed for, and its next flush request gets DONE, which also ends the
+record. A line that was in a bank
 when the flush request reached it is fetched from L2 again afterwards.
 
 A flush of one partition leaves other partitions' L0 lines in place. To
-invalidate a line everywhere, software flushes all four partitions.
+invalidate a line everywhere, software flushes all four partitions. A lookup
+accepted after STATUS reads done for every partition sees only lines fetched
+after the flush. A core reset ends a flush in progress. It clears every L0
+and bank tag as well, but STATUS then reads zero, so software that needs the
+done flag issues the FLUSH again.
 
 11 Scan and test
 ================

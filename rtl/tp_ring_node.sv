@@ -108,6 +108,7 @@ module tp_ring_node
   logic [1:0]            busy_now;
   logic [1:0]            status;
   logic                  accept;
+  logic [1:0]            accept_slot;
 
   assign take        = ring_in_valid && !word_response && (word_hop == 3'd0);
   assign crossing_op = (word_op == RING_WRITE) || (word_op == RING_FLUSH);
@@ -171,6 +172,32 @@ module tp_ring_node
     end
   end
 
+  // A FLUSH shows in the copy only with the second snapshot taken after its
+  // acknowledge, so STATUS reads busy until then. Without the hold, a read
+  // just after the FLUSH could return the done flag of the flush before it.
+  logic [1:0]            flush_waiting;
+  logic [1:0]            status_hold;
+  logic                  flush_accept;
+  logic [1:0]            read_status;
+
+  assign flush_accept = accept && (word_op == RING_FLUSH);
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n || !core_up) begin
+      flush_waiting <= 2'b00;
+      status_hold   <= 2'd0;
+    end else begin
+      flush_waiting <= (flush_waiting & ~handshake_done) | (accept_slot & {2{flush_accept}});
+      if (flush_accept) begin
+        status_hold <= 2'd2;
+      end else if (capture && (flush_waiting == 2'b00) && (status_hold != 2'd0)) begin
+        status_hold <= status_hold - 2'd1;
+      end
+    end
+  end
+
+  assign read_status = (status_hold != 2'd0) ? 2'b01 : copy_status;
+
   logic [31:0]           read_value;
   logic [31:0]           response_data;
   logic [RING_W-1:0]     next_word;
@@ -179,7 +206,7 @@ module tp_ring_node
     case (word_address)
       REG_HIT_COUNT:  read_value = copy_hit;
       REG_MISS_COUNT: read_value = copy_miss;
-      default:        read_value = {30'd0, copy_status};
+      default:        read_value = {30'd0, read_status};
     endcase
   end
 
@@ -219,7 +246,6 @@ module tp_ring_node
   // acknowledge is seen. A request whose slot still sees the previous
   // acknowledge high waits with its data held and raises its line later.
   logic                  next_slot;
-  logic [1:0]            accept_slot;
   logic [1:0]            pending;
   logic [1:0]            hold_flush;
   logic [5:0]            hold_address [2];
