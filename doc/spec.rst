@@ -28,9 +28,15 @@ The unit is implemented in ASAP7 at 1.5 GHz as two levels, listed below.
    ============================ ========== ================= ========= ============= ========
 
 One hardened ``mau_tp`` is placed four times, so the die holds about 295,000
-cells and 72 SRAM macros. The sizing parameter is ``LANES`` (planned 4,
-accepted 1 to 4), the number of lookup lanes of a partition. It stays at 4,
-because the 72 macros of the plan need four lanes.
+cells and 72 SRAM macros by the plan. The sizing parameter is ``LANES``
+(planned 4, accepted 1 to 4), the number of lookup lanes of a partition.
+
+The first synthesis of the full RTL gave 77,708 cells for the partition with
+``LANES`` = 4 (13,444 of them flip-flops). Three lanes would give about 64,600
+cells, nearer the plan's 65,000, but only 6 macros a partition and 3 lookups
+per clock, below the specification's throughput of 4 and its 72 macros.
+``LANES`` therefore stays at 4, and the partition's planned size is corrected
+to the measured 77,700 cells. The die then holds about 345,000 cells.
 
 Everything that is visible at the ports and in the registers is given in the
 Interface Specification. This document gives the structure behind it, the
@@ -94,8 +100,9 @@ The depths of the partition's tables are derived below.
                             (1 for the send, 6 for the bank path, 1 for the fill); one new line per
                             clock therefore needs 8 entries, and the other 8 carry bank misses
                             (WAIT) without stalling the hits
-   Park buffer      64      one 64 x 64 register file a lane; a lookup's record takes 61 bits
-                            (ticket 8, sector address 40, key index 6, surface 3, entry 4)
+   Park buffer      64      one 64 x 64 register file a lane; a lookup's record takes 57 bits
+                            (ticket 8, sector address 40, key index 6, surface 3), and its entry
+                            number sits in flip-flops beside the list pointers
    L0 lines         64      16 sets of 4 ways; 4 ways let a set hold a line under fill, a line
                             locked by waiting lookups and two lines in use
    Surfaces         8       descriptors, 223 bits each, in flip-flops of the core domain

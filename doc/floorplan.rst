@@ -1,0 +1,570 @@
+..
+   ===========================================================================
+   floorplan.rst : outlines, macros, pins, power grid and scan of both levels
+   ===========================================================================
+
+###########################
+Gembloux-MAU floorplan
+###########################
+
+1 Design
+========
+
+The unit is laid out as two levels. The texture-processor partition
+(``mau_tp``) is hardened once and placed four times, one in each corner of
+the top (``mau``). The eight metadata banks and the crossbar stand in a
+vertical spine between the west and east pairs of partitions. Each partition
+has its lookup and fetch ports on its outer edge at the die edge, and its
+miss, response and ring ports on its inner edge, facing the spine. The L2
+fabric enters through the channel between the two western partitions, and
+the register ring through the channel between the two eastern ones.
+
+The layout scripts are in ``flow/``, one folder a level, and
+``flow/pnr.mk`` runs them as make targets (section 8). Every size and
+position in this document is the one that the scripts set, and the
+floorplan check (section 9) holds the placed layout to it.
+
+2 Outlines
+==========
+
+2.1 Utilization
+---------------
+
+Utilization at each level counts that level's own standard cells and
+macros over its core area, less the hardened partitions and the
+keep-out. Both levels start at 64% of the synthesized netlist's area, and
+the outline is derived from that. Scan flops, port buffers, taps and the
+repairs of placement come on top, so a placed level reads more.
+
+2.2 Areas and sizes
+-------------------
+
+The areas of the synthesized netlists on which the outlines were fixed
+(``build/LEVEL/synth_area.rpt``) are listed below, with the core area that
+each level needs at 64%. Taps count as cells. The floorplan check measures
+the utilization again on every netlist (section 9).
+
+.. table:: Areas
+
+   ========================== ============= =============== ========================
+   Item                       Partition     Top (own)       Source
+   ========================== ============= =============== ========================
+   Standard cells (um2)       10,374.8      4,222.6         synthesis
+   Macros (um2)               7,160.7       25,153.0        section 3 and 4.3
+   Taps (um2)                 105.5         196.6           floorplan
+   Core area at 64% (um2)     27,564        46,209          (cells + macros + taps)
+                                                            / 0.64
+   ========================== ============= =============== ========================
+
+The partition's core follows from its area. Its height is set by the die:
+with a channel C between the two partitions of a side and a margin m of
+0.864 um between each partition and the die edge, a partition is
+(H - C - 2m) / 2 tall, and it is as wide as its core area then requires.
+
+The die is 3:2, and its size is set by the keep-out rather than by the top's
+area. The keep-out's west edge lies at 0.4 W - 19 um, and the west pair of
+partitions must end west of it, with a corridor between them for the L2
+port's wires (section 4.1). At the top's 64% the die would be 498 x 332 um,
+where the partitions (181 um wide) reach 1.7 um past the keep-out's west
+edge. The die is therefore grown until the corridor is at least 4 um wide,
+which gives the sizes of section 2.3. The top then starts at 58.6%, below
+the specification's 64%. Holding the top at 64% with a 4 um corridor would
+instead need the partition at 73.5%. Neither meets both starting
+utilizations with these netlists, and the floorplan check lists the top's
+figure as a miss.
+
+The partition's sides are whole sites (0.054 um) and rows (0.27 um), and they
+stand half a track pitch off the M4 and M5 grids (an odd multiple of
+0.024 um). Mirrored about either axis, every pin of the partition then still
+falls on one of the top's tracks. The die's sides follow the same rule, and
+the partitions' corners lie on whole track pitches.
+
+2.3 Derived sizes
+-----------------
+
+The sizes that follow from these rules are listed below.
+
+.. table:: Derived sizes
+
+   ============================== ==================== ======================================
+   Size                           Value                Derivation
+   ============================== ==================== ======================================
+   Partition (W x H)              178.200 x 163.080 um core 173.88 x 158.76 um, 64.4% with
+                                                       taps at the floorplan
+   Partition core margin          2.16 um              8 rows, 40 sites
+   Die (W x H)                    506.952 x 338.040 um 3:2, keep-out corridor of 4 um
+   Partition margin m             0.864 um             room for the top's pin and a straight
+                                                       wire to the partition's pin
+   Channel, west and east         10.152 um            H - 2 x 163.080 - 2m
+   Spine width                    148.824 um           W - 2 x 178.200 - 2m
+   Corridor to the keep-out       4.717 um             0.4 W - 19 - (m + 178.200)
+   Top utilization at the start   58.6%                own area over the core less the
+                                                       partitions and the keep-out
+   ============================== ==================== ======================================
+
+3 Partition floorplan
+=====================
+
+3.1 Memories
+------------
+
+Each lane has one L0 line copy (``fakeram7_64x256``, 33.25 x 46.80 um) and
+one park buffer (``fakeregfile_64x64``, 8.36 x 28.00 um). Every memory has
+its pins on its left edge on M4, so it is placed in R0 to face west or in MY
+to face east. Rotated placements are not used, since the pins would then lie
+on a horizontal edge against the direction of M4.
+
+The L0 copies stand on the south edge, which carries no pins, in two facing
+pairs: lanes 0 and 1 share one pin channel, lanes 2 and 3 another. Each
+channel opens north into the lane logic, and the fill data from the spine
+edge reaches all four copies along the row. Each park buffer stands on its
+lane's copy beside the channel. Those of lanes 0 and 3 face the channel, and
+those of lanes 1 and 2 face the open area between the pairs.
+
+The memory positions in the N orientation are listed below. Positions are
+lower-left corners in um.
+
+.. table:: Partition memories
+
+   ====== ================== ============ ================== ============
+   Lane   L0 copy (x, y)     Orientation  Park buffer (x, y) Orientation
+   ====== ================== ============ ================== ============
+   0      2.160, 2.160       MY (east)    27.000, 51.840     MY (east)
+   1      47.358, 2.160      R0 (west)    47.358, 51.840     MY (east)
+   2      81.108, 2.160      MY (east)    105.948, 51.840    R0 (west)
+   3      126.306, 2.160     R0 (west)    126.306, 51.840    R0 (west)
+   ====== ================== ============ ================== ============
+
+The pin channels are 12.0 um wide, and a strip of 16.5 um east of the
+row is left to logic. The back-to-back copies of lanes 1 and 2
+stand 0.5 um apart. A halo of 2 um around each memory takes no rows.
+
+3.2 Pins
+--------
+
+The pin plan is given in the N orientation. The TP ports lie on the north
+edge and the rest on the east edge, so that the same plan serves the N, FN,
+FS and S placements: the north edge always meets the die edge and the east
+edge always faces the spine. Pins are on M5 on the north edge and on M4 on
+the east edge, each on a routing track.
+
+.. table:: Partition pins by edge
+
+   ======= ============================================ ==================================
+   Edge    Ports                                        Position (N orientation)
+   ======= ============================================ ==================================
+   North   ``lkp_valid[i]``, ``lkp_data`` of lane i     west half of the i-th quarter
+   North   ``fch_valid[i]``, ``fch_data`` of lane i     east half of the i-th quarter
+   North   ``lkp_ready``, ``fch_ready``                 middle of the edge
+   East    ``scan_en``, ``test_mode``, chains 0 to 6    top 4 um of the core
+   East    ``miss_*``                                   5 to 15 um below the core's top
+   East    ``core_clk``, ``core_rst_n``                 16 um below the core's top
+   East    ``rsp_*``, ``ntf_*``                         from 18 um below the core's top to
+                                                        y = 16.2 um
+   East    ``ring_*``, chain 7                          y = 2.7 to 14.7 um, the corner on
+                                                        the channel between a side's pair
+   ======= ============================================ ==================================
+
+The ring ports sit at the south-east corner, which lies on the channel
+between the two partitions of a side in every orientation, so each ring hop
+is short. The response port spreads over 127 um of the edge, so that its
+relay at the top, which gathers every bank's line, spreads as far.
+
+4 Top floorplan
+===============
+
+4.1 Partitions and channels
+---------------------------
+
+The partitions are placed as listed below. Their lower-left corners are in
+um.
+
+.. table:: Partition placement
+
+   ========== ============= ============== ============================
+   Instance   Orientation   Corner         Lower left (um)
+   ========== ============= ============== ============================
+   ``u_tp0``  N             northwest      0.864, 174.096
+   ``u_tp1``  FN            northeast      327.888, 174.096
+   ``u_tp2``  FS            southwest      0.864, 0.864
+   ``u_tp3``  S             southeast      327.888, 0.864
+   ========== ============= ============== ============================
+
+The channels between ``u_tp0`` and ``u_tp2`` and between ``u_tp1`` and
+``u_tp3`` are plain and 10.152 um wide, within the limit of 12 um. The west
+channel carries the L2 port alone and the east channel the ring and the
+clock, reset and test ports. Both carry a soft placement blockage, so the
+placer's bulk stays in the spine while port buffers and repeaters may stand
+in them. The strip between the west channel's mouth and the keep-out has
+no rows.
+
+The L2 registers that face only the port (the fill line's port register,
+the request outputs and the credits, 299 flops) stand in a fence of 36 um
+at the die-edge end of the west channel, with the port's buffers. Their
+port paths have 45% of the period and the paths to the banks a whole
+period, so the long run through the channel falls on the latter. The fill's
+valid and entry registers stay outside, since the banks use them within the
+next cycle.
+
+4.2 West channel route
+----------------------
+
+The west channel's global route is judged at the floorplan, after a trial
+placement by wire length (``make mau-channel``). The channel runs from the
+west die edge to the keep-out's west edge, over the channel's height. On
+the layout of section 7 it shows 11 congested gcells there, each short of 1
+to 3 tracks, all at the channel's mouth: in the gcells along the
+keep-out's west edge and at the corner of ``u_tp2``, which those edges
+cover in part. The check therefore fails. The placed top's own global route
+shows 66 such gcells in the channel and 534 on the whole die.
+
+4.3 Keep-out
+------------
+
+The keep-out is a 30 x 30 um square with a 4 um halo, centred 40% across and
+55% up from the south-west corner. On this die its centre is at
+(202.781, 185.922) um and it spans (183.781, 166.922) to (221.781,
+204.922) um. It carries a hard placement blockage and
+routing obstructions on M1 to M7, and the rows are cut one row clear of it,
+so no tap, cell, rail or strap lands inside. Only the M8 and M9 mesh crosses
+it. The west pair of partitions ends at x = 179.064 um, clear of the
+keep-out's west edge by 4.717 um, which holds the rule that the partition
+stays below 0.4 W less 19 um.
+
+4.4 Banks
+---------
+
+The banks stand in three rows in the spine. A row of three banks is the
+west channel, which the west partitions' relays take, a bank facing east
+and a bank facing west across a shared pin channel, a bank facing east back
+to back with the second, and the east channel, which that bank shares with
+the east partitions' relays. The channels take the width that the three
+columns leave (48.5 um) in the shares 2 : 4 : 3, so they are 10.7, 21.6 and
+16.3 um wide. The two-bank row keeps the eastern pair, east of the
+keep-out. The western banks face the middle channel rather than the west
+channel, because the west channel already takes the west partitions'
+response relays, each of which gathers the lines of all eight banks. Each bank's four tag ways
+(``fakeram7_64x28``, 14.63 x 6.00 um) form a 2 x 2 block in the bank's own
+column, on the side of the line array (``fakeram7_256x256``, 33.25 x 84.00 um)
+that faces the middle of the die. The tag way beside the line array's pin
+edge faces the same way, and the other faces the column's back. All macros
+stand on a 2.16 um pitch in y, so their M4 pins land on tracks.
+
+The bank positions are listed below. Positions are lower-left corners of the
+line array in um.
+
+.. table:: Bank placement
+
+   ====== ============ ================= ============== ===================
+   Bank   Row          Line array (x, y) Orientation    Tag block
+   ====== ============ ================= ============== ===================
+   0      south        189.810, 2.160    MY (east)      above
+   1      south        244.620, 2.160    R0 (west)      above
+   2      south        278.370, 2.160    MY (east)      above
+   3      middle       244.620, 131.760  R0 (west)      below
+   4      middle       278.370, 131.760  MY (east)      below
+   5      north        189.810, 250.560  MY (east)      below
+   6      north        244.620, 250.560  R0 (west)      below
+   7      north        278.370, 250.560  MY (east)      below
+   ====== ============ ================= ============== ===================
+
+4.5 Pins
+--------
+
+The top's pins by edge are listed below.
+
+.. table:: Top pins by edge
+
+   ======= ============================================== =====================================
+   Edge    Ports                                          Position and layer
+   ======= ============================================== =====================================
+   North   ``tp0_*``, ``tp1_*``                           over the partition's pin, M5
+   South   ``tp2_*``, ``tp3_*``                           under the partition's pin, M5
+   West    ``l2_*``                                       west channel, M4 and M6 at one track
+   East    ``ring_*``, ``core_clk``, ``ring_clk``,        east channel, M4
+           ``core_rst_n``, ``ring_rst_n``, ``scan_en``,
+           ``test_mode``
+   N, S    ``scan_in[8k+7:8k]``, ``scan_out[8k+7:8k]``    the spine's corner beside ``u_tpk``,
+                                                          M5
+   South   ``scan_in[39:32]``, ``scan_out[39:32]``        middle pin channel, M5
+   ======= ============================================== =====================================
+
+Each TP port stands straight over its partition's pin, 0.864 um away, and
+the net between them gets no buffer, since the margin has no rows and a
+buffer would stand in the spine. The L2 ports alternate between M4 (four of
+seven) and M6 (three of seven), the share of the tracks that each layer has
+in the channel.
+
+5 Power grid
+============
+
+5.1 Layers
+----------
+
+The grid of each level is listed below. Widths and pitches are in um.
+
+.. table:: Power grid
+
+   ========= ======= ================ ======= ======= ===========================
+   Level     Layer   Use              Width   Pitch   Vias to the layer below
+   ========= ======= ================ ======= ======= ===========================
+   both      M1, M2  rails            0.018   0.54    M1 to M2
+   both      M5      straps           0.12    1.35    M2 to M5
+   both      M6      straps           0.288   5.4     M5 to M6
+   ``mau``   M7      straps           0.544   5.4     M6 to M7, cut pitch 0.078
+   ``mau``   M8      mesh             1.6     10.8    M7 to M8
+   ``mau``   M9      mesh, bumps      1.6     10.8    M8 to M9, cut pitch 0.114
+   ========= ======= ================ ======= ======= ===========================
+
+In the partition the grid's M6 straps are its supply pins. At the top the M7
+straps cross every partition and take vias to those pins. Over the memories
+the M5 straps take vias to the memories' M4 supply bars. The M6 to M7 and
+M8 to M9 vias are given the cut pitches above, because the default via
+arrays break the kit's spacing rules there. The M1 to M7 grid stops at the
+keep-out.
+
+5.2 Bumps
+---------
+
+Each rail's pads stand on a square grid of 50 um with 16 um pads, the VSS
+grid offset by half a pitch in both directions. A pad feeds the M9 straps of
+its net under it, at three points along each. The M9 pitch of 10.8 um puts
+at least one strap of each net under every pad. The floorplan writes the
+feed points as ``build/mau/bumps.toml`` (91 VDD and 78 VSS straps under
+pads), in the form of the IR analysis' sources.
+
+5.3 IR drop
+-----------
+
+The static drop limit of 3% of the supply a rail is shared between the
+levels, since their drops add: 2.5% at the top, which carries every
+partition's current from the bumps, and 0.5% in the partition. The
+partition's current enters through its M6 straps, which the top's M7 straps
+cross every 5.4 um. Within the partition it reaches a cell through at most
+2.7 um of M6, 2.7 um of M5 and 0.7 um of rail.
+
+The grid was sized by the router's static analysis on the placed levels,
+at SS (0.63 V), with an activity of 0.1 at the inputs, the cells' power
+from Liberty, the memories at the specification's figures and, at the top,
+each partition at its own total (102 mW) and the bumps above as sources.
+These are estimates: sign-off analyses the workload's power at its own
+corner. The results are listed below.
+
+.. table:: IR drop estimates at placement
+
+   ========== ================================= ======== ======== ========
+   Level      Grid                              Power    VDD      VSS
+   ========== ================================= ======== ======== ========
+   ``mau_tp`` M5 at 5.4 um, memories by Liberty 141 mW   2.86%    2.69%
+   ``mau_tp`` M5 at 1.35 um (as built)          102 mW   0.68%    0.63%
+   ``mau``    M5 at 5.4 um, M7 at 10.8 um       550 mW   6.12%    4.09%
+   ``mau``    M5 at 1.35 um, M7 at 5.4 um       550 mW   2.25%    3.36%
+              (as built)
+   ========== ================================= ======== ======== ========
+
+The M5 straps set the partition's drop. With the memories by Liberty, M5 at
+2.7 um gave 1.07% and at 1.35 um 0.68%, while M6 at 2.7 um as well changed
+it by under 0.1 point. Both
+levels still stand above their shares in this estimate: the partition at a
+logic hot spot near the tag array, the top south of the keep-out, where the
+M7 straps stop and the L2 and crossbar logic is dense.
+
+6 Scan
+======
+
+Every flop is a scan flop. The flops of the netlist (``DFFHQNx1`` to ``x3``)
+are replaced after the floorplan by ``SDFHx1`` to ``x3`` of the same drive and
+flavour, which also have only an inverted output, so the swap keeps each
+register's polarity. The scan path inverts at every stage, so a chain shifts
+the complement of its input at every other flop.
+
+The chains are stitched after a first placement by wire length. Each
+domain's flops are ordered in a serpentine over 5 um bands, and the order is
+cut into that domain's chains, so that each chain covers one stretch of the
+layout. A chain never ends on the first stage of a synchronizer: where the
+last flop of a chain would be one, it moves to the front. The cells are then
+placed again with the chains in.
+
+The chains of each level are listed below.
+
+.. table:: Scan chains
+
+   ========== =============================== ============ ====================
+   Level      Chains                          Domain       Ports
+   ========== =============================== ============ ====================
+   ``mau_tp`` 0 to 6                          core_clk     ``scan_in[6:0]``
+   ``mau_tp`` 7                               ring_clk     ``scan_in[7]``
+   ``mau``    32 to 38                        core_clk     ``scan_in[38:32]``
+   ``mau``    39                              ring_clk     ``scan_in[39]``
+   ========== =============================== ============ ====================
+
+At the top, ``scan_in[8k + j]`` and ``scan_out[8k + j]`` reach chain j of
+``u_tpk``.
+
+7 Placement
+===========
+
+Placement is timing-driven at SS, with the functional constraints, the scan
+flops and clock gates in, 5% derates on cells and nets and 10% on the
+memories, and the setup uncertainty of 20 ps. Clocks are ideal until the
+clock tree is built. Ports are buffered at both levels, but for the TP ports
+of the top (section 4.5). After placement a global route reports the
+congestion.
+
+The placed results are listed below. They come from
+``make THREADS=8 mau_tp-place mau-place`` on the first full netlists, and the
+figures are those of ``build/LEVEL/place_timing.rpt`` (placement
+parasitics) and ``place_timing_routed.rpt`` (parasitics of the global
+routes), and of the global route's congestion report.
+
+.. table:: Placement results
+
+   ========== =================== =================== ========= =========== =====
+   Level      WNS, TNS (ps)       WNS, TNS (ps),      Overflow  Utilization SLVT
+              placed              global routes       (tracks)  placed
+   ========== =================== =================== ========= =========== =====
+   ``mau_tp`` +27.1, 0            +4.2, 0             0         70.0%       15.9%
+   ``mau``    -71.8, -1,445       -594.8, -33,546     840       67.5%       19.3%
+   ========== =================== =================== ========= =========== =====
+
+The partition meets the period. Its cell count grew from 76,008 to 82,880
+with the port buffers, taps and repairs.
+
+The top misses by 72 ps at placement, beyond the 5% (33 ps) aimed at, and
+by 595 ps on the global routes, whose overflow makes long detours. Its
+failing paths at placement are listed below, with their cause.
+
+.. table:: Failing paths of the top at placement
+
+   ============================================== ======= =====================================
+   Endpoints                                      Worst   Cause
+   ============================================== ======= =====================================
+   ``u_l2.fill_valid``, ``u_l2.fill_entry``       -72 ps  RTL: the port register feeds the
+                                                          banks in the next cycle, so it
+                                                          stands in the spine and its port
+                                                          path crosses the 178 um channel
+                                                          within 45% of the period
+   ``u_l2.grant``                                 -61 ps  floorplan: the arbiter over eight
+                                                          banks' offers stands at the mouth,
+                                                          far from the north row
+   ``u_tp0/rsp_data``                             -57 ps  RTL: each relay gathers all eight
+   ``gen_port[].u_return.rsp_data``               -21 ps  banks' lines, selected by the bank's
+                                                          take flag, which fans out to 256
+                                                          gates across the spine, and the
+                                                          partition's response budget leaves
+                                                          the relay little of the cycle
+   bank line array ``addr_in``, ``wd_in``         -56 ps  floorplan: the set and the fill line
+                                                          reach the far banks' pins
+   ``u_l2.l2_req_addr`` (24 endpoints)            -38 ps  floorplan and RTL: the request's
+                                                          output register stands in the
+                                                          fence at the die edge, and the
+                                                          eight-bank select before it comes
+                                                          from the spine in the same cycle
+   ``u_plru.current``, ``u_l2.pointer``           -35 ps  logic depth and spread in the banks'
+                                                          replacement and the L2 arbiter
+   ============================================== ======= =====================================
+
+The placement varies by some 50 ps between runs that differ only in small
+settings, so a single figure of the top is not to be trusted within that.
+
+8 Make targets
+==============
+
+The stages and their make targets are listed below. Each stage writes its
+database (``.odb``) and a DEF into ``build/LEVEL/``. A stage runs again when
+the content of one of its inputs changes, whatever their dates, and a stage
+whose result comes out the same does not start the next one again.
+
+.. table:: Layout stages
+
+   ==================== ===================================== ==========================================
+   Target               Script                                Result
+   ==================== ===================================== ==========================================
+   ``mau_tp-floorplan`` ``flow/mau_tp/floorplan.tcl``         outline, memories, pins, taps, grid
+   ``mau_tp-scan``      ``flow/mau_tp/scan.tcl``              scan flops
+   ``mau_tp-place``     ``flow/mau_tp/place.tcl``             chains, placement, timing, congestion
+   ``mau_tp-views``     ``flow/mau_tp/views.tcl``             abstract LEF, slow and fast timing views
+   ``mau-floorplan``    ``flow/mau/floorplan.tcl``            outline, partitions, banks, keep-out,
+                                                              fence, pins, taps, grid, bumps
+   ``mau-channel``      ``flow/mau/channel.tcl``              global route of the west channel, which
+                                                              fails on any overflow there
+   ``mau-scan``         ``flow/mau/scan.tcl``                 scan flops
+   ``mau-place``        ``flow/mau/place.tcl``                chains, placement, timing, congestion
+   ``pnr-pictures``     ``checks/layout_picture.tcl``         ``place.png`` of each level
+   ``floorplan-check``  ``checks/floorplan_check.tcl``        section 9, both levels and stages
+   ``floorplan-faults`` ``tests/faults/floorplan_fault.tcl``  section 9.2
+   ==================== ===================================== ==========================================
+
+Each corner's timing view of the partition is written in a session of its
+own, from the functional constraints without their driving cells, since the
+driver would otherwise enter every arc of the view.
+
+9 Floorplan check
+=================
+
+9.1 Items
+---------
+
+``checks/floorplan_check.tcl`` reads a level's DEF, the level's settings
+(``flow/LEVEL/settings.tcl``) and its sign-off limits, and exits with 1 on
+any miss and 2 when it cannot run. On the floorplan's DEF it judges the
+items that need no placed cells. Its items are listed below.
+
+.. table:: Floorplan check items
+
+   ==================== ===========================================================
+   Item                 Passes when
+   ==================== ===========================================================
+   outline              the die is the size that the settings give
+   placed               every instance is placed
+   utilization          the level's utilization (section 2.1) is within 2 points
+                        of 64% at the floorplan, and between 62% and 80% placed
+   partition            each partition has its orientation and corner (top)
+   channel              each side's channel is over 0 and at most 12 um wide and
+                        holds no macro (top)
+   partition width      the west pair ends west of the keep-out (top)
+   keep-out             no instance, pin or M1 to M7 shape inside, a hard
+                        placement blockage and obstructions on M1 to M7 (top)
+   pin sides            every signal pin lies on its planned edge, and every L2
+                        pin in the west channel on M4 or M6
+   macro orientation    every memory faces its logic: more of its cells stand in
+                        front of its pin edge than in the open space behind it,
+                        and no macro stands within the halo in front of it
+   scan chain           each chain runs from its input to its output through
+                        flops of its domain only, and does not end on a
+                        synchronizer's first stage
+   scan coverage        every register is on exactly one chain
+   partition chains     each partition's chains reach the top's ports (top)
+   routing layers       the flow's top signal layer is the limits' one, and no
+                        signal wire lies above it
+   supply layers        no supply wire lies above the limits' supply layer
+   ==================== ===========================================================
+
+9.2 Fault test
+--------------
+
+``tests/faults/floorplan_fault.tcl`` moves one placed cell of the top's DEF
+onto the keep-out's centre and runs the check on the copy. It passes only
+when the check exits with 1 and names exactly one instance in the keep-out.
+
+9.3 Results
+-----------
+
+The check's results on the layouts of section 7 are listed below.
+
+.. table:: Floorplan check results
+
+   ========== ============ =========================================================
+   Level      Stage        Result
+   ========== ============ =========================================================
+   ``mau_tp`` floorplan    all items pass, utilization 64.4%
+   ``mau_tp`` place        all items pass, 8 chains (7 x 1,890 or 1,891 flops and
+                           211), 13,444 registers on them
+   ``mau``    floorplan    utilization 58.6% misses the 64% start (section 2.2),
+                           all other items pass
+   ``mau``    place        all items pass, 8 chains, 8,343 registers on them
+   ========== ============ =========================================================
+
+The fault test passes: the check fails with exactly one instance in the
+keep-out.
+

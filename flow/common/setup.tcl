@@ -1,0 +1,60 @@
+# ============================================================================
+# setup.tcl : libraries, tracks and wire values for every stage
+# ============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set results  $::env(RESULTS)
+set corner   [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram7_256x256 fakeram7_64x28} {
+  read_lef $platform/lef/$macro.lef
+}
+foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]] {
+  read_lef $lef
+}
+
+# ----------------------------------------------------------------------------
+# Timing views
+# ----------------------------------------------------------------------------
+
+# SS at 0.63 V and 100 C for setup, FF for hold, LVT and SLVT as synthesis maps them.
+set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+set lib_dir $platform/lib/NLDM
+foreach vt {LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+}
+
+# The memories have one typical view, read at every corner.
+foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram7_256x256 fakeram7_64x28} {
+  read_liberty $lib_dir/$macro.lib
+}
+foreach lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
+  read_liberty [string map [list @CORNER@ $corner] $lib]
+}
+
+# Half-drive cells and the flops without a scan twin stay out of every repair.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* DFFASRHQNx1_ASAP7* DHLx*_ASAP7* DLLx*_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Hooks
+# ----------------------------------------------------------------------------
+
+# A stage calls hook NAME where the router's own commands may join it.
+proc hook {name} {
+  if {[info exists ::env(PNR_HOOKS)] && [file exists $::env(PNR_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
+  }
+}

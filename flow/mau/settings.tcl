@@ -1,0 +1,79 @@
+# ============================================================================
+# settings.tcl : top outline, keep-out, layers and placement targets
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# 3:2 outline. Both sides are whole sites and rows and land half a track
+# pitch off the M4 and M5 grids, as the partition's do, so that the
+# partitions' pins fall on the top's tracks in all four orientations.
+set die_width         506.952
+set die_height        338.040
+set core_margin       2.160
+set utilization       0.64
+set max_utilization   80
+
+# Partitions stand this far inside the die's corners, which leaves room for
+# the top's pin and a straight wire to the partition's pin.
+set block_margin      0.864
+set max_channel       12.0
+
+# Instance, orientation and corner of each partition.
+set partitions        {
+  u_tp0 R0   northwest
+  u_tp1 MY   northeast
+  u_tp2 MX   southwest
+  u_tp3 R180 southeast
+}
+
+# Edge of each port group, by regular expression on the port name. The L2
+# port stands in the west channel alone, on these layers, and each
+# partition's scan ports beside its corner of the spine.
+set pin_sides {
+  {^tp[01]_}                              north
+  {^tp[23]_}                              south
+  {^l2_}                                  west
+  {^(ring_|core_|scan_en$|test_mode$)}    east
+  {^scan_(in|out)\[([0-9]|1[0-5])\]$}     north
+  {^scan_(in|out)\[(1[6-9]|[23][0-9])\]$} south
+}
+set l2_pin_layers     {M4 M6}
+set l2_fence_length   36.0
+
+# Thermal sensor keep-out: centre as shares of the die, side, halo.
+set keepout_centre    {0.40 0.55}
+set keepout_side      30.0
+set keepout_halo      4.0
+
+# Supply bumps: pitch of each rail's pads and the pad's side.
+set bump_pitch        50.0
+set bump_pad          16.0
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set min_signal_layer  M2
+set max_signal_layer  M7
+set min_clock_layer   M4
+set keepout_layers    {M1 M2 M3 M4 M5 M6 M7}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density     0.70
+set tap_distance      25
+set macro_halo        2.0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain j runs from scan_in[j] to scan_out[j], its flops taken in bands
+# of this height (um) across the layout.
+set scan_core_chains  {32 33 34 35 36 37 38}
+set scan_ring_chains  {39}
+set scan_band         5.0

@@ -1,0 +1,157 @@
+# ============================================================================
+# pnr.mk : floorplan, scan and placement stages of both levels
+# ============================================================================
+
+# The router runs as $(PNR) SCRIPT, and the stages find their files through
+# the environment below. A stage runs again when the content of one of its
+# inputs changes: each stage keeps a checksum list of its inputs, which is
+# rewritten only when it differs, and the stage depends on that list alone.
+
+PNR_BUILD    ?= build
+PNR_FLOW     ?= flow
+PNR_THREADS  ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD     ?= openroad
+
+TP_DIR  := $(PNR_BUILD)/mau_tp
+TOP_DIR := $(PNR_BUILD)/mau
+TP_SDC  := $(PNR_FLOW)/constraints/mau_tp_func.sdc
+TOP_SDC := $(PNR_FLOW)/constraints/mau_func.sdc
+
+PNR_COMMON := $(PNR_FLOW)/common/setup.tcl $(PNR_FLOW)/common/run_stage.tcl $(if $(PNR_HOOKS),$(wildcard $(PNR_HOOKS)/*.tcl))
+
+# PNR_HOOKS names a folder of scripts that a stage sources by name, where
+# the router's own commands join the flow.
+pnr_env = FLOW_DIR=$(abspath $(PNR_FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
+  $(if $(PNR_HOOKS),PNR_HOOKS=$(abspath $(PNR_HOOKS)))
+
+# $(call pnr_stage,LEVEL_DIR,STAGE,SCRIPT,EXTRA_ENV)
+pnr_stage = $(if $(PNR),,$(error PNR, the router's command, is not set)) \
+  cd $(1) && $(pnr_env) RESULTS=$(abspath $(1)) STAGE_SCRIPT=$(abspath $(3)) $(4) \
+  $(PNR) $(abspath $(PNR_FLOW)/common/run_stage.tcl) < /dev/null > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+
+# $(call checksums,INPUTS) rewrites $@ only when the checksums, or the
+# router's command, change.
+checksums = mkdir -p $(@D) && { md5sum $(1); echo '$(PNR)'; } > $@.new \
+  && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: pnr-force
+pnr-force:
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+TP_FLOORPLAN_IN := $(TP_DIR)/synth.v $(PNR_COMMON) $(PNR_FLOW)/common/floorplan_procs.tcl \
+  $(PNR_FLOW)/mau_tp/settings.tcl $(PNR_FLOW)/mau_tp/floorplan.tcl
+TP_SCAN_IN  := $(TP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/common/scan_swap.tcl \
+  $(PNR_FLOW)/mau_tp/scan.tcl
+TP_PLACE_IN := $(TP_DIR)/scan.odb $(PNR_COMMON) $(PNR_FLOW)/common/scan_stitch.tcl \
+  $(PNR_FLOW)/mau_tp/settings.tcl $(PNR_FLOW)/mau_tp/place.tcl $(TP_SDC)
+TP_VIEWS_IN := $(TP_DIR)/place.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/views.tcl $(TP_SDC)
+
+$(TP_DIR)/floorplan.sums: $(TP_FLOORPLAN_IN) pnr-force
+	@$(call checksums,$(TP_FLOORPLAN_IN))
+$(TP_DIR)/floorplan.odb: $(TP_DIR)/floorplan.sums
+	$(call pnr_stage,$(TP_DIR),floorplan,$(PNR_FLOW)/mau_tp/floorplan.tcl,NETLIST=$(abspath $(TP_DIR)/synth.v))
+
+$(TP_DIR)/scan.sums: $(TP_SCAN_IN) pnr-force
+	@$(call checksums,$(TP_SCAN_IN))
+$(TP_DIR)/scan.odb: $(TP_DIR)/scan.sums
+	$(call pnr_stage,$(TP_DIR),scan,$(PNR_FLOW)/mau_tp/scan.tcl)
+
+$(TP_DIR)/place.sums: $(TP_PLACE_IN) pnr-force
+	@$(call checksums,$(TP_PLACE_IN))
+$(TP_DIR)/place.odb: $(TP_DIR)/place.sums
+	$(call pnr_stage,$(TP_DIR),place,$(PNR_FLOW)/mau_tp/place.tcl,SDC=$(abspath $(TP_SDC)))
+
+# Each corner's view comes from a session of its own.
+$(TP_DIR)/views.sums: $(TP_VIEWS_IN) pnr-force
+	@$(call checksums,$(TP_VIEWS_IN))
+$(TP_DIR)/views/mau_tp.lef: $(TP_DIR)/views.sums
+	$(call pnr_stage,$(TP_DIR),views_slow,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=place CORNER=slow)
+	$(call pnr_stage,$(TP_DIR),views_fast,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=place CORNER=fast)
+$(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib: $(TP_DIR)/views/mau_tp.lef
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_BLOCKS := BLOCK_LEFS=$(abspath $(TP_DIR)/views/mau_tp.lef) \
+  BLOCK_LIBS=$(abspath $(TP_DIR)/views)/mau_tp_@CORNER@.lib
+
+TOP_FLOORPLAN_IN := $(TOP_DIR)/synth.v $(TP_DIR)/views/mau_tp.lef $(PNR_COMMON) \
+  $(PNR_FLOW)/common/floorplan_procs.tcl $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/mau/floorplan.tcl
+TOP_CHANNEL_IN := $(TOP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl \
+  $(PNR_FLOW)/mau/channel.tcl
+TOP_SCAN_IN  := $(TOP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/common/scan_swap.tcl \
+  $(PNR_FLOW)/mau/scan.tcl
+TOP_PLACE_IN := $(TOP_DIR)/scan.odb $(TP_DIR)/views/mau_tp_slow.lib $(PNR_COMMON) \
+  $(PNR_FLOW)/common/scan_stitch.tcl $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/mau/place.tcl $(TOP_SDC)
+
+$(TOP_DIR)/floorplan.sums: $(TOP_FLOORPLAN_IN) pnr-force
+	@$(call checksums,$(TOP_FLOORPLAN_IN))
+$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.sums
+	$(call pnr_stage,$(TOP_DIR),floorplan,$(PNR_FLOW)/mau/floorplan.tcl,NETLIST=$(abspath $(TOP_DIR)/synth.v) $(TOP_BLOCKS))
+
+# The west channel's global route, judged at the floorplan.
+$(TOP_DIR)/channel.sums: $(TOP_CHANNEL_IN) pnr-force
+	@$(call checksums,$(TOP_CHANNEL_IN))
+$(TOP_DIR)/channel.rpt: $(TOP_DIR)/channel.sums
+	$(call pnr_stage,$(TOP_DIR),channel,$(PNR_FLOW)/mau/channel.tcl,$(TOP_BLOCKS))
+
+$(TOP_DIR)/scan.sums: $(TOP_SCAN_IN) pnr-force
+	@$(call checksums,$(TOP_SCAN_IN))
+$(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.sums
+	$(call pnr_stage,$(TOP_DIR),scan,$(PNR_FLOW)/mau/scan.tcl,$(TOP_BLOCKS))
+
+$(TOP_DIR)/place.sums: $(TOP_PLACE_IN) pnr-force
+	@$(call checksums,$(TOP_PLACE_IN))
+$(TOP_DIR)/place.odb: $(TOP_DIR)/place.sums
+	$(call pnr_stage,$(TOP_DIR),place,$(PNR_FLOW)/mau/place.tcl,SDC=$(abspath $(TOP_SDC)) $(TOP_BLOCKS))
+
+# ----------------------------------------------------------------------------
+# Pictures and the floorplan check
+# ----------------------------------------------------------------------------
+
+# $(call picture,DEF,PNG,BLOCK_LEFS)
+picture = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(1) PNG=$(2) BLOCK_LEFS="$(3)" \
+  $(OPENROAD) -exit -no_init checks/layout_picture.tcl > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+
+$(TP_DIR)/place.png: $(TP_DIR)/place.odb checks/layout_picture.tcl
+	$(call picture,$(TP_DIR)/place.def,$@,)
+$(TOP_DIR)/place.png: $(TOP_DIR)/place.odb checks/layout_picture.tcl
+	$(call picture,$(TOP_DIR)/place.def,$@,$(TP_DIR)/views/mau_tp.lef)
+
+# $(call floorplan_check,LEVEL,DEF,STAGE)
+floorplan_check_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PNR_FLOW) \
+  BLOCK_LEFS=$(abspath $(TP_DIR)/views/mau_tp.lef)
+floorplan_check = env $(floorplan_check_env) LEVEL=$(1) DEF=$(2) STAGE=$(3) \
+  $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) checks/floorplan_check.tcl
+
+.PHONY: mau_tp-floorplan mau_tp-scan mau_tp-place mau_tp-views
+.PHONY: mau-floorplan mau-channel mau-scan mau-place pnr-pictures floorplan-check floorplan-faults
+mau_tp-floorplan: $(TP_DIR)/floorplan.odb
+mau_tp-scan: $(TP_DIR)/scan.odb
+mau_tp-place: $(TP_DIR)/place.odb
+mau_tp-views: $(TP_DIR)/views/mau_tp.lef
+mau-floorplan: $(TOP_DIR)/floorplan.odb
+mau-channel: $(TOP_DIR)/channel.rpt
+mau-scan: $(TOP_DIR)/scan.odb
+mau-place: $(TOP_DIR)/place.odb
+pnr-pictures: $(TP_DIR)/place.png $(TOP_DIR)/place.png
+
+# Every level and stage is checked, and the target fails at the end if one
+# of them missed.
+floorplan-check: $(TP_DIR)/place.odb $(TOP_DIR)/place.odb
+	status=0; \
+	$(call floorplan_check,mau_tp,$(TP_DIR)/floorplan.def,floorplan) || status=1; \
+	$(call floorplan_check,mau_tp,$(TP_DIR)/place.def,place) || status=1; \
+	$(call floorplan_check,mau,$(TOP_DIR)/floorplan.def,floorplan) || status=1; \
+	$(call floorplan_check,mau,$(TOP_DIR)/place.def,place) || status=1; \
+	exit $$status
+
+# The check must fail on a cell moved into the keep-out.
+floorplan-faults: $(TOP_DIR)/place.odb
+	CHECK_COMMAND="env $(floorplan_check_env) LEVEL=mau STAGE=place $(OPENROAD) -exit -no_init checks/floorplan_check.tcl" \
+	  FLOW_DIR=$(PNR_FLOW) tclsh tests/faults/floorplan_fault.tcl $(TOP_DIR)/place.def $(TOP_DIR)/faults
