@@ -1,0 +1,165 @@
+# ============================================================================
+# Makefile : synthesis, checks, layout and sign-off of both levels
+# ============================================================================
+
+SHELL  := /bin/bash
+PYTHON ?= python3
+BUILD  := build
+LEVELS := mau_tp mau
+
+include tools/tools.mk
+
+PNR_THREADS := $(THREADS)
+-include flow/pnr.mk
+-include model/murphi/model.mk
+
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: all synth equiv bench early signoff ci designs layout model FORCE
+
+all: synth
+
+# ----------------------------------------------------------------------------
+# Level settings
+# ----------------------------------------------------------------------------
+
+SYNTH_RESETS := core_rst_n ring_rst_n
+
+# The partition is a black box at the top until its layout gives a timing view.
+BLACKBOX_mau   := mau_tp
+BLOCK_LIBS_mau := $(wildcard $(BUILD)/mau_tp/views/mau_tp_slow.lib)
+
+SDC_FUNC_mau_tp := flow/constraints/mau_tp_func.sdc
+SDC_FUNC_mau    := flow/constraints/mau_func.sdc
+
+# $(call design_list,LEVEL,KEY): a file list of designs/LEVEL.json, globs expanded
+design_list = $(shell $(PYTHON) -c 'import glob, json, sys; \
+  table = json.load(open(sys.argv[1])); \
+  [table := table[key] for key in sys.argv[2].split(".")]; \
+  print(" ".join(name for pattern in table for name in (sorted(glob.glob(pattern)) or [pattern])))' \
+  designs/$(1).json $(2))
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stage runs again when the hash of its inputs changes, whatever their dates.
+# $(call content_stamp,FILES,TEXT)
+define content_stamp
+	@mkdir -p $(@D)
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new && \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
+endef
+
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(LEVELS:%=$(BUILD)/%/synth.v)
+
+$(BUILD)/%/synth.hash: FORCE
+	$(call content_stamp,$(call design_list,$*,files) $(SDC_FUNC_$*) designs/$*.json tools/synth.tcl \
+	  tools/tools.mk $(BLOCK_LIBS_$*),$(SYNTH_VERSION) $(SYNTH_LIBS_$*) $(SYNTH_DONT_USE) $(SYNTH_LEAK_PRICE) $(SYNTH_EFFORT))
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
+	$(call synth_level,$*,$(BUILD)/$*,$(call design_list,$*,files),$(SDC_FUNC_$*),$(SYNTH_LIBS_$*) $(BLOCK_LIBS_$*),$(BLACKBOX_$*),$(SYNTH_RESETS)) \
+	  > $(BUILD)/$*/synth.log 2>&1 || { tail -20 $(BUILD)/$*/synth.log; exit 1; }
+	@$(call synth_summary,$(BUILD)/$*) | tee $(BUILD)/$*/synth_summary.txt
+
+# ----------------------------------------------------------------------------
+# Equivalence of the last netlist with the RTL
+# ----------------------------------------------------------------------------
+
+# The routed netlist once the layout has one, else the synthesized netlist.
+EQUIV_NETLIST_mau_tp ?= $(firstword $(wildcard $(BUILD)/mau_tp/final.v) $(BUILD)/mau_tp/synth.v)
+EQUIV_NETLIST_mau    ?= $(firstword $(wildcard $(BUILD)/mau/final.v) $(BUILD)/mau/synth.v)
+
+# Scan chains exist only after layout, so only then are the scan outputs left out.
+equiv_removed = $(if $(filter %/synth.v,$(EQUIV_NETLIST_$(1))),,scan_out)
+
+equiv: $(LEVELS:%=$(BUILD)/%/equiv.pass)
+
+$(BUILD)/%/equiv.hash: $(BUILD)/%/synth.v FORCE
+	$(call content_stamp,$(call design_list,$*,files) $(EQUIV_NETLIST_$*) $(EQUIV_JOB_TEMPLATE) tools/tools.mk,$(EQUIV_WALL_S))
+
+# The checker refuses links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down.
+$(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
+	@rm -f $@
+	$(eval work := $(realpath $(BUILD))/$*/equiv)
+	rm -rf $(work) && mkdir -p $(work)/in
+	$(call equiv_reference,$*,$(work)/in/reference.v,$(call design_list,$*,files),$(SYNTH_LIBS_$*) $(BLOCK_LIBS_$*),$(BLACKBOX_$*),$(call equiv_removed,$*)) \
+	  > $(work)/reference.log 2>&1 || { tail -20 $(work)/reference.log; exit 1; }
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  removed = sys.argv[3:]; \
+	  text = [text := re.sub(rf"\boutput\s+(\[[^]]*\]\s*)?{port}\s*;", rf"wire \g<1>{port};", text) for port in removed][-1] if removed else text; \
+	  text = [text := re.sub(rf"(module\s+\w+\s*\([^;]*?)\b{port}\s*,\s*", r"\1", text, count=1) for port in removed][-1] if removed else text; \
+	  open(sys.argv[2], "w").write(text)' $(EQUIV_NETLIST_$*) $(work)/in/netlist.v $(call equiv_removed,$*)
+	cp -r $(BUILD)/$*/stages $(work)/in/stages
+	$(call equiv_job,$(EQUIV_JOB_TEMPLATE),$(work)/job.yaml,$*,in/reference.v,in/netlist.v,$(abspath $(SYNTH_LIBS_$*) $(BLOCK_LIBS_$*)),in/stages)
+	cd $(work) && $(equiv_run) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  echo "equivalence of $(EQUIV_NETLIST_$*): exit $$status"; test $$status -eq 0
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CORES ?= $(THREADS)
+
+bench: $(LEVELS:%=bench-%)
+
+bench-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/$*/signoff_bench
+
+# Constraints on the placed DEF where the layout has one, else on the netlist.
+EARLY_INPUT_mau_tp ?= $(firstword $(wildcard $(BUILD)/mau_tp/place.def) $(BUILD)/mau_tp/synth.v)
+EARLY_INPUT_mau    ?= $(firstword $(wildcard $(BUILD)/mau/place.def) $(BUILD)/mau/synth.v)
+
+early: $(LEVELS:%=early-%)
+
+early-%: $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_INPUT_$*) --out $(BUILD)/$*/signoff_early
+
+# Each level is built to GDS, then judged whole, partition first.
+PROJECT_CHECKS ?=
+
+signoff: synth layout
+	signoff run signoff/mau_tp.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/mau.toml -j $(SIGNOFF_CORES)
+	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) $(PROJECT_CHECKS))
+
+# The layout stages that CI and sign-off build, as far as the flow goes.
+LAYOUT_TARGETS ?= mau_tp-views mau-channel mau-place
+
+ifeq ($(wildcard flow/pnr.mk),)
+layout:
+	@echo "layout: flow/pnr.mk is missing" >&2
+	@exit 1
+else
+layout: $(LAYOUT_TARGETS)
+endif
+
+ifeq ($(wildcard model/murphi/model.mk),)
+model:
+	@echo "model: model/murphi/model.mk is missing" >&2
+	@exit 1
+endif
+
+ci:
+	bash .ci/run
+
+# ----------------------------------------------------------------------------
+# Bench runs in the design files
+# ----------------------------------------------------------------------------
+
+# The plusargs of each level's bench are generated from its run list.
+designs: $(patsubst tb/%_tb.runs,designs/%.json,$(wildcard tb/*_tb.runs))
+
+designs/%.json: tb/%_tb.runs
+	$(PYTHON) -c 'import json, sys; \
+	  table = json.load(open(sys.argv[1])); \
+	  table["bench"]["plusargs"] = [line.strip() for line in open(sys.argv[2]) if line.strip() and not line.lstrip().startswith("#")]; \
+	  open(sys.argv[1], "w").write(json.dumps(table, indent=2) + "\n")' $@ $<

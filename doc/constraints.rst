@@ -1,0 +1,261 @@
+..
+   ===========================================================================
+   constraints.rst : clocks, port budgets and exceptions of both levels
+   ===========================================================================
+
+##################################
+Gembloux-MAU timing constraints
+##################################
+
+1 Design
+========
+
+Each level has one constraint file per mode, in ``flow/constraints/``. The
+files are read by synthesis, by the layout flow and by sign-off alike, and
+they are arranged by clock and then by interface. Times are in ps and loads
+in fF, the units of the ASAP7 libraries.
+
+.. table:: Constraint files
+
+   ========== ======== ===================================
+   Level      Mode     File
+   ========== ======== ===================================
+   ``mau_tp`` func     ``flow/constraints/mau_tp_func.sdc``
+   ``mau_tp`` shift    ``flow/constraints/mau_tp_shift.sdc``
+   ``mau``    func     ``flow/constraints/mau_func.sdc``
+   ``mau``    shift    ``flow/constraints/mau_shift.sdc``
+   ========== ======== ===================================
+
+2 Clocks and modes
+==================
+
+The clocks of both levels are listed below. Both are created on their input
+ports at each level.
+
+.. table:: Clocks
+
+   ============ ========= ========== ================ ===============
+   Clock        func (ps) shift (ps) Setup unc. (ps)  Hold unc. (ps)
+   ============ ========= ========== ================ ===============
+   ``core_clk`` 666.7     10000      20               8
+   ``ring_clk`` 4000      10000      20               8
+   ============ ========= ========== ================ ===============
+
+The mode is set by case analysis on two ports. In ``func`` both are held low,
+so every scan multiplexer passes functional data and every clock gate obeys
+its enable. In ``shift`` both are held high, so the scan path is selected,
+the clock gates are transparent, and at the top the tester drives the resets
+directly (Interface Specification, section 11).
+
+Every cell and net delay carries a derate of 5% early and late. The four
+memories have a typical view only, so their cell delays carry 10%.
+
+3 Top-level port budgets
+========================
+
+The top's budgets are those of the specification. They count from the mean
+clock arrival at the registers, through the sign-off command's
+``at_mean_arrival``. The minimum delay of every port is 0 ps, so each clocked
+port keeps its hold check.
+
+.. list-table:: Port budgets of ``mau``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Edge
+     - func (ps)
+     - shift (ps)
+   * - ``tpN_lkp_valid``, ``tpN_lkp_data``, ``tpN_fch_ready``
+     - core
+     - N, S
+     - 300 in
+     - 3000 in
+   * - ``tpN_lkp_ready``, ``tpN_fch_valid``, ``tpN_fch_data``
+     - core
+     - N, S
+     - 267 out
+     - 3000 out
+   * - ``l2_*``
+     - core
+     - W
+     - 366.7 each way
+     - 3000 each way
+   * - ``ring_in_*``, ``ring_out_*``
+     - ring
+     - E
+     - 2000 each way
+     - 3000 each way
+   * - ``scan_in``, ``scan_out``, core chains
+     - core
+     -
+     - 300 in, 267 out
+     - 3000 each way
+   * - ``scan_in``, ``scan_out``, ring chains
+     - ring
+     -
+     - 2000 each way
+     - 3000 each way
+   * - ``scan_en``, ``test_mode``
+     - core
+     -
+     - 300 in
+     - 3000 in
+   * - ``core_rst_n``, ``ring_rst_n``
+     - own clock in shift
+     -
+     - asynchronous (section 5)
+     - 3000 in
+
+The L2 budget is 55% of the core period. Scan ports 7, 15, 23, 31 and 39
+belong to ring-domain chains and are timed on ``ring_clk``. Every input is
+driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
+
+4 Partition port budgets
+========================
+
+4.1 Derivation
+--------------
+
+The partition's budgets are the design team's, and one set must hold in all
+four placements (N, FN, FS and S). Mirroring and rotation keep each port on
+the same kind of edge: the TP ports always face the die edge, and the miss,
+response and ring ports always face the spine. The distances to the top's
+registers are therefore the same in every placement, and one set serves.
+
+Every output of the partition comes from a register, and the lookup, miss
+response and ring inputs go straight into port registers. The budget of a
+port is the share of the period that the top spends outside the partition's
+pin, and the partition keeps the rest, less the 20 ps setup uncertainty.
+
+Spine ports (``miss_*``, ``rsp_*``, ``ntf_*``) face the top's request and
+return relays, which are placed within about 30 um of the partition's edge.
+The top spends a register's clock-to-output delay, one buffer, 30 um of wire
+and the difference in clock arrival between the two levels' trees. A budget
+of 300 ps each way (45% of the period) covers that with margin, and leaves
+the partition 346.7 ps for its own register and the wire to its pin. The sum
+of both shares is exactly the period less the uncertainty, so a path that
+meets both budgets meets the period at the top.
+
+TP ports sit at the die edge. The top adds its port buffer and a short wire
+to its own budget of 300 ps in and 267 ps out, and 40 ps is allowed for them.
+
+The core reset comes from the top's reset pipeline, whose last register
+stands beside the partition. Its budget is 200 ps, so the partition keeps
+446.7 ps to spread the synchronous reset over all its flip-flops.
+
+Ring ports carry 2000 ps at the top. Between partitions the ring runs
+through the east channel, and 200 ps is allowed for that wire, giving
+2200 ps each way. A hop from one partition's ring output to the next one's
+input then needs at most 1780 ps inside the first partition, the wire, and
+1780 ps inside the second, which fits the 4000 ps period with the wire up to
+420 ps. The ring reset is timed like the ring ports.
+
+Scan ports and ``test_mode`` only act in shift, where every port has
+3000 ps. In ``func`` they are given the spine budget, so that no port is
+unconstrained.
+
+4.2 Budgets
+-----------
+
+The resulting budgets are listed below. They are also the partition's
+``[[timing.port]]`` entries of its sign-off configuration.
+
+.. list-table:: Port budgets of ``mau_tp``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - func in (ps)
+     - func out (ps)
+     - shift (ps)
+   * - ``lkp_valid``, ``lkp_data``, ``fch_ready``
+     - core
+     - 340
+     - 
+     - 3000
+   * - ``lkp_ready``, ``fch_valid``, ``fch_data``
+     - core
+     - 
+     - 307
+     - 3000
+   * - ``miss_*``
+     - core
+     - 
+     - 300
+     - 3000
+   * - ``rsp_*``, ``ntf_*``
+     - core
+     - 300
+     - 
+     - 3000
+   * - ``core_rst_n``
+     - core
+     - 200
+     - 
+     - 3000
+   * - ``ring_in_*``, ``ring_rst_n``
+     - ring
+     - 2200
+     - 
+     - 3000
+   * - ``ring_out_*``
+     - ring
+     - 
+     - 2200
+     - 3000
+   * - ``scan_en``, ``test_mode``
+     - core
+     - 300
+     - 
+     - 3000
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - core
+     - 300
+     - 300
+     - 3000
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ring
+     - 2200
+     - 2200
+     - 3000
+
+Every input is driven by a ``BUFx2_ASAP7_75t_L``. Outputs toward the die edge
+drive 5 fF, the top's port buffer and a short wire. Outputs toward the spine
+drive 6 fF: 30 um of wire at the platform's estimate of 0.173 fF/um and one
+flip-flop input.
+
+5 Exceptions
+============
+
+Each exception carries its reason in a comment above it. The exceptions of
+both levels are listed below. There is no multicycle path and no false path
+within one clock.
+
+.. list-table:: Exceptions
+   :header-rows: 1
+
+   * - Exception
+     - Levels and modes
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en`` and ``test_mode``
+     - both, every mode
+     - selects the mode
+   * - ``set_max_delay -ignore_clock_latency`` of 666.7 ps between the clocks, both ways
+     - ``mau_tp``, every mode
+     - every path ends on a two-flop synchronizer or on a register that a synchronized handshake enables, so only the skew between bits is bounded, to one core period
+   * - ``set_false_path -hold`` between the clocks, both ways
+     - ``mau_tp``, every mode
+     - the clocks are asynchronous
+   * - ``set_max_delay -ignore_clock_latency`` of 666.7 ps from ``core_rst_n`` and ``ring_rst_n``
+     - ``mau``, func
+     - each reset pin feeds only its own synchronizer
+   * - ``set_false_path -hold`` from ``core_rst_n`` and ``ring_rst_n``
+     - ``mau``, func
+     - the reset pins are asynchronous
+
+The bound of 666.7 ps equals the specification's longest allowed maximum
+delay. Every crossing between the clocks lies inside the partitions (their
+ring nodes), so the top's own logic has none and its files carry no such
+exception. In ``shift`` the top's resets are timed as data inputs, because the
+tester drives them in step with the shift clock.

@@ -1,0 +1,82 @@
+# ============================================================================
+# mau.toml : top-level sign-off configuration
+# ============================================================================
+
+include = "signoff/mau.limits.toml"
+design = "designs/mau.json"
+
+[files]
+synth = "build/mau/synth.v"
+def   = "build/mau/final.def"
+gds   = "build/mau/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mau_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mau_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened partition and memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "mau_tp"
+lef  = "build/mau_tp/views/mau_tp.lef"
+gds  = "build/mau_tp/final.gds"
+lib  = { slow = "build/mau_tp/views/mau_tp_slow.lib", typical = "build/mau_tp/views/mau_tp_typical.lib", fast = "build/mau_tp/views/mau_tp_fast.lib" }
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Scan ports carry functional paths from the chain ends, so they keep a budget.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.267]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the flops after the floorplan, and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode hands both reset pins to the tester, which holds them steady while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "each reset pin is asynchronous and reaches only its own two-flop synchronizer (reset_sync)"

@@ -1,0 +1,132 @@
+# ============================================================================
+# mau_tp.toml : partition sign-off configuration
+# ============================================================================
+
+include = "signoff/mau_tp.limits.toml"
+design = "designs/mau_tp.json"
+
+[files]
+synth = "build/mau_tp/synth.v"
+def   = "build/mau_tp/final.def"
+gds   = "build/mau_tp/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mau_tp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mau_tp_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["sim/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["sim/macros/fakeregfile_64x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Port budgets, one set for the N, FN, FS and S placements
+# ----------------------------------------------------------------------------
+
+[[timing.port]]
+name      = "lkp_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.340]
+output_ns = [0.0, 0.307]
+
+[[timing.port]]
+name      = "fch_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.340]
+output_ns = [0.0, 0.307]
+
+[[timing.port]]
+name      = "miss_*"
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name     = "rsp_*"
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name     = "ntf_*"
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name     = "core_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name     = "ring_in_*"
+modes    = ["func"]
+input_ns = [0.0, 2.2]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func"]
+output_ns = [0.0, 2.2]
+
+[[timing.port]]
+name     = "ring_rst_n"
+modes    = ["func"]
+input_ns = [0.0, 2.2]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name     = "test_mode"
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the flops after the floorplan, and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "u_ring_node.request_line*", "u_ring_node.acknowledge*", "u_ring_node.snapshot_toggle", "u_ring_node.snapshot_taken"]
+reason = "handshake lines, snapshot toggles and the core reset level reach the other clock through a two-flop synchronizer (sync_bit)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.hold_*", "u_ring_node.snapshot_hit*", "u_ring_node.snapshot_miss*", "u_ring_node.snapshot_status*"]
+reason = "write requests and counter snapshots are held in their own clock until a synchronized handshake or toggle enables their capture"
