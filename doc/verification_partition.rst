@@ -34,8 +34,9 @@ The testbench is made of the modules below.
    ======================= =======================================================================
 
 The core clock takes its period from ``+period_ns``, and the ring clock runs
-at 4.0 ns from a phase that depends on the seed. Both resets are driven
-synchronously to their own clocks. All random choices come from one
+at 4.0 ns from a phase that depends on the seed. Both resets change on the
+falling edge of their own clock, so that the design and every checker see a
+new level first at the same rising edge. All random choices come from one
 generator per module, seeded from ``+seed``, so a run repeats exactly in
 Verilator and in the four-state simulator. Every run has a watchdog of
 400,000 core cycles and stops after 60 errors. A run ends with the line
@@ -135,7 +136,7 @@ The checks below run in every run.
    every accepted lookup gets exactly one fetch in its own      5.3         scoreboard
    lane, equal to the model's fetch (order free in a lane)
    a fetch stays valid and stable until it transfers            5.2         scoreboard
-   ``lkp_ready`` and every ``fch_valid`` low during core reset  3.2         scoreboard
+   ``lkp_ready`` and every ``fch_valid`` low during core reset  3.3         scoreboard
    (from its second cycle, because both come from registers)
    no unknown ``lkp_ready``, ``fch_valid``, ``miss_valid`` or   4.2         all
    ``ring_out_valid`` after reset
@@ -181,9 +182,12 @@ each, as the sign-off configuration lists them.
                              ``FIGURE lookups_per_clock`` and fails below ``LANES`` or on a
                              miss; then every lane looks up the same new line in each cycle:
                              prints ``FIGURE miss_requests_per_clock`` and fails below 0.99
-   ``latency``               single lookups with no contention: an L0 miss that hits in the   5.4
+   ``latency``               single lookups with no contention: an L0 miss that hits in the   5.4, 5.6
                              bank must give ``fch_valid`` 15 cycles after its transfer, a
-                             hit 8, and four hits in one cycle 8 each
+                             hit 8, and four hits in one cycle 8 each; then, for each tag
+                             bit and each of its values, every set filled with four lines
+                             and looked up in all lanes with lines that differ in that bit
+                             alone, which must all miss (HIT_COUNT unchanged)
    ``backpressure``          five random surfaces, random valid shares of 20 to 100% and      5.2
                              ready bursts of 10 to 90%, stalls of 50 to 300 cycles, mixed
                              DATA, WAIT and RETRY
@@ -198,9 +202,11 @@ each, as the sign-off configuration lists them.
    ``victim_same_cycle``     as ``r1`` with random lanes and offsets of 0 to 10 cycles        R1, 5.6
                              between the miss and the hits, stalls of 30 to 120 cycles, and
                              fills after a delayed notify in every fourth trial
-   ``park_full``             lane 0 parks 64 lookups on 15 held lines, and lanes 1 to 3       5.6
+   ``park_full``             one lane parks 64 lookups on 15 held lines, and the other lanes  5.6
                              miss a 16th line; ``lkp_ready`` must fall and 16 lines be
-                             requested; the 16th line is then filled alone, the rest later
+                             requested; the 16th line is then filled alone, the rest later;
+                             the full lane changes in each of the 4 trials, and two trials
+                             park the lines in a random order
    ``retry_wait_notify``     three random surfaces over many lines, so all 16 entries fill;   R3, R4, 8.4
                              1 to 4 bank entries, WAIT shares to 70%, resend RETRY to 70%,
                              notify delays to 200 cycles, spurious notifies, and a phase in
@@ -241,10 +247,11 @@ plusargs.
 7 Results
 =========
 
-Every run was built with Verilator 5.046 (``--binary --timing``) and run
-with its plusargs from the run list and ``+period_ns=0.6667``, on the
-partition RTL as it stood in the working tree when this section was
-written. The results are listed below. The fetch count includes the
+The figures below come from ``signoff run signoff/mau_tp.toml --only
+design,bench -j 2``, which built every run with Verilator 5.046
+(``--binary --timing``) and ran it with its plusargs from the run list and
+``+period_ns=0.6667``, on the partition RTL as it stood in the working tree
+when this section was written. The results are listed below. The fetch count includes the
 fetches made before a core reset.
 
 .. table:: Results in Verilator
@@ -252,20 +259,22 @@ fetches made before a core reset.
    ========================= ======== ======== ============== =========== =======
    Run                       Cycles   Fetches  Bank requests  Max latency Result
    ========================= ======== ======== ============== =========== =======
-   ``workload``              4,365    15,112   916            31          pass
-   ``latency``               2,675    81       25             15          pass
-   ``backpressure``          8,837    7,679    5,516          306         pass
-   ``merge``                 5,240    128      70             36          pass
-   ``r1``                    5,516    340      220            65          pass
-   ``victim_same_cycle``     10,255   571      439            120         pass
-   ``park_full``             2,237    284      128            442         pass
-   ``retry_wait_notify``     7,601    2,019    5,808          1,335       pass
-   ``flush``                 5,030    6,792    1,912          75          pass
-   ``ring``                  7,907    5,831    4,179          187         pass
-   ``resets``                22,652   7,279    2,563          100         pass
+   ``workload``              4,371    15,096   916            37          pass
+   ``latency``               18,566   8,017    7,961          39          pass
+   ``backpressure``          8,837    6,079    4,193          338         pass
+   ``merge``                 5,252    128      70             35          pass
+   ``r1``                    5,438    340      220            71          pass
+   ``victim_same_cycle``     10,357   565      442            122         pass
+   ``park_full``             2,219    284      128            454         pass
+   ``retry_wait_notify``     7,673    1,975    5,798          1,268       pass
+   ``flush``                 4,958    12,268   293            59          pass
+   ``ring``                  7,901    5,788    4,308          147         pass
+   ``resets``                23,097   8,534    2,714          166         pass
    ========================= ======== ======== ============== =========== =======
 
-The eleven runs took 0.9 s together. The ``workload`` run printed the
+The eleven runs took 0.9 s together. The fetch count of ``resets`` is
+larger than its lookup count because the lookup count restarts at each core
+reset. The ``workload`` run printed the
 figures below.
 
 .. table:: Workload figures
@@ -279,12 +288,69 @@ figures below.
    ============================ ======= ===============================================
 
 The same eleven runs also passed in the four-state simulator
-(``--seed`` equal to the run's seed), in 4.2 s together. Every run also passed
-with the seeds 100 to 139 in Verilator (440 runs). A lookup held valid
-across a core reset was taken within 3 cycles after the reset ended, which
-section 3.2 allows.
+(``--top mau_tp_tb --seed 1`` and the run's plusargs). A lookup held valid
+across a core reset was taken 2 cycles after the reset ended, which
+section 3.2 allows. The runs with the seeds 100 to 139 were not repeated
+after the changes of section 8.
 
-8 Limits of the testbench
+8 Mutants
+=========
+
+The mutant check was run with the command below. It builds the partition
+as Yosys reads it, with the clock gate as a latch model, and runs every run
+of the list against each drawn mutant.
+
+.. code-block:: none
+
+   signoff run signoff/mau_tp.toml --only mutants -j 6 --out build/tp_mutants/run
+
+A first run failed with no mutant on. In ``resets`` the core reset was
+driven with a nonblocking assignment from a task at the rising edge, and in
+that build the checkers read the new level at that edge while the netlist's
+flops read the old one. The scoreboard then took the next edge as the
+reset's second one and found ``fch_valid`` still high from the cycle before
+the reset. The fetch issuer itself clears ``fch_valid`` at the first edge
+that samples the reset, as section 3.3 requires. Both resets now change on
+the falling edge, which removes the race in every build. Three tests were
+then added or widened for the survivors of that run:
+
+* the tag alias phase of ``latency`` (compare and stored tag bits),
+* a rotating full lane and a random park order in ``park_full`` (park
+  slot entries and the reissue entry select of lanes 1 to 3),
+* level-0 sizes up to 2^24 and mip counts of 8 to 15 in a quarter of the
+  random descriptors (the mip offset terms of high levels).
+
+The results of the two runs are given below.
+
+.. table:: Mutant results
+
+   ===================== ================== ================== =========
+   Draw                  Before             After              Bar
+   ===================== ================== ================== =========
+   all (30)              23 caught, 76.7%   27 caught, 90.0%   85%
+   control logic (20)    20 caught, 100%    20 caught, 100%    70%
+   ===================== ================== ================== =========
+
+One mutant of the draw was replaced as proved equivalent. The three
+survivors of the second run are listed below.
+
+.. table:: Surviving mutants
+
+   ==== ============================================ ==================================================
+   No.  Change                                       Reason
+   ==== ============================================ ==================================================
+   9    stored tag bit 11 of set 14, way 3, stuck    the alias phase gives line bit 15 both values in
+        at 0 (``tp_l0_tags``)                        every set, but did not catch it; the way that
+                                                     each resident took was not observed
+   17   test enable of lane 2's clock gate stuck     ``test_mode`` reaches only the lanes' clock
+        at 0                                         gates, where it keeps an idle lane's clock
+                                                     running; no run raises it, and by reading of
+                                                     ``tp_lane`` no port changes with it
+   24   bit 0 of one term of lane 2's reissue entry  the random park order did not catch it; the slot
+        select inverted (``tp_park``)                of that term was not traced
+   ==== ============================================ ==================================================
+
+9 Limits of the testbench
 =========================
 
 The testbench does not start the design from a random state, which the

@@ -617,13 +617,16 @@ module mau_tp_tb;
   // Resets
   // ==========================================================================
 
+  // Both resets change at the falling edge. Driven at the rising edge from a
+  // task, the new level reached the checkers at that edge but the netlist's
+  // flops only at the next one in the mutant build.
   task automatic core_reset(input int cycles);
-    @(posedge core_clk);
+    @(negedge core_clk);
     core_rst_n <= 1'b0;
     core_epoch++;
     descriptors     = '0;
     alternate_valid = '0;
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(negedge core_clk);
     core_rst_n <= 1'b1;
   endtask
 
@@ -631,9 +634,9 @@ module mau_tp_tb;
   task automatic ring_reset(input int cycles);
     @(negedge ring_clk);
     ring_hold_until = ring_cycle + 1 + cycles;
-    @(posedge ring_clk);
+    @(negedge ring_clk);
     ring_rst_n <= 1'b0;
-    repeat (cycles) @(posedge ring_clk);
+    repeat (cycles) @(negedge ring_clk);
     ring_rst_n <= 1'b1;
   endtask
 
@@ -676,8 +679,10 @@ module mau_tp_tb;
     d.key_to_sector = {random_word(), random_word()};
     if (random_below(8) == 0)
       d.row_tiles = 11'(random_below(2048));
-    if (random_below(8) == 0)
-      d.mip_count = 4'(random_below(16));
+    if (random_below(4) == 0)
+      d.mip_count = 4'(random_range(8, 15));
+    if (random_below(4) == 0)
+      d.level0_tiles = 24'(random_word());
     return d;
   endfunction
 
@@ -901,7 +906,92 @@ module mau_tp_tb;
         if (last_latency[lane] != 8)
           fail($sformatf("lane %0d L0 hit beside three others took %0d cycles", lane, last_latency[lane]));
     end
+    run_tag_aliases();
     check_counters();
+  endtask
+
+  // Lines one tag bit apart from a full set of residents
+  function automatic descriptor_t alias_descriptor(input logic [34:0] meta_base);
+    descriptor_t d;
+    d = plain_descriptor(meta_base);
+    d.slice_tiles = 24'h8000;
+    return d;
+  endfunction
+
+  // Line meta_base + slice * 2^15 + 16 * tile_y + set. Bits 9 to 0 of tile_y
+  // are never all ones, which keeps tile_y below the clamp at 2047.
+  function automatic lookup_t alias_lookup(input int surface, input logic [25:0] low);
+    lookup_t lookup;
+    lookup.ticket  = 8'(random_below(256));
+    lookup.surface = 3'(surface);
+    lookup.mip     = 4'd0;
+    lookup.slice   = low[25:15];
+    lookup.block_x = {7'd0, low[3:0], 3'(random_below(8))};
+    lookup.block_y = {low[14:4], 3'(random_below(8))};
+    return lookup;
+  endfunction
+
+  // Every set is filled with four residents that hold the polarity in the bit
+  // under test, then the lanes look up lines that differ from a resident in
+  // that bit alone. All must miss, so the hit count must stay still.
+  task automatic run_tag_aliases();
+    logic [31:0] hits_before;
+    logic [31:0] misses_before;
+    logic [31:0] hits_after;
+    logic [31:0] misses_after;
+    logic [34:0] high;
+
+    read_counters(hits_before, misses_before);
+    for (int bit_index = 4; bit_index < 35; bit_index++) begin
+      if (bit_index == 4 || bit_index >= 26) begin
+        high = {9'(random_below(512)), 26'd0};
+        high[bit_index] = 1'b0;
+        write_descriptor(6, alias_descriptor(high));
+        if (bit_index >= 26)
+          high[bit_index] = 1'b1;
+        write_descriptor(7, alias_descriptor(high));
+      end
+
+      for (int polarity = 0; polarity < 2; polarity++) begin
+        logic [25:0] resident [16][4];
+        int          resident_surface;
+        int          alias_surface;
+        resident_surface = bit_index >= 26 && polarity == 1 ? 7 : 6;
+        alias_surface    = bit_index >= 26 && polarity == 0 ? 7 : 6;
+
+        for (int set = 0; set < 16; set++) begin
+          for (int way = 0; way < 4; way++) begin
+            logic [25:0] low;
+            logic        repeated;
+            do begin
+              low = {11'(random_below(2048)), 1'b0, 10'(random_below(1023)), 4'(set)};
+              if (bit_index < 26)
+                low[bit_index] = 1'(polarity);
+              repeated = 1'b0;
+              for (int other = 0; other < way; other++)
+                if (resident[set][other] == low)
+                  repeated = 1'b1;
+            end while (repeated);
+            resident[set][way] = low;
+            push_lookup(way, alias_lookup(resident_surface, low), 0);
+          end
+        end
+        wait_quiet(3000);
+
+        for (int set = 0; set < 16; set++)
+          for (int way = 0; way < 4; way++) begin
+            logic [25:0] low;
+            low = resident[set][way];
+            if (bit_index < 26)
+              low[bit_index] = !low[bit_index];
+            push_lookup((way + set + bit_index + polarity) % LANES, alias_lookup(alias_surface, low), 0);
+          end
+        wait_quiet(3000);
+      end
+    end
+    read_counters(hits_after, misses_after);
+    if (hits_after != hits_before)
+      fail($sformatf("%0d hits on lines one tag bit from a resident", hits_after - hits_before));
   endtask
 
   // Random valid and ready patterns over a mixed footprint
@@ -1062,7 +1152,7 @@ module mau_tp_tb;
     check_counters();
   endtask
 
-  // A lane's park buffer full of other lines while its own line is filled
+  // Each lane's park buffer in turn full of other lines while its own line is filled
   task automatic run_park_full();
     int          tile;
     logic [34:0] wanted;
@@ -1074,6 +1164,8 @@ module mau_tp_tb;
       longint unsigned start;
       longint unsigned requests_before;
       int              bank_load [8];
+      int              full_lane;
+      logic [14:0]     drawn;
 
       set_bank(0, 100, 0, 0, 6);
       hold_notifies  = 1'b1;
@@ -1092,15 +1184,34 @@ module mau_tp_tb;
         end
         tile++;
       end
-      wanted = 35'h2_0000 + 35'(tile);
-      start  = core_cycle + 4;
-      for (int lane = 1; lane < LANES; lane++)
-        push_lookup(lane, plain_lookup(0, tile, random_below(64)), start);
-      for (int index = 0; index < 64; index++)
-        push_lookup(0, plain_lookup(0, others[index % 15], random_below(64)), start + 1);
+
+      // Odd trials park the lines in a random order, so that the first slot
+      // of a list can lie anywhere and the low slots are reissued too. Every
+      // line still appears, the last slots taking the lines not yet drawn.
+      wanted    = 35'h2_0000 + 35'(tile);
+      start     = core_cycle + 4;
+      full_lane = (trial + 1) % LANES;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lane != full_lane)
+          push_lookup(lane, plain_lookup(0, tile, random_below(64)), start);
+      drawn = '0;
+      for (int index = 0; index < 64; index++) begin
+        int other;
+        if (trial % 2 == 0)
+          other = index % 15;
+        else if (64 - index > 15 - $countones(drawn))
+          other = random_below(15);
+        else begin
+          other = 0;
+          while (drawn[other])
+            other++;
+        end
+        drawn[other] = 1'b1;
+        push_lookup(full_lane, plain_lookup(0, others[other], random_below(64)), start + 1);
+      end
       for (int index = 0; index < 3; index++)
-        push_lookup(0, plain_lookup(0, tile, random_below(64)), start + 1);
-      push_lookup(0, plain_lookup(0, others[0], random_below(64)), start + 1);
+        push_lookup(full_lane, plain_lookup(0, tile, random_below(64)), start + 1);
+      push_lookup(full_lane, plain_lookup(0, others[0], random_below(64)), start + 1);
       tile++;
 
       wait_cycles(200 + 40 * trial);
@@ -1503,11 +1614,11 @@ module mau_tp_tb;
     // Initial resets at their minimum lengths
     fork
       begin
-        repeat (40) @(posedge core_clk);
+        repeat (40) @(negedge core_clk);
         core_rst_n <= 1'b1;
       end
       begin
-        repeat (10) @(posedge ring_clk);
+        repeat (10) @(negedge ring_clk);
         ring_rst_n <= 1'b1;
       end
     join
