@@ -26,16 +26,17 @@ The RTL units are listed below.
    Unit                  Module                       Count Function
    ===================== ============================ ===== =====================================
    Request relay         ``top_request_relay``        4     miss port register, bank decode
-   Return relay          ``top_return_relay``         4     AND-OR over the banks, response and
-                                                            notify register, request id delay
+   Return relay          ``top_return_relay``         4     take flags, AND-OR over the banks,
+                                                            response and notify register,
+                                                            request id delay
    Metadata bank         ``top_bank``                 8     pipeline, tag ways, line array,
                                                             clock gate
    Bank arbiter          ``top_bank_arbiter``         8     fill first, resends, round robin
    Bank miss table       ``top_bank_table``           8     entries, flush drain, tag clear,
                                                             response decision
    Bank pseudo-LRU       ``top_bank_plru``            8     3 bits a set, victim choice
-   L2 link               ``top_l2_link``              1     request arbiter and credits, fill
-                                                            routing, fill credits
+   L2 link               ``top_l2_link``              1     request arbiter and credits, request
+                                                            and fill stages, fill credits
    Reset unit            ``top_reset``                2     synchronizer and distribution
                                                             pipeline, one a domain
    ===================== ============================ ===== =====================================
@@ -61,8 +62,8 @@ each edge.
    3      compare register, line array     4 x 26-bit tag compare, hit-way encode, line
           samples set and way, table       address select, miss table line and set compare,
           compare register                 pseudo-LRU read
-   4      bank output register             response decision, miss table and pseudo-LRU
-                                           update, line array read data
+   4      bank output register, take       response decision, miss table and pseudo-LRU
+          flags in the return relays       update, line array read data
    5      return relay                     one-hot AND-OR over the eight banks
    6      partition fill register          wire to the partition
    ====== ================================ ==================================================
@@ -72,8 +73,7 @@ line array's address setup, so the response is decided in cycle 3 from the
 registered hit and hit way. The miss table compare is also made in cycle 2.
 An entry that the request in front allocates at edge 3 is matched by
 forwarding, and an entry freed at edge 3 drops out by its state in cycle 3.
-The pseudo-LRU bits of the set are read in the same way, with the touch of the
-request in front forwarded.
+The pseudo-LRU bits of the set are also read in cycle 2 (section 3.2).
 
 The run from a bank's output register to the return relay crosses most of the
 spine, so it carries only the AND-OR of section 4.
@@ -187,9 +187,11 @@ A way is free when no live entry holds it in the request's set. The victim
 follows the set's pseudo-LRU tree (bit 0 chooses the pair, bits 1 and 2 the
 way within each pair) and steps to the other side wherever the preferred side
 has no free way. A DATA response and an allocation touch the way, pointing the
-tree away from it. The touch is registered and written one cycle later, and
-the read of cycle 2 forwards both that pending write and the touch of the
-request in front. The tree bits are reset to zero with the core reset.
+tree away from it. The touch is registered and written one cycle later. The
+read of cycle 2 forwards that pending write. The touch of the request in
+front is decided late in its own cycle 3, so it is applied to the read bits
+in cycle 3 from the pending register, with the set compare registered in
+cycle 2. The tree bits are reset to zero with the core reset.
 
 The victim's old tag stays valid until the fill's grant, so a hit on it
 before then gets the old line.
@@ -198,13 +200,19 @@ before then gets the old line.
 ================
 
 Each bank's output register holds, for every partition, a response valid
-bit, the kind and the entry (zero unless WAIT), and a take bit for the DATA
-winner. It also holds the line read from the array and the notify (valid and
-entry). Since a partition's request names exactly one bank, exactly one bank
-drives each partition's bus in a cycle.
+bit, the kind and the entry (zero unless WAIT). It also holds the line read
+from the array and the notify (valid and entry). Since a partition's request
+names exactly one bank, exactly one bank drives each partition's bus in a
+cycle.
 
-The return relay forms the bus as an OR of the eight banks' fields, with the
-line ANDed with each bank's take bit. The request id does not travel to the
+Each return relay holds its own take flags for every bank, registered at
+edge 4 from the bank's DATA decision of cycle 3. That decision comes from
+registers alone (a granted plain request that hit, outside a clear), so it
+crosses the spine in a whole cycle. The relay keeps one copy of each flag
+for every 64-bit slice of the line, because the relay spreads along the
+partition's response pins. It forms the bus as an OR of the eight banks'
+fields, with each slice of a bank's line ANDed with the relay's flag for
+that bank and slice. The request id does not travel to the
 banks. It is delayed beside the partition from the request relay (edge 1) to
 the return relay (edge 5). The notify bank number is encoded from the one-hot
 notify valid bits.
@@ -221,12 +229,20 @@ the notify fields.
 5.1 Requests
 ------------
 
-A bank offers its lowest entry in REQUEST. The link chooses among the banks
-with an offer by round robin, one a clock, while the request credit count is
-not zero, and registers the one-hot grant. In the next cycle it registers the
-granted bank's line and ``{bank, entry}`` into the request port, and the bank
-moves the entry to FILL. The bank granted in one cycle is left out of the next
-choice, because its entry still shows REQUEST in that cycle.
+A bank offers its lowest entry in REQUEST. The link registers the eight
+offer flags beside its arbiter, and each bank registers the offered entry and
+its line at the same edge, so no table state reaches the grant or the request
+select within a cycle. The link chooses among the registered offers by round
+robin, one a clock, while the request credit count is not zero, and registers
+the one-hot grant. In the next cycle it registers the granted bank's
+registered line and ``{bank, entry}`` into a request stage beside the banks,
+and the bank moves that registered entry to FILL.
+The request port register at the die edge takes the stage one edge later, so
+``l2_req_valid`` is high in the third cycle after the choice. A bank is left
+out of the two choices after its grant, because its registered offer still
+shows the entry in REQUEST then. One bank can therefore be granted at most
+once in three cycles, while the link still sends one request a clock over
+several banks.
 
 The request credit count starts at zero, rises by one for each cycle of
 ``l2_req_credit`` (registered at the port), to at most 15, and falls by one at
@@ -237,12 +253,15 @@ distributed reset (section 6).
 5.2 Fills
 ---------
 
-``l2_fill_valid`` and the tag are registered at the port with the bank decoded
-to one-hot, and the data is registered twice, at the port and in a second
-stage that feeds all eight line arrays. In the cycle after the port register,
-the named bank takes the slot and checks the entry. A fill whose entry is not
-in FILL is discarded. Otherwise the tag is written at the next edge and the
-line one edge later from the second data stage.
+``l2_fill_valid``, the tag and the data are registered at the port, at the
+die edge. One edge later the valid is registered beside the banks with the
+bank decoded to one-hot, together with the entry (one copy a bank) and a
+middle data stage.
+In the cycle after that bank stage, the named bank takes the slot and checks
+the entry. A fill whose entry is not in FILL is discarded. Otherwise the tag
+is written at the next edge, and the line one edge later from a third data
+stage that feeds all eight line arrays. The run through the west channel
+thus has a whole cycle for every fill field.
 
 ``l2_fill_credit`` is a register. After the core reset it is high for 4
 cycles, and then for one cycle after each fill seen at the port outside reset,
@@ -263,6 +282,7 @@ synchronizer. The leaves are listed below.
    Domain         Leaves                                           Pin to unit
    ============== ================================================ =======================
    ``core_clk``   4 partitions, 8 banks, 4 relay pairs, L2 link    5 edges
+                  bank side, L2 port registers
    ``ring_clk``   4 partitions                                     5 edges
    ============== ================================================ =======================
 
@@ -322,22 +342,39 @@ synchronizer flip-flops stay off the chains.
 =================
 
 A trial synthesis of the top at the slow corner, with the partition as a
-black box and the project's synthesis script, gave the figures below.
+black box and the project's synthesis script, gave the figures below. The
+first column is the top as first built, and the second the top with the
+stages of sections 2 to 6.
 
 .. table:: Trial synthesis of the top
 
-   =========================== ==================================================
-   Figure                      Value
-   =========================== ==================================================
-   Cells                       33,777, with 40 macros and 8 clock gates
-   Registers                   8,343
-   Area                        29,403 um2, of which 24,423 um2 macros
-   SLVT share                  3.1%
-   Estimated slack at 667 ps   +3 ps (pseudo-LRU read in cycle 2, then arbiter
-                               to tag address in cycle 1)
-   =========================== ==================================================
+   =========================== ======================== ========================
+   Figure                      First build              With the added stages
+   =========================== ======================== ========================
+   Cells                       33,777                   34,152
+   Registers                   8,343                    9,083
+   Estimated slack at 667 ps   +3 ps                    +3 ps
+   =========================== ======================== ========================
 
-The slack is the synthesis estimate of wires and buffers and does not yet
-see the placed spine, so the cycle 1 path from the request relay across the
-spine to the tag address is the one to watch after placement. The memory
+Both builds hold 40 macros and 8 clock gates. The slack is the synthesis
+estimate of wires and buffers and does not see the placed spine. The memory
 figures rest on the macros' single timing view.
+
+The placed results of the two builds are listed below, at SS with
+placement parasitics and with the parasitics of the global routes. They come
+from ``make mau-place`` on the same partition views.
+
+.. table:: Placed timing of the top
+
+   ===================== ================ ================== ========
+   Build                 WNS, TNS (ps)    WNS, TNS (ps),     Overflow
+                         placed           global routes
+   ===================== ================ ================== ========
+   First build           -71.8, -1,445    -594.8, -33,546    840
+   With the added stages -6.5, -8         -222.5, -7,405     448
+   ===================== ================ ================== ========
+
+The placement repeats exactly for one netlist, but a small change of the
+netlist can move the placed WNS by over 200 ps, so a single row
+does not rank two builds closely. The worst paths on the global routes run
+through the crowded mouth of the west channel near (175.6, 160.7) um.

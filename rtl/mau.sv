@@ -66,11 +66,12 @@ module mau
 );
 
 
-  localparam int LEAF_TP    = 0;
-  localparam int LEAF_BANK  = LEAF_TP + PARTITIONS;
-  localparam int LEAF_RELAY = LEAF_BANK + BANKS;
-  localparam int LEAF_L2    = LEAF_RELAY + PARTITIONS;
-  localparam int CORE_LEAVES = LEAF_L2 + 1;
+  localparam int LEAF_TP      = 0;
+  localparam int LEAF_BANK    = LEAF_TP + PARTITIONS;
+  localparam int LEAF_RELAY   = LEAF_BANK + BANKS;
+  localparam int LEAF_L2      = LEAF_RELAY + PARTITIONS;
+  localparam int LEAF_L2_PORT = LEAF_L2 + 1;
+  localparam int CORE_LEAVES  = LEAF_L2_PORT + 1;
 
   logic [CORE_LEAVES-1:0]                             core_rst_n_leaf;
   logic [PARTITIONS-1:0]                              ring_rst_n_leaf;
@@ -105,7 +106,7 @@ module mau
   logic [BANKS-1:0][PARTITIONS-1:0]                   bank_rsp_valid;
   logic [BANKS-1:0][PARTITIONS-1:0][1:0]              bank_rsp_kind;
   logic [BANKS-1:0][PARTITIONS-1:0][1:0]              bank_rsp_entry;
-  logic [BANKS-1:0][PARTITIONS-1:0]                   bank_rsp_take;
+  logic [BANKS-1:0][PARTITIONS-1:0]                   bank_take_next;
   logic [BANKS-1:0][LINE_BITS-1:0]                    bank_rsp_data;
   logic [BANKS-1:0]                                   bank_ntf_valid;
   logic [BANKS-1:0][1:0]                              bank_ntf_entry;
@@ -114,7 +115,7 @@ module mau
   logic [PARTITIONS-1:0][BANKS-1:0]                   return_valid;
   logic [PARTITIONS-1:0][BANKS-1:0][1:0]              return_kind;
   logic [PARTITIONS-1:0][BANKS-1:0][1:0]              return_entry;
-  logic [PARTITIONS-1:0][BANKS-1:0]                   return_take;
+  logic [PARTITIONS-1:0][BANKS-1:0]                   return_take_next;
 
   // L2 link
   logic [BANKS-1:0]                                   offer_valid;
@@ -122,7 +123,7 @@ module mau
   logic [BANKS-1:0][LINE_W-1:0]                       offer_line;
   logic [BANKS-1:0]                                   offer_grant;
   logic [BANKS-1:0]                                   fill_valid;
-  logic [1:0]                                         fill_entry;
+  logic [BANKS-1:0][1:0]                              fill_entry;
   logic [LINE_BITS-1:0]                               fill_data;
 
   // Ring between the partitions
@@ -341,7 +342,7 @@ module mau
       assign return_valid[part][bank] = bank_rsp_valid[bank][part];
       assign return_kind[part][bank]  = bank_rsp_kind[bank][part];
       assign return_entry[part][bank] = bank_rsp_entry[bank][part];
-      assign return_take[part][bank]  = bank_rsp_take[bank][part];
+      assign return_take_next[part][bank] = bank_take_next[bank][part];
     end
 
     top_return_relay u_return (
@@ -349,10 +350,10 @@ module mau
       .rst_n          (core_rst_n_leaf[LEAF_RELAY + part]),
       .req_valid      (relay_valid[part]),
       .req_id         (relay_id[part]),
+      .bank_take_next (return_take_next[part]),
       .bank_rsp_valid (return_valid[part]),
       .bank_rsp_kind  (return_kind[part]),
       .bank_rsp_entry (return_entry[part]),
-      .bank_rsp_take  (return_take[part]),
       .bank_rsp_data  (bank_rsp_data),
       .bank_ntf_valid (bank_ntf_valid),
       .bank_ntf_entry (bank_ntf_entry),
@@ -388,16 +389,16 @@ module mau
       .req_flush   (relay_flush),
       .req_line    (relay_line),
       .fill_valid  (fill_valid[bank]),
-      .fill_entry  (fill_entry),
+      .fill_entry  (fill_entry[bank]),
       .fill_data   (fill_data),
       .offer_valid (offer_valid[bank]),
       .offer_entry (offer_entry[bank]),
       .offer_line  (offer_line[bank]),
       .offer_grant (offer_grant[bank]),
+      .take_next   (bank_take_next[bank]),
       .rsp_valid   (bank_rsp_valid[bank]),
       .rsp_kind    (bank_rsp_kind[bank]),
       .rsp_entry   (bank_rsp_entry[bank]),
-      .rsp_take    (bank_rsp_take[bank]),
       .rsp_data    (bank_rsp_data[bank]),
       .ntf_valid   (bank_ntf_valid[bank]),
       .ntf_entry   (bank_ntf_entry[bank])
@@ -412,6 +413,7 @@ module mau
   top_l2_link u_l2 (
     .core_clk       (core_clk),
     .rst_n          (core_rst_n_leaf[LEAF_L2]),
+    .port_rst_n     (core_rst_n_leaf[LEAF_L2_PORT]),
     .l2_req_valid   (l2_req_valid),
     .l2_req_addr    (l2_req_addr),
     .l2_req_tag     (l2_req_tag),

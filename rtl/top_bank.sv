@@ -26,11 +26,13 @@ module top_bank
   output logic [LINE_W-1:0]                   offer_line,
   input  logic                                offer_grant,
 
+  // DATA decision per partition, registered in the return relays
+  output logic [PARTITIONS-1:0]               take_next,
+
   // Bank output register, edge 4
   output logic [PARTITIONS-1:0]               rsp_valid,
   output logic [PARTITIONS-1:0][1:0]          rsp_kind,
   output logic [PARTITIONS-1:0][1:0]          rsp_entry,
-  output logic [PARTITIONS-1:0]               rsp_take,
   output logic [LINE_BITS-1:0]                rsp_data,
   output logic                                ntf_valid,
   output logic [1:0]                          ntf_entry
@@ -100,6 +102,7 @@ module top_bank
   // Decision, cycle 3
   logic [1:0]                         decide_kind;
   logic [1:0]                         decide_entry;
+  logic                               decide_data;
 
   // Clock gate
   logic                               busy;
@@ -299,11 +302,22 @@ module top_bank
     .s3_hit_way    (s3_hit_way),
     .decide_kind   (decide_kind),
     .decide_entry  (decide_entry),
+    .decide_data   (decide_data),
     .offer_valid   (offer_valid),
     .offer_entry   (offer_entry),
     .offer_line    (offer_line),
     .offer_grant   (offer_grant)
   );
+
+  // ==========================================================================
+  // Take flags, cycle 3
+  // ==========================================================================
+
+  always_comb begin
+    for (int part = 0; part < PARTITIONS; part++) begin
+      take_next[part] = decide_data & (s3_part == 2'(part));
+    end
+  end
 
   // ==========================================================================
   // Bank output register, edge 4
@@ -314,7 +328,6 @@ module top_bank
       rsp_valid <= '0;
       rsp_kind  <= '0;
       rsp_entry <= '0;
-      rsp_take  <= '0;
       ntf_valid <= 1'b0;
       ntf_entry <= '0;
     end else begin
@@ -323,12 +336,10 @@ module top_bank
           rsp_valid[part] <= 1'b1;
           rsp_kind[part]  <= decide_kind;
           rsp_entry[part] <= decide_kind == RSP_WAIT ? decide_entry : 2'd0;
-          rsp_take[part]  <= decide_kind == RSP_DATA;
         end else begin
           rsp_valid[part] <= s3_lose[part];
           rsp_kind[part]  <= s3_lose[part] ? RSP_RETRY : 2'd0;
           rsp_entry[part] <= '0;
-          rsp_take[part]  <= 1'b0;
         end
       end
       ntf_valid <= s3_fill;
@@ -345,6 +356,7 @@ module top_bank
   // ==========================================================================
 
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(clearing && fill_take));
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) decide_data == (decide_kind == RSP_DATA));
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(fill_valid && grant_any));
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) (grant & ~req_valid) == '0);

@@ -27,6 +27,8 @@ module top_bank_plru
   logic [1:0]                pending_way;
   logic [2:0]                read_next;
   logic [2:0]                current;
+  logic                      front_same_set;
+  logic [2:0]                current_touched;
   logic                      pair_free_low;
   logic                      pair_free_high;
   logic                      side;
@@ -61,8 +63,8 @@ module top_bank_plru
     end
   end
 
-  // The set is read in cycle 2, so it takes the pending write and then the
-  // touch of the request in front when they name the same set.
+  // The set is read in cycle 2 and takes the pending write when it names
+  // the same set.
   always_comb begin
     read_next = tree[read_set];
     if (pending && pending_set == read_set) begin
@@ -73,26 +75,34 @@ module top_bank_plru
         read_next[1] = ~pending_way[0];
       end
     end
-    if (touch && touch_set == read_set) begin
-      read_next[0] = ~touch_way[1];
-      if (touch_way[1]) begin
-        read_next[2] = ~touch_way[0];
-      end else begin
-        read_next[1] = ~touch_way[0];
-      end
-    end
   end
 
   always_ff @(posedge core_clk) begin
-    current <= read_next;
+    current        <= read_next;
+    front_same_set <= touch_set == read_set;
+  end
+
+  // The touch of the request in front is decided late in its cycle 3, so it
+  // is applied here in cycle 3 from the pending register, with the set
+  // compare made a cycle early.
+  always_comb begin
+    current_touched = current;
+    if (pending && front_same_set) begin
+      current_touched[0] = ~pending_way[1];
+      if (pending_way[1]) begin
+        current_touched[2] = ~pending_way[0];
+      end else begin
+        current_touched[1] = ~pending_way[0];
+      end
+    end
   end
 
   // Follow the tree, stepping past a side with no free way
   assign pair_free_low  = free_way[0] | free_way[1];
   assign pair_free_high = free_way[2] | free_way[3];
-  assign side     = current[0] ? pair_free_high : ~pair_free_low;
-  assign low_way  = current[1] ? free_way[1] : ~free_way[0];
-  assign high_way = current[2] ? free_way[3] : ~free_way[2];
+  assign side     = current_touched[0] ? pair_free_high : ~pair_free_low;
+  assign low_way  = current_touched[1] ? free_way[1] : ~free_way[0];
+  assign high_way = current_touched[2] ? free_way[3] : ~free_way[2];
   assign victim   = {side, side ? high_way : low_way};
 
 endmodule

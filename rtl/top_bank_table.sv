@@ -38,6 +38,7 @@ module top_bank_table
   input  logic [1:0]            s3_hit_way,
   output logic [1:0]            decide_kind,
   output logic [1:0]            decide_entry,
+  output logic                  decide_data,
 
   // Line request to the L2 link
   output logic                  offer_valid,
@@ -75,6 +76,7 @@ module top_bank_table
   logic [PARTITIONS-1:0]                           record_now;
 
   // Decision
+  logic [1:0]                                      request_entry;
   logic [PARTITIONS-1:0]                           part_bit;
   logic [BANK_ENTRIES-1:0]                         live;
   logic [BANK_ENTRIES-1:0]                         placed;
@@ -120,17 +122,24 @@ module top_bank_table
   // ==========================================================================
 
   always_comb begin
-    offer_valid = 1'b0;
-    offer_entry = '0;
+    offer_valid   = 1'b0;
+    request_entry = '0;
     for (int entry = BANK_ENTRIES - 1; entry >= 0; entry--) begin
       if (state[entry] == ENTRY_REQUEST) begin
-        offer_valid = 1'b1;
-        offer_entry = 2'(entry);
+        offer_valid   = 1'b1;
+        request_entry = 2'(entry);
       end
     end
   end
 
-  assign offer_line = line[offer_entry];
+  // The offered entry and its line are registered here, in step with the
+  // link's copy of the offer, so the link's request select starts from
+  // registers. The grant moves this registered entry, which the link keeps
+  // from being granted twice before it leaves REQUEST.
+  always_ff @(posedge core_clk) begin
+    offer_entry <= request_entry;
+    offer_line  <= line[request_entry];
+  end
 
   // ==========================================================================
   // Table compare, cycle 2
@@ -214,6 +223,9 @@ module top_bank_table
   // valid tags.
   assign clear_now = s3_clearing | clearing;
   assign serve     = s3_valid & ~s3_flush & ~clear_now;
+
+  // DATA from registers alone, for the return relays' take flags
+  assign decide_data = serve & s3_hit;
 
   always_comb begin
     decide_kind  = RSP_RETRY;
@@ -390,5 +402,6 @@ module top_bank_table
   end
 
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !(serve && s3_resend && !s3_hit));
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) !offer_grant || state[offer_entry] == ENTRY_REQUEST);
 
 endmodule

@@ -12,11 +12,13 @@ module top_return_relay
   input  logic                                req_valid,
   input  logic [MISS_ID_W-1:0]                req_id,
 
+  // DATA decision of each bank for this partition, cycle 3
+  input  logic [BANKS-1:0]                    bank_take_next,
+
   // Bank output registers, edge 4
   input  logic [BANKS-1:0]                    bank_rsp_valid,
   input  logic [BANKS-1:0][1:0]               bank_rsp_kind,
   input  logic [BANKS-1:0][1:0]               bank_rsp_entry,
-  input  logic [BANKS-1:0]                    bank_rsp_take,
   input  logic [BANKS-1:0][LINE_BITS-1:0]     bank_rsp_data,
   input  logic [BANKS-1:0]                    bank_ntf_valid,
   input  logic [BANKS-1:0][1:0]               bank_ntf_entry,
@@ -32,7 +34,11 @@ module top_return_relay
   output logic [1:0]                          ntf_entry
 );
 
-  logic [2:0][MISS_ID_W-1:0] id_delay;
+  localparam int SLICES  = 4;
+  localparam int SLICE_W = LINE_BITS / SLICES;
+
+  logic [2:0][MISS_ID_W-1:0]    id_delay;
+  logic [SLICES-1:0][BANKS-1:0] take;
   logic                      any_valid;
   logic [1:0]                any_kind;
   logic [1:0]                any_entry;
@@ -48,6 +54,17 @@ module top_return_relay
     id_delay[2] <= id_delay[1];
   end
 
+  // The take flags are registered here at edge 4, alongside the bank output
+  // registers. Each 64-bit slice of the line has its own copy, because the
+  // relay spreads along the partition's response pins.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      take <= '0;
+    end else begin
+      take <= {SLICES{bank_take_next}};
+    end
+  end
+
   // One-hot AND-OR over the banks
   always_comb begin
     any_valid     = 1'b0;
@@ -61,7 +78,10 @@ module top_return_relay
       any_valid     = any_valid | bank_rsp_valid[bank];
       any_kind      = any_kind | bank_rsp_kind[bank];
       any_entry     = any_entry | bank_rsp_entry[bank];
-      any_data      = any_data | (bank_rsp_data[bank] & {LINE_BITS{bank_rsp_take[bank]}});
+      for (int slice = 0; slice < SLICES; slice++) begin
+        any_data[slice*SLICE_W +: SLICE_W] = any_data[slice*SLICE_W +: SLICE_W]
+                                           | (bank_rsp_data[bank][slice*SLICE_W +: SLICE_W] & {SLICE_W{take[slice][bank]}});
+      end
       any_ntf       = any_ntf | bank_ntf_valid[bank];
       ntf_bank_code = ntf_bank_code | (BANK_W'(bank) & {BANK_W{bank_ntf_valid[bank]}});
       any_ntf_entry = any_ntf_entry | bank_ntf_entry[bank];
@@ -94,9 +114,9 @@ module top_return_relay
 
   // One bank drives the bus, and only for a request made 3 edges earlier
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) $onehot0(bank_rsp_valid));
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) $onehot0(bank_rsp_take));
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) $onehot0(take[0]));
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) $onehot0(bank_ntf_valid));
-  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) (bank_rsp_take & ~bank_rsp_valid) == '0);
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) (take[0] & ~bank_rsp_valid) == '0);
   assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1) any_valid == $past(req_valid, 3));
 
 endmodule
