@@ -163,3 +163,18 @@ designs/%.json: tb/%_tb.runs
 	  table = json.load(open(sys.argv[1])); \
 	  table["bench"]["plusargs"] = [line.strip() for line in open(sys.argv[2]) if line.strip() and not line.lstrip().startswith("#")]; \
 	  open(sys.argv[1], "w").write(json.dumps(table, indent=2) + "\n")' $@ $<
+
+# ----------------------------------------------------------------------------
+# Placed slack
+# ----------------------------------------------------------------------------
+
+.PHONY: slack-mau_tp slack-mau slack-fault
+
+slack-%: $(BUILD)/%/place.odb
+	$(PYTHON) checks/placed_slack.py $(BUILD)/$*/place_timing.rpt
+
+# The check must fail on a report with negative slack.
+slack-fault:
+	@if $(PYTHON) checks/placed_slack.py tests/cases/placed_slack_negative.rpt; then \
+	  echo "slack-fault: the check passed a negative slack" >&2; exit 1; \
+	else echo "slack-fault: the check failed the negative slack, as it must"; fi
