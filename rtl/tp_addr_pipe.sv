@@ -433,7 +433,7 @@ module tp_addr_pipe
   // Checks
   // ==========================================================================
 
-  unstored_bits_zero : assert property (@(posedge clk) disable iff (!rst_n)
+  unstored_bits_zero : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     s1_valid |-> (slice_carry[3:0] == '0) && (mip_carry[1:0] == '0) && !mip_sum[MIP_SUM_W-1]
               && (row_first[4:0] == '0) && (row_first[21:18] == '0) && !row_second[21]
               && (row_third[2:0] == '0));

@@ -102,8 +102,8 @@ module tp_fetch_issuer
   // Checks
   // ==========================================================================
 
-  skid_behind_output : assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> fch_valid);
+  skid_behind_output : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_valid |-> fch_valid);
 
-  no_take_when_full : assert property (@(posedge clk) disable iff (!rst_n) skid_valid |-> !in_ready);
+  no_take_when_full : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_valid |-> !in_ready);
 
 endmodule

@@ -60,7 +60,7 @@ module tp_l0_tags
   for (genvar set = 0; set < L0_SETS; set++) begin : g_set
     for (genvar first = 0; first < L0_WAYS; first++) begin : g_first
       for (genvar second = first + 1; second < L0_WAYS; second++) begin : g_second
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           tag_valid[set][first] && tag_valid[set][second] |-> tag_value[set][first] != tag_value[set][second])
           else $error("one line in two L0 ways");
       end

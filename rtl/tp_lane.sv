@@ -426,15 +426,15 @@ module tp_lane
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     push |-> !skid_valid)
     else $error("lookup taken with the skid register full");
 
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     pipe_valid[3] == addr_valid)
     else $error("address pipe occupancy lost");
 
-  assert property (@(posedge core_clk) disable iff (!rst_n)
+  assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     hit_effective |-> tag_valid[t_line[3:0]][t_way] && tag_value[t_line[3:0]][t_way] == t_line[LINE_W-1:4])
     else $error("registered hit on a way that lost its line");
 

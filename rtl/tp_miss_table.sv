@@ -89,6 +89,9 @@ module tp_miss_table
   logic   [MISS_ENTRIES-1:0]              spare_select;
   logic                                   again_found;
   logic   [MISS_ENTRIES-1:0]              again_select_unused;
+  logic   [MISS_ENTRIES-1:0]              resend_select_unused;
+  logic                                   resend_found;
+  logic   [MISS_ID_W-1:0]                 resend_id;
   logic   [MISS_ID_W-1:0]                 again_id;
   logic                                   new_found;
   logic   [MISS_ENTRIES-1:0]              new_select_unused;
@@ -215,9 +218,20 @@ module tp_miss_table
     .index  (new_id)
   );
 
+  // Resends go first. A resend frees a bank entry that other partitions
+  // wait on, so a retry stream of lower entries must never hold it back.
+  tp_first_set #(
+    .INDEX_W (MISS_ID_W)
+  ) u_pick_resend (
+    .bits   (pick_again & resend),
+    .found  (resend_found),
+    .select (resend_select_unused),
+    .index  (resend_id)
+  );
+
   assign pick_early       = again_found || new_found;
   assign pick_early_first = !again_found;
-  assign pick_early_id    = again_found ? again_id : new_id;
+  assign pick_early_id    = resend_found ? resend_id : (again_found ? again_id : new_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -417,18 +431,18 @@ module tp_miss_table
   // --------------------------------------------------------------------------
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_held
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       fill_valid && t_hit_held[lane] |-> t_address[lane] != fill_address)
       else $error("fill over a way held as a registered hit");
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     entry_rsp_valid |-> state[rsp_id_q] == SENT)
     else $error("response for an entry not sent");
 
   for (genvar first = 0; first < MISS_ENTRIES; first++) begin : g_unique
     for (genvar second = first + 1; second < MISS_ENTRIES; second++) begin : g_pair
-      assert property (@(posedge clk) disable iff (!rst_n)
+      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
         entry_matchable[first] && entry_matchable[second] |-> entry_line[first] != entry_line[second])
         else $error("two miss entries for one line");
     end

@@ -283,11 +283,11 @@ module tp_park
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pop |-> slot_valid[pop_slot] && slot_entry[pop_slot] == pop_entry && entry_parked[pop_entry])
     else $error("park pop of an empty slot or list");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     bypass_read |-> slot_valid[first_slot[early_id]] && slot_entry[first_slot[early_id]] == early_id)
     else $error("bypass read of a slot outside its entry's list");
 

@@ -122,7 +122,7 @@ module tp_response
   // Assertions
   // --------------------------------------------------------------------------
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     rsp_valid |-> sent_valid[DEPTH-2] && rsp_id == sent_id[DEPTH-2])
     else $error("response without a request five cycles before it");
 

@@ -427,10 +427,10 @@ module tp_ring_node
   // Checks
   // ==========================================================================
 
-  request_only_when_busy : assert property (@(posedge ring_clk) disable iff (!ring_rst_n) (request_line & ~busy) == 2'b00);
+  request_only_when_busy : assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1) (request_line & ~busy) == 2'b00);
 
-  one_slot_busy : assert property (@(posedge ring_clk) disable iff (!ring_rst_n) busy != 2'b11);
+  one_slot_busy : assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1) busy != 2'b11);
 
-  one_slot_performed : assert property (@(posedge core_clk) disable iff (!core_rst_n) perform != 2'b11);
+  one_slot_performed : assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1) perform != 2'b11);
 
 endmodule
