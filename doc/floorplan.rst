@@ -39,47 +39,73 @@ repairs of placement come on top, so a placed level reads more.
 2.2 Areas and sizes
 -------------------
 
-The areas of the synthesized netlists on which the outlines were fixed
-(``build/LEVEL/synth_area.rpt``) are listed below, with the core area that
-each level needs at 64%. Taps count as cells. The floorplan check measures
-the utilization again on every netlist (section 9).
+The areas of the synthesized netlists (``build/LEVEL/synth_area.rpt`` and
+``synth_cells.rpt``) are listed below, with the core area that each level
+needs at 64%. Macros are counted at their LEF outlines, and taps count as
+cells. The floorplan check measures the utilization again on every netlist
+(section 9).
 
 .. table:: Areas
 
    ========================== ============= =============== ========================
    Item                       Partition     Top (own)       Source
    ========================== ============= =============== ========================
-   Standard cells (um2)       10,374.8      4,222.6         synthesis
-   Macros (um2)               7,160.7       25,153.0        section 3 and 4.3
-   Taps (um2)                 105.5         196.6           floorplan
-   Core area at 64% (um2)     27,564        46,209          (cells + macros + taps)
-                                                            / 0.64
+   Standard cells (um2)       10,374.8      5,014.7         synthesis
+   Macros (um2)               7,160.7       25,153.0        section 3 and 4.4
+   Taps (um2)                 105.5         210.7           floorplan (7,225 at the
+                                                            top)
+   Own area (um2)             17,641.0      30,378.3        sum
+   Core area at 64% (um2)     27,564        47,466          own area / 0.64
    ========================== ============= =============== ========================
+
+The top's own cells are the synthesized total (105,553.9 um2) less the four
+partitions, the eight line arrays and the 32 tag ways at their timing-view
+areas (76,116.2, 22,015.1 and 2,407.9 um2). At the LEF outlines the macros
+take 8 x 33.25 x 84.00 + 32 x 14.63 x 6.00 = 25,153.0 um2.
 
 The partition's core follows from its area. Its height is set by the die:
 with a channel C between the two partitions of a side and a margin m of
 0.864 um between each partition and the die edge, a partition is
 (H - C - 2m) / 2 tall, and it is as wide as its core area then requires.
 
-The die is 3:2, and its size is set by the keep-out rather than by the top's
-area. The keep-out's west edge lies at 0.4 W - 19 um, and the west pair of
-partitions must end west of it, with a corridor between them for the L2
-port's wires (section 4.1). At the top's 64% the die would be 498 x 332 um,
-where the partitions (181 um wide) reach 1.7 um past the keep-out's west
-edge. The die is therefore grown until the corridor is at least 4 um wide,
-which gives the sizes of section 2.3. The top then starts at 58.6%, below
-the specification's 64%. Holding the top at 64% with a 4 um corridor would
-instead need the partition at 73.5%. Neither meets both starting
-utilizations with these netlists, and the floorplan check lists the top's
-figure as a miss.
-
 The partition's sides are whole sites (0.054 um) and rows (0.27 um), and they
 stand half a track pitch off the M4 and M5 grids (an odd multiple of
 0.024 um). Mirrored about either axis, every pin of the partition then still
-falls on one of the top's tracks. The die's sides follow the same rule, and
-the partitions' corners lie on whole track pitches.
+falls on one of the top's tracks. The die's sides follow the same rule, so
+the die height is an odd multiple of 1.08 um and its width an odd multiple
+of 0.216 um, and the partitions' corners lie on whole track pitches.
 
-2.3 Derived sizes
+2.3 Top outline
+---------------
+
+The L2 port's wires leave the west channel past the keep-out. The keep-out
+spans 0.55 H +- 19 um in y, while the channel lies at H / 2 +- C / 2, so it
+faces the upper part of the channel's mouth. The wires can only pass below
+the keep-out, in a gap G = 0.55 H - 19 - m - h tall, or turn in the corridor
+between the west partitions and the keep-out, K = 0.4 W - 19 - m - w wide.
+Both carry about 60 tracks a micron on the three layers of their direction.
+The channel must also hold the port's 305 pins on M4 and M6 at one track,
+which takes at least 8.5 um with the split of section 4.5.
+
+A top at 64% needs 47,466 um2 of free core. With the partitions' share of
+the core (about 4 x 28,620 um2) and the keep-out (1,444 um2) that is a core
+of about 163,400 um2, so a 3:2 die of about 500.4 x 333.6 um whatever the
+partition's aspect. On that die K + G = 1.15 H - 38 - 2m - (w + h), about
+343.9 - (w + h) um. A partition of 27,605 um2 of core has w + h of at least
+341 um, and the channel of 8.5 um or more limits its height to 161.7 um,
+which makes it 179.7 um wide. The corridor and the gap then come to 0.6 and
+1.9 um, room for about 150 wires, against the port's 305 and the response
+and ring wires of ``u_tp0`` that face the keep-out. No outline holds 64% at
+both levels with a routable west channel.
+
+With the partition as hardened (178.200 x 163.080 um) the height takes one
+of these values: 335.88 um leaves a channel of 7.99 um, whose 285 tracks of
+M4 and M6 cannot hold the 305 pins, and 340.20 um a channel of 12.31 um,
+over the limit. The die is therefore 506.952 x 338.040 um, with 4.717 um of
+corridor and 2.978 um of gap, and the top starts at 58.6%. The floorplan
+check lists this figure as a miss of the specification's starting 64%.
+
+2.4 Derived sizes
 -----------------
 
 The sizes that follow from these rules are listed below.
@@ -92,14 +118,16 @@ The sizes that follow from these rules are listed below.
    Partition (W x H)              178.200 x 163.080 um core 173.88 x 158.76 um, 64.4% with
                                                        taps at the floorplan
    Partition core margin          2.16 um              8 rows, 40 sites
-   Die (W x H)                    506.952 x 338.040 um 3:2, keep-out corridor of 4 um
+   Die (W x H)                    506.952 x 338.040 um 3:2, the only height with a channel
+                                                       of 8.5 to 12 um (section 2.3)
    Partition margin m             0.864 um             room for the top's pin and a straight
                                                        wire to the partition's pin
    Channel, west and east         10.152 um            H - 2 x 163.080 - 2m
    Spine width                    148.824 um           W - 2 x 178.200 - 2m
    Corridor to the keep-out       4.717 um             0.4 W - 19 - (m + 178.200)
-   Top utilization at the start   58.6%                own area over the core less the
-                                                       partitions and the keep-out
+   Gap below the keep-out         2.978 um             0.55 H - 19 - (m + 163.080)
+   Top utilization at the start   58.6%                30,378 um2 over 51,813 um2 of core
+                                                       less the partitions and the keep-out
    ============================== ==================== ======================================
 
 3 Partition floorplan
@@ -195,28 +223,54 @@ The channels between ``u_tp0`` and ``u_tp2`` and between ``u_tp1`` and
 channel carries the L2 port alone and the east channel the ring and the
 clock, reset and test ports. Both carry a soft placement blockage, so the
 placer's bulk stays in the spine while port buffers and repeaters may stand
-in them. The strip between the west channel's mouth and the keep-out has
-no rows.
+in them.
 
-The L2 registers that face only the port (the fill line's port register,
-the request outputs and the credits, 299 flops) stand in a fence of 36 um
-at the die-edge end of the west channel, with the port's buffers. Their
-port paths have 45% of the period and the paths to the banks a whole
-period, so the long run through the channel falls on the latter. The fill's
-valid and entry registers stay outside, since the banks use them within the
-next cycle.
+The L2 port registers (the fill's valid, tag and data port registers, the
+request outputs and the credits, 305 flops) stand in a fence of 36 um at
+the die-edge end of the west channel. The port's buffers, and the inverters
+in a plain chain between a pin and its register, join them there after the
+ports are buffered. Their port paths have 45% of the period and the paths
+into the spine a whole period, so the long run through the channel falls on
+the latter.
 
-4.2 West channel route
+4.2 West channel mouth
 ----------------------
+
+The keep-out faces the channel's mouth above y = 166.922 um, so the L2
+wires leave the channel through the gap of 2.978 um below the keep-out or
+turn in the corridor of 4.717 um beside it (section 2.3). The corridor
+also carries the ring hops into and out of ``u_tp0`` and the response pins
+of ``u_tp0`` that face the keep-out. The floorplan keeps these ways clear
+as listed below.
+
+.. table:: West channel mouth
+
+   ============================== ==================================================
+   Item                           Setting
+   ============================== ==================================================
+   Corridor (179.064 to 183.781   no rows, and no M5 or M6 straps, from the channel
+   um in x)                       to the keep-out's north edge
+   Corner of ``u_tp2``            no rows in the 6 um beside the partition for 20 um
+                                  below the channel, where the ring and response pins
+                                  of ``u_tp2`` and the corridor's wires meet
+   Fill middle stage              two fences of 14 um beside the keep-out, 6 um clear
+                                  of it and of the corridor: bits 0 to 127 north of
+                                  it, bits 128 to 255 south
+   ============================== ==================================================
+
+The fill data pins run from bit 0 at the channel's top to bit 255 near its
+bottom, so the upper wires turn north and the lower ones pass below the
+keep-out or turn south, and the two groups do not cross. Fenced this way,
+the fill line's wires split between the two ways round the keep-out
+instead of all crowding below it.
 
 The west channel's global route is judged at the floorplan, after a trial
 placement by wire length (``make mau-channel``). The channel runs from the
-west die edge to the keep-out's west edge, over the channel's height. On
-the layout of section 7 it shows 11 congested gcells there, each short of 1
-to 3 tracks, all at the channel's mouth: in the gcells along the
-keep-out's west edge and at the corner of ``u_tp2``, which those edges
-cover in part. The check therefore fails. The placed top's own global route
-shows 66 such gcells in the channel and 534 on the whole die.
+west die edge to the keep-out's west edge, over the channel's height, and
+the target fails on any congested gcell there. Before these settings the
+route showed 15 congested gcells, each short of 1 to 3 tracks, at the
+channel's mouth along the keep-out's west edge. With them it shows none
+(section 7).
 
 4.3 Keep-out
 ------------
@@ -411,11 +465,13 @@ clock tree is built. Ports are buffered at both levels, but for the TP ports
 of the top (section 4.5). After placement a global route reports the
 congestion.
 
-The placed results are listed below. They come from
-``make THREADS=8 mau_tp-place mau-place`` on the first full netlists, and the
-figures are those of ``build/LEVEL/place_timing.rpt`` (placement
+The placed results are listed below. The partition's come from
+``make THREADS=8 mau_tp-place`` on its first full netlist. The top's come
+from ``make THREADS=6 mau-channel mau-place`` on the netlist with the added
+stages of the L2 link and the return relays, with the settings of section
+4.2. The figures are those of ``build/LEVEL/place_timing.rpt`` (placement
 parasitics) and ``place_timing_routed.rpt`` (parasitics of the global
-routes), and of the global route's congestion report.
+routes), and the total overflow of the global route's congestion report.
 
 .. table:: Placement results
 
@@ -424,48 +480,36 @@ routes), and of the global route's congestion report.
               placed              global routes       (tracks)  placed
    ========== =================== =================== ========= =========== =====
    ``mau_tp`` +27.1, 0            +4.2, 0             0         70.0%       15.9%
-   ``mau``    -71.8, -1,445       -594.8, -33,546     840       67.5%       19.3%
+   ``mau``    +48.7, 0            -381.6, -15,761     179       67.7%       21.6%
    ========== =================== =================== ========= =========== =====
 
 The partition meets the period. Its cell count grew from 76,008 to 82,880
 with the port buffers, taps and repairs.
 
-The top misses by 72 ps at placement, beyond the 5% (33 ps) aimed at, and
-by 595 ps on the global routes, whose overflow makes long detours. Its
-failing paths at placement are listed below, with their cause.
+The top meets the period at placement. On the global routes it misses by
+382 ps, and the overflow left is at the corner of ``u_tp2`` below the west
+channel's mouth. The failing paths on the global routes are listed below.
 
-.. table:: Failing paths of the top at placement
+.. table:: Failing paths of the top on the global routes
 
    ============================================== ======= =====================================
    Endpoints                                      Worst   Cause
    ============================================== ======= =====================================
-   ``u_l2.fill_valid``, ``u_l2.fill_entry``       -72 ps  RTL: the port register feeds the
-                                                          banks in the next cycle, so it
-                                                          stands in the spine and its port
-                                                          path crosses the 178 um channel
-                                                          within 45% of the period
-   ``u_l2.grant``                                 -61 ps  floorplan: the arbiter over eight
-                                                          banks' offers stands at the mouth,
-                                                          far from the north row
-   ``u_tp0/rsp_data``                             -57 ps  RTL: each relay gathers all eight
-   ``gen_port[].u_return.rsp_data``               -21 ps  banks' lines, selected by the bank's
-                                                          take flag, which fans out to 256
-                                                          gates across the spine, and the
-                                                          partition's response budget leaves
-                                                          the relay little of the cycle
-   bank line array ``addr_in``, ``wd_in``         -56 ps  floorplan: the set and the fill line
-                                                          reach the far banks' pins
-   ``u_l2.l2_req_addr`` (24 endpoints)            -38 ps  floorplan and RTL: the request's
-                                                          output register stands in the
-                                                          fence at the die edge, and the
-                                                          eight-bank select before it comes
-                                                          from the spine in the same cycle
-   ``u_plru.current``, ``u_l2.pointer``           -35 ps  logic depth and spread in the banks'
-                                                          replacement and the L2 arbiter
+   ``u_l2.fill_data_middle`` (from the port       -382 ps the run from the die edge round the
+   register)                                              keep-out to the middle stage's
+                                                          fences, about 250 um, with the
+                                                          detours of the mouth
+   ``u_tp0`` response pins (from                  -240 ps the relay gathers all eight banks'
+   ``gen_port[0].u_return.rsp_data``)                     lines, and the partition's budget
+                                                          leaves it about 410 ps
+   ``u_l2.request_line`` (from a bank's table)    -229 ps bank 5 in the north row to the
+                                                          request stage near the mouth
+   ``gen_port[0].u_return.rsp_data`` (from its    -196 ps the take flags' spread over the
+   take flags)                                            relay's 256 bits
    ============================================== ======= =====================================
 
 The placement varies by some 50 ps between runs that differ only in small
-settings, so a single figure of the top is not to be trusted within that.
+settings, and the global-route figures by up to 250 ps, so a single figure of the top is not to be trusted within that.
 
 8 Make targets
 ==============
@@ -560,9 +604,10 @@ The check's results on the layouts of section 7 are listed below.
    ``mau_tp`` floorplan    all items pass, utilization 64.4%
    ``mau_tp`` place        all items pass, 8 chains (7 x 1,890 or 1,891 flops and
                            211), 13,444 registers on them
-   ``mau``    floorplan    utilization 58.6% misses the 64% start (section 2.2),
+   ``mau``    floorplan    utilization 58.6% misses the 64% start (section 2.3),
                            all other items pass
-   ``mau``    place        all items pass, 8 chains, 8,343 registers on them
+   ``mau``    place        all items pass, utilization 67.7%, 8 chains, 8,684
+                           registers on them
    ========== ============ =========================================================
 
 The fault test passes: the check fails with exactly one instance in the

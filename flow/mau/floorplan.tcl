@@ -81,24 +81,55 @@ set channel_high $upper
 create_blockage -soft -region [list [expr {$core_margin + $l2_fence_length}] $channel_low $spine_west $channel_high]
 create_blockage -soft -region [list $spine_east $channel_low [expr {$die_width - $core_margin}] $channel_high]
 
-# The L2 port registers that face only the port stand at the die-edge end
-# of the west channel, in a fence: the fill line's port register, the
-# request outputs and the credits. Their port paths have 45% of the period,
-# and the paths between them and the banks a whole period, so the long run
-# through the channel goes to the latter. The fill's valid and entry
-# registers stay out, since the banks use them within the next cycle.
+# The L2 port registers stand at the die-edge end of the west channel, in a
+# fence: the fill's port registers (valid, tag, data), the request outputs
+# and the credits. Their port paths have 45% of the period, and the paths
+# between them and the spine a whole period, so the long run through the
+# channel goes to the latter.
 set fence [odb::dbRegion_create $block l2_port]
 odb::dbBox_create $fence [expr {int($core_margin * $dbu)}] [expr {int(ceil($channel_low * $dbu))}] \
   [expr {int(($core_margin + $l2_fence_length) * $dbu)}] [expr {int($channel_high * $dbu)}]
 $fence setRegionType INCLUSIVE
 set members [odb::dbGroup_create $fence l2_port]
 foreach inst [$block getInsts] {
-  if {[regexp {^u_l2\.(fill_data_port|l2_req_|l2_fill_credit|credit_in)} [$inst getName]]} {
+  if {[regexp {^u_l2\.(fill_(data|tag|valid)_port|l2_req_|l2_fill_credit|credit_in)} [$inst getName]]} {
     $members addInst $inst
   }
 }
 puts "l2 fence: [llength [$members getInsts]] instances"
-cut_rows_in [list $spine_west $channel_low [lindex $keepout 0] [lindex $keepout 3]]
+
+# The keep-out faces 7 of the channel's 10 um at its mouth, so the fill
+# line's 256 wires must leave through the 3 um below the keep-out and the
+# corridor beside it. Its middle stage is fenced in two bands beside the
+# keep-out, the upper pins' bits to the north and the rest to the south, so
+# that the wires split between the two ways round it without crossing.
+lassign $keepout keepout_west keepout_south keepout_east keepout_north
+set middle_west [expr {$spine_west + $l2_middle_gap}]
+set bands [list \
+  l2_middle_north [list $middle_west [expr {$keepout_north + $l2_middle_gap}] \
+                     $keepout_east [expr {$keepout_north + $l2_middle_gap + $l2_middle_depth}]] \
+  l2_middle_south [list $middle_west [expr {$keepout_south - $l2_middle_gap - $l2_middle_depth}] \
+                     $keepout_east [expr {$keepout_south - $l2_middle_gap}]]]
+foreach {name box} $bands {
+  set region [odb::dbRegion_create $block $name]
+  lassign [lmap value $box {expr {int(round($value * $dbu))}}] x0 y0 x1 y1
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  $region setRegionType INCLUSIVE
+  set band($name) [odb::dbGroup_create $region $name]
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_l2\.fill_data_middle\\?\[([0-9]+)\\?\]} [$inst getName] -> bit]} {
+    $band([expr {$bit < $l2_middle_north_bits ? "l2_middle_north" : "l2_middle_south"}]) addInst $inst
+  }
+}
+puts "l2 middle: [llength [$band(l2_middle_north) getInsts]] north, [llength [$band(l2_middle_south) getInsts]] south"
+
+set corridor [list $spine_west $channel_low $keepout_west $keepout_north]
+cut_rows_in $corridor
+
+# The corner of u_tp2 below the mouth takes its ring and response pins and
+# the corridor's wires turning south, so cells are kept out of it.
+cut_rows_in [list $spine_west [expr {$keepout_south - 20.0}] $middle_west $channel_low]
 
 # ----------------------------------------------------------------------------
 # Banks
@@ -286,7 +317,20 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name memories -macro -default -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid memories -layers {M4 M5}
 
+# The corridor holds no rows, so straps there would feed nothing and only
+# take the tracks that the L2 wires turn in. Obstructions keep pdngen's M5
+# and M6 out of it and are removed once the grid is built.
+lassign [lmap value $corridor {expr {int(round($value * $dbu))}}] x0 y0 x1 y1
+set strap_gaps {}
+foreach layer {M5 M6} {
+  lappend strap_gaps [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+}
+
 pdngen
+
+foreach gap $strap_gaps {
+  odb::dbObstruction_destroy $gap
+}
 
 # ----------------------------------------------------------------------------
 # Bumps

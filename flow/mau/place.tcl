@@ -40,17 +40,33 @@ stitch_domain ring_clk $scan_ring_chains $scan_band
 
 buffer_ports
 
-# The L2 port's buffers join its registers in their fence at the die edge.
+# The L2 port's buffers, and the inverters in a plain chain between a pin
+# and its register, join the register in its fence at the die edge. Left
+# out, an inverter on the register's output stands in the spine, and the
+# port path crosses the channel twice.
 set fence [[ord::get_db_block] findGroup l2_port]
+set nets {}
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[string match l2_* [$bterm getName]]} {
-    foreach iterm [[$bterm getNet] getITerms] {
-      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        $fence addInst [$iterm getInst]
+    lappend nets [$bterm getNet]
+  }
+}
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+      $fence addInst $inst
+      foreach pin [$inst getITerms] {
+        set next [$pin getNet]
+        if {$next ne "NULL" && $next ne $net && [llength [$next getITerms]] == 2} {
+          lappend nets $next
+        }
       }
     }
   }
 }
+puts "l2 fence: [llength [$fence getInsts]] instances"
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

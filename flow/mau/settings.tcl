@@ -42,6 +42,12 @@ set pin_sides {
 set l2_pin_layers     {M4 M6}
 set l2_fence_length   36.0
 
+# Bands of the fill line's middle stage beside the keep-out: clearance
+# from the keep-out and the corridor, depth, and the bits that go north.
+set l2_middle_gap        6.0
+set l2_middle_depth      14.0
+set l2_middle_north_bits 128
+
 # Thermal sensor keep-out: centre as shares of the die, side, halo.
 set keepout_centre    {0.40 0.55}
 set keepout_side      30.0
