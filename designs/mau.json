@@ -44,7 +44,19 @@
       "tb/mau_tb.sv"
     ],
     "inc": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=bank_conflict +seed=3",
+      "+test=wait_notify +seed=4",
+      "+test=flood +seed=2",
+      "+test=fill_race +seed=6",
+      "+test=reset_first_access +seed=7",
+      "+test=core_reset_l2 +seed=8",
+      "+test=flush +seed=9",
+      "+test=ring +seed=10",
+      "+test=resets +seed=11"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/mau_ref_pkg.sv",

@@ -1,0 +1,310 @@
+..
+   ===========================================================================
+   verification_top.rst : top-level testbench plan and results
+   ===========================================================================
+
+##########################
+Top testbench (``mau_tb``)
+##########################
+
+1 Design
+========
+
+The top testbench checks ``mau`` at its ports against the Gembloux-MAU
+interface specification alone. It places the design once, as ``dut``, with
+no parameter override, and models every neighbour: the four texture
+processors on the lookup and fetch ports, the L2 fabric on the west edge and
+the ring master on the east edge. Expected values come from the reference
+model ``mau_ref_pkg``. The testbench never reaches inside the design.
+
+The testbench is made of the modules below.
+
+.. table:: Testbench modules
+
+   ==================== ==========================================================================
+   Module               Function
+   ==================== ==========================================================================
+   ``mau_tb``           clocks, resets, descriptor copies, line and lookup choice, the runs and
+                        their figures, the check that every L2 request was needed by a lookup
+   ``top_bench_tp``     one per processor: lookup driver, ``fch_ready``, scoreboard of every
+                        lane, latency capture and the per-lookup progress watchdog
+   ``top_bench_fabric`` L2 fabric on the credit link, with its line content and link checks
+   ``top_bench_ring``   ring master with automatic repeat, and the check of every ring word
+   ==================== ==========================================================================
+
+The core clock takes its period from ``+period_ns``. The ring clock runs at
+4.0 ns from a phase that depends on the seed, because the two clocks are
+asynchronous. Both resets are driven asynchronously, at a random point
+within a clock cycle, and are held for a whole number of periods of their
+own clock. Every module draws its random choices from its own generator,
+seeded from ``+seed``, so a run repeats exactly in either simulator. A run
+has a watchdog of 200,000 core cycles, stops after 60 errors, and ends with
+``BENCH PASS`` or with ``BENCH FAIL`` after the ``ERROR`` lines, each of
+which names its core or ring cycle.
+
+Loop bounds in ``mau_tb`` and ``top_bench_tp`` are variables and a few model
+functions are called through single wrappers. Without this the simulator
+that sign-off uses unrolls and copies the runs into one C++ function of over
+100 MB, which does not compile in 15 minutes. The build now takes about one
+minute with the RTL.
+
+2 Neighbour models
+==================
+
+2.1 Texture processors
+----------------------
+
+Each lane has its own queue of lookups. A lane presents the next lookup with
+a set probability and holds ``lkp_valid`` and the bundle until the transfer,
+as section 5.2 requires. A lookup takes a ticket that is not in use in its
+lane, counting on from the last one, so a fetch always names one lookup.
+Runs aim at chosen lines through surface 1, a plain surface (no pipe XOR,
+one mip level, 2047 tiles a row), in which tile (*x*, *y*) reads line
+``meta_base + 2047 y + x``. Surface 0 covers a 4 x 4 tile working set of 16
+consecutive lines, one in each L0 set. Surfaces 2 to 7 carry random
+descriptors, four of them small enough to give L0 hits. Descriptor words are
+written with noise in their unused bits, which the design must ignore.
+
+At acceptance the scoreboard computes the expected fetch from the
+descriptor in force and the line content. Where two outcomes are allowed
+(memory changed while the lookup is in flight, or a ring reset during a
+descriptor write), it keeps both. ``fch_ready`` is high in a set share of
+cycles.
+
+2.2 L2 fabric
+-------------
+
+The fabric follows section 9. After the core reset ends it returns its
+request credits (3 or 15, by run) one per cycle from the first cycle, and
+one more for each request it takes, 1 to 6 cycles later. It answers every
+request with one fill after a random delay, in random order among those
+due, and sends a fill only while it holds a fill credit. In a core reset it
+drops every request, fill and credit in flight and restarts its counts. The
+``core_reset_l2`` run also sends stray credits and fills with random tags
+and data during the reset, which the design must discard. The fill data is
+``line_content(line, generation)``. A run changes memory by raising the
+generation. A run can hold back the fill of one line until it releases it,
+and can hold back returned credits.
+
+2.3 Ring master
+---------------
+
+The ring master sends one word per ring cycle. A managed request is
+repeated after REFUSED or after its slot was lost in a ring reset, and a
+WRITE or FLUSH waits 5 ring cycles after the last one sent to its node. A raw
+request is sent once and its status returned. The master also sends
+bubbles, requests with hop 4 to 7 and response words. A descriptor copy is
+updated only when all eight words of a surface have been answered OK.
+
+3 Checks
+========
+
+The checks below run in every run.
+
+.. table:: Checks
+
+   ============================================================== ========= ================
+   Check                                                          Section   Module
+   ============================================================== ========= ================
+   every accepted lookup gets exactly one fetch, in its own lane  5.3       ``top_bench_tp``
+   and partition, equal to the model's fetch (order free)
+   a fetch stays valid and stable until it transfers              5.2       ``top_bench_tp``
+   no fetch for a ticket that no lookup waits on, so none         3.2, 5.3  ``top_bench_tp``
+   survives a core reset and none is duplicated
+   every lookup has its fetch within the progress limit (6,000    5.3       ``top_bench_tp``
+   cycles, 2,000 for the waiter of ``flood`` and 1,500 in
+   ``wait_notify``)
+   ``lkp_ready`` and ``fch_valid`` low in core reset, from 8      3.2       ``top_bench_tp``
+   cycles after ``core_rst_n`` falls, and never unknown outside
+   it
+   ``l2_req_valid`` only with a request credit, and                9         ``top_bench_fabric``
+   ``l2_req_valid`` and ``l2_fill_credit`` low in reset
+   ``l2_req_tag[4:2]`` is the bank of ``l2_req_addr``             8.2, 9    ``top_bench_fabric``
+   no tag or line requested again before its fill                 8.4, 9    ``top_bench_fabric``
+   at most 4 fill credits held back, one in the cycle after       9         ``top_bench_fabric``
+   each fill once the first four have come, all 4 back at rest
+   every L2 request is a line that some accepted lookup needed    5.5, 9    ``mau_tb``
+   a word leaves 4 ring cycles after it enters: a bubble as a     6.1       ``top_bench_ring``
+   bubble, hop 4 to 7 less 4, a response word unchanged, a
+   request as its response with hop 0 and other fields kept
+   ERROR exactly for an undefined op or address                   6.2, 6.4  ``top_bench_ring``
+   a word entered in the first ring cycle after a ring reset is   3.3       ``top_bench_ring``
+   served (slots that overlap the reset are not judged)
+   HIT_COUNT + MISS_COUNT equal the lookups since reset, and      6.4       ``mau_tb``
+   MISS_COUNT is at least the number of first lookups of a line
+   since reset or flush; STATUS as expected
+   ============================================================== ========= ================
+
+4 Runs
+======
+
+The runs below are listed in ``tb/mau_tb.runs``, one line of plusargs each,
+as the sign-off configuration lists them. Every run starts with both resets
+from power-up and writes all eight descriptors of all four partitions.
+
+.. table:: Runs
+
+   ====================== ====================================================================== ============
+   Run                    Drives and checks                                                      Findings
+   ====================== ====================================================================== ============
+   ``workload``           latency from every partition to every bank; 16 lines warmed, then      R8
+                          every lane of every partition valid in every cycle for 1,324 cycles;
+                          960 lines brought into the banks, then each partition takes a new
+                          line in all four lanes every clock, the four partitions in four
+                          different banks; prints the three figures of section 5
+   ``latency``            for every partition, bank and lane, one lookup that misses in L0 and   5.4
+                          hits in the bank, alone in the design: ``fch_valid`` must come 15
+                          cycles after the transfer; the same line again must come after 8
+   ``bank_conflict``      eight rounds of four partitions on one bank in one cycle, exactly one  8.5
+                          served in 15 cycles; eight rounds on four banks, all four in 15;
+                          a held fill with new requests from the other three partitions at
+                          offsets of -14 to +14 cycles from the fill: the waiter's fetch must
+                          come a fixed number of cycles after the fill, so its resend wins
+   ``wait_notify``        all partitions miss one line together (WAIT and wait mask); a second   R3
+                          and a third partition miss a held line 30 cycles before to 10 cycles
+                          after its fill, which covers the cycle of the fill's grant;
+                          shared random traffic with 70% valid, 80% ready and fills after 2 to
+                          50 cycles
+   ``flood``              three partitions send 64 new lines each to one bank with fills after   R4
+                          20 to 40 cycles, so the bank's miss table stays full; the fourth joins
+                          lines that wait for their fills, 16 times, with a 2,000-cycle
+                          progress limit
+   ``fill_race``          25 rounds: four lines fill one bank set, a fifth takes a victim way    R5
+                          and its fill is held; two other partitions read the four old lines
+                          from 16 cycles before to 8 cycles after the fill
+   ``reset_first_access`` core reset in mid-traffic with memory changed, lookups waiting at its  R6
+                          end (cleared descriptors read line 0, which was in the banks); after
+                          it every line read before must carry the new content; then 64
+                          cycles of scan shift at 10 ns with random ``scan_in``, both resets at
+                          their minimum lengths together, an access on every lane and on the
+                          ring in the first cycle after them, and the same content check
+   ``core_reset_l2``      three core resets of 32 to 50 cycles with 3 request credits, fills     R7
+                          and credits in flight and stray fills and credits during the reset;
+                          after each, with credit returns held back, the design must send as
+                          many requests as the credits it holds
+   ``flush``              FLUSH of all four partitions with new memory content, idle and in      10
+                          traffic, STATUS polled to done: every later fetch must carry the new
+                          content; a second FLUSH one ring cycle after the first must be
+                          REFUSED, and one during the flush is merged
+   ``ring``               counters and STATUS zero after reset; lookups on all 32 surfaces;      6
+                          nine undefined requests per node; 16 words for no node; a second
+                          WRITE one ring cycle later REFUSED and a third after the crossing OK;
+                          READs during a 200-cycle core reset REFUSED
+   ``resets``             core reset alone in mid-traffic; ring reset alone in mid-traffic with  3
+                          READs queued (core state kept, counters checked); each reset at its
+                          minimum length (32 core cycles, 8 ring cycles), alone and together,
+                          with an access in the first cycle after; a ring reset at each of 7
+                          ring cycles of a descriptor write (either value, never a third); a
+                          core reset at 13 points over 26 core cycles of a write (the
+                          descriptor must read zero after it)
+   ====================== ====================================================================== ============
+
+5 Figures
+=========
+
+The ``workload`` run prints the three figures below. Sign-off takes its
+figures from that run.
+
+.. table:: Figures
+
+   ================================= ========================================================= ==========
+   Figure                            Measured as                                               Target
+   ================================= ========================================================= ==========
+   ``partition_lookups_per_clock``   lowest of the four partitions' accepted lookups per       4
+                                     clock over 1,024 cycles of L0 hits, ``fch_ready`` high
+   ``bank_requests_per_clock``       new lines served per clock over the four partitions in    4
+                                     512 cycles, each line already in its bank and not in the
+                                     partition's L0, one bank request each
+   ``bank_hit_latency_cycles``       largest over every partition and bank of the L0-miss      8 at most
+                                     latency less 8 less 1
+   ================================= ========================================================= ==========
+
+6 Results
+=========
+
+The results below were measured on the RTL of the current tree with the
+command below, which builds the design and the testbench as sign-off does
+(file list of the design and of the testbench, then the memory and cell
+models) and runs each line of ``tb/mau_tb.runs``.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+       -Wno-TIMESCALEMOD -j 2 --top-module mau_tb -f FILES.f -Mdir obj -o simv
+   obj/simv +test=workload +seed=1 +period_ns=0.6667
+
+The ``workload`` run printed the figures below.
+
+.. table:: Measured figures
+
+   ================================= =========
+   Figure                            Value
+   ================================= =========
+   ``partition_lookups_per_clock``   4.000
+   ``bank_requests_per_clock``       4.000
+   ``bank_hit_latency_cycles``       6
+   ================================= =========
+
+The runs gave the results below. The same runs in the four-state simulator
+gave the same verdicts.
+
+.. table:: Run results
+
+   ========================================= ======== ======== ===================================================
+   Run                                       Result   Time     Cause of a failure
+   ========================================= ======== ======== ===================================================
+   ``+test=workload +seed=1``                pass     1.1 s
+   ``+test=latency +seed=2``                 pass     0.7 s
+   ``+test=bank_conflict +seed=3``           pass     0.9 s
+   ``+test=wait_notify +seed=4``             pass     0.8 s
+   ``+test=flood +seed=2``                   fail     1.0 s    from core cycle 2,051 the lookups of TP1 are never
+                                                               served; at the stop the L2 link is idle with every
+                                                               credit back
+   ``+test=fill_race +seed=6``               pass     0.7 s
+   ``+test=reset_first_access +seed=7``      fail     1.1 s    the ring words of the first 4 ring cycles after
+                                                               the ring reset ends are lost (section 3.3)
+   ``+test=core_reset_l2 +seed=8``           fail     0.9 s    request credits returned in the first cycles after
+                                                               the core reset ends are not counted; with 3
+                                                               credits no request is ever sent (section 9)
+   ``+test=flush +seed=9``                   pass     0.8 s
+   ``+test=ring +seed=10``                   pass     1.0 s
+   ``+test=resets +seed=11``                 fail     4.6 s    as ``reset_first_access``, ring words after the
+                                                               ring reset
+   ========================================= ======== ======== ===================================================
+
+The eleven runs take 13.6 s together. ``flood`` fails with seed 2 and
+passes with seeds 1, 3, 4 and 5, and the list keeps the failing seed.
+Delaying the fabric's first credits until 60 cycles after the reset starts
+made ``core_reset_l2`` pass with seed 1, which confirms its cause. In the four-state
+simulator every run also reports RTL assertions (``tp_ring_node`` and
+``tp_lane``) in the first 14 ns, while the reset pipeline still carries
+unknown values, and none after that.
+
+Each check of section 3 that the RTL did not trip was seen to fail at least
+once on a behavioural stand-in of the top, kept outside the repository, with
+deviations built in: latencies one cycle long, a reset synchroniser on the
+ring that drops the first words, lost credits after reset and a miss path
+without resend priority.
+
+7 Limits of the testbench
+=========================
+
+The testbench does not check the items below.
+
+* The round-robin order among new requests is not checked, only that one of
+  four same-cycle requests is served first and that a resend is not delayed
+  by new requests.
+* The exact cycle of a bank's fill grant is not visible, so R3 and R5 are
+  covered by sweeps of offsets around the fill, not by one aimed case.
+* A lookup that is still allocating its bank entry has no progress bound
+  from the specification, so the 6,000-cycle limit is the testbench's own.
+  In ``workload`` one lookup of the preload burst took about 3,400 cycles.
+* Descriptor writes during lookups to the same surface, and changes of the
+  key-to-sector table while lookups wait, are not exercised.
+* ``lkp_ready`` is only required to rise no earlier than the first cycle
+  after the core reset, so the first-cycle lookup is held until it is taken.
+* Scan shift in the RTL changes no state, because the chains are stitched
+  after placement, so the shift-like start does not randomise flops.
+* The first cycles after power-up are not used to test first-cycle access,
+  which the ``resets`` and ``reset_first_access`` runs cover.
+* Only ``LANES`` of 4 is tested.
