@@ -1,0 +1,77 @@
+..
+   ===========================================================================
+   index.rst : table of the implementation runs
+   ===========================================================================
+
+####
+Runs
+####
+
+1 Run table
+===========
+
+Every run that decided something is listed below, failed ones too. Slack is
+at SS with 5% OCV and the specification's uncertainty, before clock-tree
+synthesis (ideal clocks), in ps. "GR" figures are timed on global-route
+parasitics. Overflow is the placer's last global-route figure, in gcell
+edges short of tracks, and in tracks for place-top-fp-1. No run has reached detailed routing yet, so there is no
+DRC count.
+
+.. table:: Runs
+
+   ======================= ======== ============= ========== ============ ========== ========== ========== ================================
+   Run                     Level    Stage reached WNS        TNS          Hold WNS   Overflow   DRC        Area (um2) or cells
+   ======================= ======== ============= ========== ============ ========== ========== ========== ================================
+   synth-tp-1              mau_tp   synthesis     +9 (est.)  0 (est.)     not run    n/a        n/a        76,008 cells, 17,498 um2
+   synth-top-1             mau      synthesis     +4 (est.)  0 (est.)     not run    n/a        n/a        34,151 cells
+   place-tp-1              mau_tp   placement     +27.1      0            not run    0          not run    70.0% placed utilization
+                                                  GR +4.2    GR 0
+   place-top-1             mau      placement     -71.8      -1,445       not run    840        not run    67.5% placed utilization
+                                                  GR -594.8  GR -33,546
+   place-top-fix-5         mau      placement     -6.5       -8           not run    448        not run    link stages added in RTL
+                                                  GR -222.5  GR -7,405
+   place-top-fp-1          mau      placement     +48.7      0            not run    179        not run    67.7% placed utilization;
+                                                  GR -381.6  GR -15,761                                    west channel clear
+   ======================= ======== ============= ========== ============ ========== ========== ========== ================================
+
+The estimates ("est.") are the synthesis tool's own, with wires by fan-out
+and an ideal clock. The records of the runs are listed below.
+
+.. table:: Run records
+
+   ======================= ================================================================
+   Run                     Record
+   ======================= ================================================================
+   synth-tp-1, place-tp-1  Partition first pass (section 2)
+   place-top-1,            Top timing fix (its own record)
+   place-top-fix-5
+   place-top-fp-1          Top floorplan (its own record)
+   ======================= ================================================================
+
+2 Partition first pass
+======================
+
+The partition's first full synthesis gave 76,008 cells with ``LANES`` = 4,
+17% over the plan's 65,000. The count is dominated by the four lanes
+(about 9,400 cells each, half of it the address pipe), the four park lists
+(3,700 each), the tag array (6,400), the ring node (6,600) and the miss
+table (6,500). Three lanes would come near the plan but would miss the
+specification's four lookups per clock and its 72 macros, so ``LANES`` stays
+4 and the planned size is corrected to the measured figure.
+
+The partition was then floorplanned at 64.4% (178.2 x 163.1 um), its scan
+flops swapped and stitched into 7 core chains of about 1,890 flops and one
+ring chain of 211, and placed. Placed timing met the period with 27.1 ps to
+spare, 4.2 ps on global-route parasitics, with no overflow and 15.9% SLVT.
+The worst path runs from the ring node's held write address to a descriptor
+register, a crossing bounded by its maximum delay of one core period.
+
+.. code-block:: text
+
+   worst slack max 27.08
+   tns max 0.00
+   Startpoint: u_ring_node.hold_address[0][4]$_DFFE_PP_
+
+The first placement's IR estimate at SS and 0.1 activity read 0.68%,
+above the partition's 0.5% share. It is not a sign-off figure and is
+carried to the power-grid work.
