@@ -81,9 +81,10 @@ Specification or the partition's rules before the RTL was written.
    ==== ====================================================== ============== ===================================================== ===============================================
 
 Every testbench run named in the tables passes on the current RTL, in the
-partition and top benches' signoff runs of the function group. R9, R10 and
-R12 pass the floorplan check and the west channel's global route at the
-floorplan. R11 stays open until the IR analysis of the routed levels; the
+partition and top benches' signoff runs of the function group. R9 and R10 pass
+the floorplan check. R12 passed the west channel's global route at the
+floorplan in the floorplan run, but a clean build leaves one congestion
+marker there, so it stays open. R11 stays open until the IR analysis of the routed levels; the
 estimate at placement reads 0.68% in the partition, above its 0.5% share.
 
 The flush of case S5 adds the ``miss_flush`` port, the DONE response and the
