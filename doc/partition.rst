@@ -307,12 +307,19 @@ and its response is matched by the request timing.
 ========================
 
 Each lane has one clock gate, with ``test_mode`` as its test enable. It
-clocks the input and skid registers, the address pipe, the tag, retry and
-data registers while any of them holds a lookup, while a lookup transfers,
-and while a reissue is tried. A registered copy of the core reset opens it
-one cycle after reset starts, so every gated flip-flop is reset. The fetch
+clocks the address pipe, the tag, retry and data registers while the input
+register or any of them holds a lookup, and while a reissue is tried. A
+registered copy of the core reset opens it one cycle after reset starts, so
+every gated flip-flop is reset. The input and skid registers, the fetch
 issuer, the park buffer's flip-flops and everything shared are on the
 ungated clock.
+
+The input and skid registers left the gated clock after the first clock
+tree. The lookup port's budget ends 340 ps into the cycle, and the gate is
+clocked some 150 ps before the registers behind it, so an enable term taken
+from ``lkp_valid`` missed the gate's setup by 31 ps at the slow corner. The
+gate now opens one cycle after a lookup is taken, when the input register
+holds it, and no port reaches the enable.
 
 The synchronous core reset clears every valid bit, state, pointer and count.
 The tag values, entry lines, park words, data and request fields have no

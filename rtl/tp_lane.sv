@@ -149,7 +149,9 @@ module tp_lane
 
   // Reset opens the gate from a registered copy, one cycle after it starts,
   // which keeps the reset port off the enable path. Every reset lasts far
-  // longer than that cycle, so each gated flop still sees it.
+  // longer than that cycle, so each gated flop still sees it. The input
+  // register runs on the free clock and opens the gate a cycle after a push,
+  // which keeps the lookup port off the enable path too.
   always_ff @(posedge core_clk) begin
     reset_seen <= !rst_n;
   end
@@ -157,7 +159,6 @@ module tp_lane
   assign lane_active = reset_seen
                      || head_valid
                      || skid_valid
-                     || push
                      || (|pipe_valid)
                      || t_valid
                      || r_valid
@@ -178,7 +179,7 @@ module tp_lane
   assign push = lkp_valid && lkp_ready;
   assign pop  = head_valid && advance;
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -192,7 +193,7 @@ module tp_lane
     end
   end
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge core_clk) begin
     if (pop) begin
       if (skid_valid) begin
         head <= skid;
@@ -200,9 +201,9 @@ module tp_lane
       end else begin
         head <= lkp_data;
       end
-    end else if (!head_valid) begin
+    end else if (push && !head_valid) begin
       head <= lkp_data;
-    end else if (!skid_valid) begin
+    end else if (push && !skid_valid) begin
       skid <= lkp_data;
     end
   end
