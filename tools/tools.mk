@@ -85,3 +85,6 @@ sim_run = $(SIM_TOOL) sim
 
 # The layout stages run as $(PNR) SCRIPT.
 PNR := $(PNR_TOOL)
+
+# The simulator's commands for the project's own checks.
+include tools/sim.mk
