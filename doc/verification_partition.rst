@@ -104,8 +104,8 @@ answers follow sections 8.3 and 8.4, with these choices by share:
   RETRY;
 * a resend gets DATA or RETRY;
 * for 64 cycles after a core reset every request gets RETRY;
-* the notify of a WAIT comes 1 to N cycles after the WAIT, or is held until
-  the run releases it;
+* the notify of a WAIT comes in the same cycle as the WAIT, 1 to N cycles
+  after it, or is held until the run releases it;
 * notifies for entries that the partition does not wait on are sent at a
   set rate, as other partitions' fills;
 * a flush request gets RETRY for a set time after the first one, and then
@@ -209,7 +209,8 @@ each, as the sign-off configuration lists them.
                              park the lines in a random order
    ``retry_wait_notify``     three random surfaces over many lines, so all 16 entries fill;   R3, R4, 8.4
                              1 to 4 bank entries, WAIT shares to 70%, resend RETRY to 70%,
-                             notify delays to 200 cycles, spurious notifies, and a phase in
+                             notify delays to 200 cycles, a quarter of the WAITs with their
+                             notify in the same cycle, spurious notifies, and a phase in
                              which every request gets RETRY
    ``flush``                 FLUSH at address 1 (ERROR, nothing done); FLUSH during traffic   10
                              with a second FLUSH merged into it: ``lkp_ready`` low while
@@ -350,8 +351,43 @@ survivors of the second run are listed below.
         select inverted (``tp_park``)                of that term was not traced
    ==== ============================================ ==================================================
 
-9 Limits of the testbench
-=========================
+9 Coverage
+==========
+
+The sign-off command measures line and branch coverage of the partition RTL
+over all runs of the list together, and counts the instances of a module as
+one. Each figure must reach 90%. The results below come from two runs of
+``signoff run signoff/mau_tp.toml --only lock,design,bench,coverage``, the
+first on the testbench before the change described below and the second on
+the testbench as it stands. CI repeats the second as its step
+``coverage_mau_tp`` (out folder ``build/mau_tp/signoff_coverage``).
+
+.. table:: Coverage results
+
+   ============================== ================== ==================
+   Testbench                      Lines              Branches
+   ============================== ================== ==================
+   before the same-cycle notify   782 of 782, 100%   306 of 307, 99.7%
+   as it stands                   782 of 782, 100%   307 of 307, 100%
+   ============================== ================== ==================
+
+The branch missed in the first run is a miss entry in SENT that gets WAIT
+with the notify of its bank entry in the same cycle, which must go to SEND
+and resend at once. Section 8.4 of the interface specification only keeps a
+notify from overtaking its WAIT, so the two may arrive together. The bank
+model now sends the notify of a quarter of the WAITs in ``retry_wait_notify``
+in the cycle of the WAIT. A copy of the miss table that took such an entry to
+WAIT was seen to fail that run, with lines not sent again for 5000 cycles.
+
+One point in constant functions, or in code that constants switch off, is
+not counted, as the command notes. No code is excluded from coverage, so the
+sign-off configuration has no coverage exclusions. The eleven runs took
+1.8 s of simulation together in the second run. The mutant check was run
+again on this testbench (``--only mutants``) and caught 28 of 30 drawn mutants, with one more proved equivalent, and 20 of 20
+in control logic. The survivors were mutants 9 and 17 of section 8.
+
+10 Limits of the testbench
+==========================
 
 The testbench does not start the design from a random state, which the
 sign-off gate-level runs do. ``lkp_ready`` and ``fch_valid`` are not checked

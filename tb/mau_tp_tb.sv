@@ -209,6 +209,7 @@ module mau_tp_tb;
   int unsigned     percent_resend_retry;
   int unsigned     percent_spurious_notify;
   int unsigned     notify_delay_max;
+  int unsigned     percent_notify_at_wait;
   int unsigned     entries_per_bank;
   int unsigned     clear_cycles;
   int unsigned     flush_retry_cycles;
@@ -230,6 +231,7 @@ module mau_tp_tb;
     percent_resend_retry    = 0;
     percent_spurious_notify = 0;
     notify_delay_max        = 8;
+    percent_notify_at_wait  = 0;
     entries_per_bank        = 4;
     clear_cycles            = 64;
     flush_retry_cycles      = 20;
@@ -262,6 +264,7 @@ module mau_tp_tb;
     .percent_resend_retry    (percent_resend_retry),
     .percent_spurious_notify (percent_spurious_notify),
     .notify_delay_max        (notify_delay_max),
+    .percent_notify_at_wait  (percent_notify_at_wait),
     .entries_per_bank        (entries_per_bank),
     .clear_cycles            (clear_cycles),
     .flush_retry_cycles      (flush_retry_cycles),
@@ -1247,7 +1250,8 @@ module mau_tp_tb;
   // WAIT, notify, resend and RETRY storms with full bank miss tables
   task automatic run_retry_wait_notify();
     random_surfaces(8'b1100_1001, 300, 10);
-    percent_valid = 70;
+    percent_valid          = 70;
+    percent_notify_at_wait = 25;
     set_fetch_ready(90, 4);
     for (int phase = 0; phase < 9; phase++) begin
       entries_per_bank = 1 + phase % 4;
@@ -1262,7 +1266,8 @@ module mau_tp_tb;
         random_traffic(400);
       end
     end
-    entries_per_bank = 4;
+    entries_per_bank       = 4;
+    percent_notify_at_wait = 0;
     set_bank(50, 30, 20, 10, 20);
     set_fetch_ready(100, 1);
     wait_quiet(20000);

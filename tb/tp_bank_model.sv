@@ -35,6 +35,7 @@ module tp_bank_model
   input  int unsigned        percent_resend_retry,
   input  int unsigned        percent_spurious_notify,
   input  int unsigned        notify_delay_max,
+  input  int unsigned        percent_notify_at_wait,
   input  int unsigned        entries_per_bank,
   input  int unsigned        clear_cycles,
   input  int unsigned        flush_retry_cycles,
@@ -392,8 +393,17 @@ module tp_bank_model
       else
         rsp_data <= random_line();
 
-      // Notify of this cycle, real or for another partition's entry
+      // Notify of this cycle, with its WAIT, after it, or for another partition's entry
       ntf_valid <= 1'b0;
+      if (percent_notify_at_wait != 0 && slots[cycle % 8].valid && !slots[cycle % 8].flush &&
+          !slots[cycle % 8].duplicate && slots[cycle % 8].kind == RSP_WAIT &&
+          random_below(100) < percent_notify_at_wait) begin
+        notify_driven = 1'b1;
+        notify_line   = slots[cycle % 8].line;
+        ntf_valid <= 1'b1;
+        ntf_bank  <= slots[cycle % 8].bank;
+        ntf_entry <= slots[cycle % 8].entry;
+      end
       foreach (lines[line]) begin
         if (!notify_driven && lines[line].state == WAITING && lines[line].notify_cycle <= cycle) begin
           notify_driven = 1'b1;
