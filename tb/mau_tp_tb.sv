@@ -502,18 +502,13 @@ module mau_tp_tb;
     reset_two_back       = ring_reset_seen[0];
     ring_reset_seen      = {ring_reset_seen[0], reset_previous_cycle};
     sent                 = ring_sent[1];
-    if (reset_previous_cycle)
-      ring_checks_on = 1'b1;
 
     if (ring_checks_on) begin
-      if ($isunknown(ring_out_valid) && !(reset_previous_cycle && !reset_two_back))
+      if ($isunknown(ring_out_valid))
         fail("ring_out_valid is unknown");
       if (reset_two_back) begin
         if (ring_out_valid !== 1'b0)
           fail("ring_out_valid is high during ring reset or in the cycle after it");
-        if (sent.valid && sent.id >= 0)
-          ring_results[sent.id] = '{status: STATUS_REFUSED, data: '0, lost: 1'b1};
-      end else if (reset_previous_cycle && ring_out_valid !== 1'b1) begin
         if (sent.valid && sent.id >= 0)
           ring_results[sent.id] = '{status: STATUS_REFUSED, data: '0, lost: 1'b1};
       end else if (!sent.valid) begin
@@ -536,6 +531,11 @@ module mau_tp_tb;
                                     lost: 1'b0};
       end
     end
+
+    // The ring reset is synchronous, so the output before the first edge that
+    // samples it low is the start state and is not judged.
+    if (reset_previous_cycle)
+      ring_checks_on = 1'b1;
 
     // Next word
     if (ring_queue.size() != 0 && ring_cycle >= ring_hold_until && random_below(100) < ring_send_percent) begin
