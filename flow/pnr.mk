@@ -18,6 +18,20 @@ TOP_DIR := $(PNR_BUILD)/mau
 TP_SDC  := $(PNR_FLOW)/constraints/mau_tp_func.sdc
 TOP_SDC := $(PNR_FLOW)/constraints/mau_func.sdc
 
+# The partition's views come from its routed layout, or from its placement
+# while the top is brought up.
+TP_VIEW_SOURCE ?= route
+
+# Cell layouts for the GDS merge; the memories have none.
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeram7_256x256 fakeram7_64x28,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_LAYOUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# $(call gds_merge,DEF,GDS,BLOCK_LEFS,BLOCK_LAYOUTS)
+gds_merge = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(PNR_FLOW)/common/gds_merge.py $(1) $(2) $(CELL_LEFS) $(3) \
+  -- $(CELL_LAYOUTS) $(4) > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+
 PNR_COMMON := $(PNR_FLOW)/common/setup.tcl $(PNR_FLOW)/common/run_stage.tcl $(if $(PNR_HOOKS),$(wildcard $(PNR_HOOKS)/*.tcl))
 
 # PNR_HOOKS names a folder of scripts that a stage sources by name, where
@@ -48,7 +62,12 @@ TP_SCAN_IN  := $(TP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/common/scan_swa
   $(PNR_FLOW)/mau_tp/scan.tcl
 TP_PLACE_IN := $(TP_DIR)/scan.odb $(PNR_COMMON) $(PNR_FLOW)/common/scan_stitch.tcl \
   $(PNR_FLOW)/mau_tp/settings.tcl $(PNR_FLOW)/mau_tp/place.tcl $(TP_SDC)
-TP_VIEWS_IN := $(TP_DIR)/place.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/views.tcl $(TP_SDC)
+TP_CTS_IN   := $(TP_DIR)/place.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/settings.tcl \
+  $(PNR_FLOW)/common/cts.tcl $(TP_SDC)
+TP_ROUTE_IN := $(TP_DIR)/cts.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/settings.tcl \
+  $(PNR_FLOW)/common/route.tcl $(TP_SDC)
+TP_GDS_IN   := $(TP_DIR)/final.def $(PNR_FLOW)/common/gds_merge.py
+TP_VIEWS_IN := $(TP_DIR)/$(TP_VIEW_SOURCE).odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/views.tcl $(TP_SDC)
 
 $(TP_DIR)/floorplan.sums: $(TP_FLOORPLAN_IN) pnr-force
 	@$(call checksums,$(TP_FLOORPLAN_IN))
@@ -65,13 +84,31 @@ $(TP_DIR)/place.sums: $(TP_PLACE_IN) pnr-force
 $(TP_DIR)/place.odb: $(TP_DIR)/place.sums
 	$(call pnr_stage,$(TP_DIR),place,$(PNR_FLOW)/mau_tp/place.tcl,SDC=$(abspath $(TP_SDC)))
 
+# Hold is repaired at the fast corner while setup is at the slow one.
+$(TP_DIR)/cts.sums: $(TP_CTS_IN) pnr-force
+	@$(call checksums,$(TP_CTS_IN))
+$(TP_DIR)/cts.odb: $(TP_DIR)/cts.sums
+	$(call pnr_stage,$(TP_DIR),cts,$(PNR_FLOW)/common/cts.tcl,SDC=$(abspath $(TP_SDC)) LEVEL=mau_tp CORNERS="slow fast")
+
+$(TP_DIR)/route.sums: $(TP_ROUTE_IN) pnr-force
+	@$(call checksums,$(TP_ROUTE_IN))
+$(TP_DIR)/route.odb: $(TP_DIR)/route.sums
+	$(call pnr_stage,$(TP_DIR),route,$(PNR_FLOW)/common/route.tcl,SDC=$(abspath $(TP_SDC)) LEVEL=mau_tp CORNERS="slow fast")
+$(TP_DIR)/final.def $(TP_DIR)/final.v $(TP_DIR)/final.spef: $(TP_DIR)/route.odb
+
+$(TP_DIR)/gds.sums: $(TP_GDS_IN) pnr-force
+	@$(call checksums,$(TP_GDS_IN))
+$(TP_DIR)/final.gds: $(TP_DIR)/gds.sums
+	$(call gds_merge,$(TP_DIR)/final.def,$@,)
+
 # Each corner's view comes from a session of its own.
 $(TP_DIR)/views.sums: $(TP_VIEWS_IN) pnr-force
 	@$(call checksums,$(TP_VIEWS_IN))
 $(TP_DIR)/views/mau_tp.lef: $(TP_DIR)/views.sums
-	$(call pnr_stage,$(TP_DIR),views_slow,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=place CORNER=slow)
-	$(call pnr_stage,$(TP_DIR),views_fast,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=place CORNER=fast)
-$(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib: $(TP_DIR)/views/mau_tp.lef
+	$(call pnr_stage,$(TP_DIR),views_slow,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=$(TP_VIEW_SOURCE) CORNER=slow)
+	$(call pnr_stage,$(TP_DIR),views_fast,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=$(TP_VIEW_SOURCE) CORNER=fast)
+	$(call pnr_stage,$(TP_DIR),views_typical,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=$(TP_VIEW_SOURCE) CORNER=typical)
+$(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib $(TP_DIR)/views/mau_tp_typical.lib: $(TP_DIR)/views/mau_tp.lef
 
 # ----------------------------------------------------------------------------
 # Top
@@ -86,6 +123,10 @@ TOP_CHANNEL_IN := $(TOP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/mau/setting
   $(PNR_FLOW)/mau/channel.tcl
 TOP_SCAN_IN  := $(TOP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/common/scan_swap.tcl \
   $(PNR_FLOW)/mau/scan.tcl
+TOP_CTS_IN   := $(TOP_DIR)/place.odb $(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib \
+  $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/cts.tcl $(TOP_SDC)
+TOP_ROUTE_IN := $(TOP_DIR)/cts.odb $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/route.tcl $(TOP_SDC)
+TOP_GDS_IN   := $(TOP_DIR)/final.def $(TP_DIR)/final.gds $(PNR_FLOW)/common/gds_merge.py
 TOP_PLACE_IN := $(TOP_DIR)/scan.odb $(TP_DIR)/views/mau_tp_slow.lib $(PNR_COMMON) \
   $(PNR_FLOW)/common/scan_stitch.tcl $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/mau/place.tcl $(TOP_SDC)
 
@@ -110,6 +151,23 @@ $(TOP_DIR)/place.sums: $(TOP_PLACE_IN) pnr-force
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.sums
 	$(call pnr_stage,$(TOP_DIR),place,$(PNR_FLOW)/mau/place.tcl,SDC=$(abspath $(TOP_SDC)) $(TOP_BLOCKS))
 
+$(TOP_DIR)/cts.sums: $(TOP_CTS_IN) pnr-force
+	@$(call checksums,$(TOP_CTS_IN))
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.sums
+	$(call pnr_stage,$(TOP_DIR),cts,$(PNR_FLOW)/common/cts.tcl,SDC=$(abspath $(TOP_SDC)) LEVEL=mau CORNERS="slow fast" $(TOP_BLOCKS))
+
+$(TOP_DIR)/route.sums: $(TOP_ROUTE_IN) pnr-force
+	@$(call checksums,$(TOP_ROUTE_IN))
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sums
+	$(call pnr_stage,$(TOP_DIR),route,$(PNR_FLOW)/common/route.tcl,SDC=$(abspath $(TOP_SDC)) LEVEL=mau CORNERS="slow fast" $(TOP_BLOCKS))
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb
+
+# The partition's layout goes in whole, from its own GDS.
+$(TOP_DIR)/gds.sums: $(TOP_GDS_IN) pnr-force
+	@$(call checksums,$(TOP_GDS_IN))
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sums
+	$(call gds_merge,$(TOP_DIR)/final.def,$@,$(TP_DIR)/views/mau_tp.lef,$(TP_DIR)/final.gds)
+
 # ----------------------------------------------------------------------------
 # Pictures and the floorplan check
 # ----------------------------------------------------------------------------
@@ -129,16 +187,23 @@ floorplan_check_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PNR_FLOW) \
 floorplan_check = env $(floorplan_check_env) LEVEL=$(1) DEF=$(2) STAGE=$(3) \
   $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) checks/floorplan_check.tcl
 
-.PHONY: mau_tp-floorplan mau_tp-scan mau_tp-place mau_tp-views
-.PHONY: mau-floorplan mau-channel mau-scan mau-place pnr-pictures floorplan-check floorplan-faults
+.PHONY: mau_tp-floorplan mau_tp-scan mau_tp-place mau_tp-cts mau_tp-route mau_tp-gds mau_tp-views
+.PHONY: mau-floorplan mau-channel mau-scan mau-place mau-cts mau-route mau-gds
+.PHONY: pnr-pictures floorplan-check floorplan-faults
 mau_tp-floorplan: $(TP_DIR)/floorplan.odb
 mau_tp-scan: $(TP_DIR)/scan.odb
 mau_tp-place: $(TP_DIR)/place.odb
+mau_tp-cts: $(TP_DIR)/cts.odb
+mau_tp-route: $(TP_DIR)/route.odb
+mau_tp-gds: $(TP_DIR)/final.gds
 mau_tp-views: $(TP_DIR)/views/mau_tp.lef
 mau-floorplan: $(TOP_DIR)/floorplan.odb
 mau-channel: $(TOP_DIR)/channel.rpt
 mau-scan: $(TOP_DIR)/scan.odb
 mau-place: $(TOP_DIR)/place.odb
+mau-cts: $(TOP_DIR)/cts.odb
+mau-route: $(TOP_DIR)/route.odb
+mau-gds: $(TOP_DIR)/final.gds
 pnr-pictures: $(TP_DIR)/place.png $(TOP_DIR)/place.png
 
 # Every level and stage is checked, and the target fails at the end if one

@@ -27,22 +27,30 @@ foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) :
 # ----------------------------------------------------------------------------
 
 # SS at 0.63 V and 100 C for setup, FF for hold, LVT and SLVT as synthesis maps them.
-set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+# A stage that repairs hold loads both corners (CORNERS), and a view takes one.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
 set lib_dir $platform/lib/NLDM
-foreach vt {LVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
-}
+foreach lib_corner $corners {
+  set corner_tag [dict get {slow SS fast FF typical TT} $lib_corner]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $lib_corner] : {}}]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
+  }
 
-# The memories have one typical view, read at every corner.
-foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram7_256x256 fakeram7_64x28} {
-  read_liberty $lib_dir/$macro.lib
-}
-foreach lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
-  read_liberty [string map [list @CORNER@ $corner] $lib]
+  # The memories have one typical view, read at every corner.
+  foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeram7_256x256 fakeram7_64x28} {
+    read_liberty {*}$corner_option $lib_dir/$macro.lib
+  }
+  foreach lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
+    read_liberty {*}$corner_option [string map [list @CORNER@ $lib_corner] $lib]
+  }
 }
 
 # Half-drive cells and the flops without a scan twin stay out of every repair.

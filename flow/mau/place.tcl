@@ -109,6 +109,7 @@ close $share
 
 write_db $results/place.odb
 write_def $results/place.def
+write_verilog $results/place.v
 
 # ----------------------------------------------------------------------------
 # Congestion

@@ -83,3 +83,30 @@ set macro_halo        2.0
 set scan_core_chains  {32 33 34 35 36 37 38}
 set scan_ring_chains  {39}
 set scan_band         5.0
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+# As in the partition: skew within what the port registers may have (ps),
+# and a hold margin for the flat timing of the whole die.
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew     20
+set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Limits are repaired at placement only. On the global routes the repair
+# buffered 14,333 nets that run over the partitions for their edges alone
+# (25,343 buffers), which the spine's rows could not hold (5,755 sites short).
+set route_repair_design 0

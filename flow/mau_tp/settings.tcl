@@ -48,3 +48,29 @@ set macro_halo        2.0
 set scan_core_chains  {0 1 2 3 4 5 6}
 set scan_ring_chains  {7}
 set scan_band         5.0
+
+# ----------------------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------------------
+
+# Skew is held to what the port registers may have (ps). Hold keeps a margin
+# for the flat timing of the whole die, which reads a block's hold a few ps
+# worse than the block alone.
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 24
+set clock_max_skew     20
+set hold_margin        10
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Limits are repaired again on the global routes.
+set route_repair_design 1

@@ -21,10 +21,19 @@ set view_sdc $results/views/mau_tp_$corner.sdc
 set copy [open $view_sdc w]
 puts $copy [join $kept \n]
 close $copy
-read_sdc $view_sdc
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
+# A routed source has its tree, so its ports count from the tree's mean
+# arrival and its wires are extracted.
+if {$::env(VIEW_SOURCE) eq "route"} {
+  set ::clock_tree_built 1
+  read_sdc $view_sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  read_sdc $view_sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # One corner a session, so each view keeps its own clock-to-output delays.
 write_timing_model -library_name mau_tp_$corner $results/views/mau_tp_$corner.lib
