@@ -98,12 +98,23 @@ which makes it 179.7 um wide. The corridor and the gap then come to 0.6 and
 and ring wires of ``u_tp0`` that face the keep-out. No outline holds 64% at
 both levels with a routable west channel.
 
-With the partition as hardened (178.200 x 163.080 um) the height takes one
-of these values: 335.88 um leaves a channel of 7.99 um, whose 285 tracks of
-M4 and M6 cannot hold the 305 pins, and 340.20 um a channel of 12.31 um,
-over the limit. The die is therefore 506.952 x 338.040 um, with 4.717 um of
-corridor and 2.978 um of gap, and the top starts at 58.6%. The floorplan
-check lists this figure as a miss of the specification's starting 64%.
+The first outline kept the partition at 178.200 x 163.080 um and the die
+at 506.952 x 338.040 um, with a spine of 148.8 um, 4.717 um of corridor and
+2.978 um of gap. It placed, but the top's cells grow from 5,015 um2 at
+synthesis to 9,344 um2 once placed (scan flops, port buffers, repairs), and
+the spine's rows between the 40 macros then stood 89% full. Detailed routing
+of that layout went from 75,624 to 102,555 violations in its first two
+iterations, nearly all in the 21.6 um pin channel between the west and
+middle bank columns, and was stopped.
+
+The spine is therefore widened at the same 3:2 outline and channel by making
+the partition nearly square, at the same core area. The partition is
+171.720 x 169.560 um (63.8% at synthesis), and the die 526.392 x 351.000 um
+with a spine of 181.224 um, 18.973 um of corridor and 3.626 um of gap. The
+spine's rows are 83% full after placement, and the top starts at 48.2% by
+the definition of section 2.1. The floorplan check lists this figure as a
+miss of the specification's starting 64%. At 64% the top's own area would
+leave its rows fuller still than in the first outline, which did not route.
 
 2.4 Derived sizes
 -----------------
@@ -115,18 +126,18 @@ The sizes that follow from these rules are listed below.
    ============================== ==================== ======================================
    Size                           Value                Derivation
    ============================== ==================== ======================================
-   Partition (W x H)              178.200 x 163.080 um core 173.88 x 158.76 um, 64.4% with
-                                                       taps at the floorplan
+   Partition (W x H)              171.720 x 169.560 um core 167.40 x 165.24 um, 63.8% at
+                                                       synthesis
    Partition core margin          2.16 um              8 rows, 40 sites
-   Die (W x H)                    506.952 x 338.040 um 3:2, the only height with a channel
-                                                       of 8.5 to 12 um (section 2.3)
+   Die (W x H)                    526.392 x 351.000 um 3:2, with the spine that routes
+                                                       (section 2.3)
    Partition margin m             0.864 um             room for the top's pin and a straight
                                                        wire to the partition's pin
-   Channel, west and east         10.152 um            H - 2 x 163.080 - 2m
-   Spine width                    148.824 um           W - 2 x 178.200 - 2m
-   Corridor to the keep-out       4.717 um             0.4 W - 19 - (m + 178.200)
-   Gap below the keep-out         2.978 um             0.55 H - 19 - (m + 163.080)
-   Top utilization at the start   58.6%                30,378 um2 over 51,813 um2 of core
+   Channel, west and east         10.152 um            H - 2 x 169.560 - 2m
+   Spine width                    181.224 um           W - 2 x 171.720 - 2m
+   Corridor to the keep-out       18.973 um            0.4 W - 19 - (m + 171.720)
+   Gap below the keep-out         3.626 um             0.55 H - 19 - (m + 169.560)
+   Top utilization at the start   48.2%                30,378 um2 over 63,080 um2 of core
                                                        less the partitions and the keep-out
    ============================== ==================== ======================================
 
@@ -236,9 +247,9 @@ the latter.
 4.2 West channel mouth
 ----------------------
 
-The keep-out faces the channel's mouth above y = 166.922 um, so the L2
-wires leave the channel through the gap of 2.978 um below the keep-out or
-turn in the corridor of 4.717 um beside it (section 2.3). The corridor
+The keep-out faces the channel's mouth above y = 174.050 um, so the L2
+wires leave the channel through the gap of 3.626 um below the keep-out or
+turn in the corridor of 18.973 um beside it (section 2.3). The corridor
 also carries the ring hops into and out of ``u_tp0`` and the response pins
 of ``u_tp0`` that face the keep-out. The floorplan keeps these ways clear
 as listed below.
@@ -277,12 +288,12 @@ channel's mouth along the keep-out's west edge. With them it shows none
 
 The keep-out is a 30 x 30 um square with a 4 um halo, centred 40% across and
 55% up from the south-west corner. On this die its centre is at
-(202.781, 185.922) um and it spans (183.781, 166.922) to (221.781,
-204.922) um. It carries a hard placement blockage and
+(210.557, 193.050) um and it spans (191.557, 174.050) to (229.557,
+212.050) um. It carries a hard placement blockage and
 routing obstructions on M1 to M7, and the rows are cut one row clear of it,
 so no tap, cell, rail or strap lands inside. Only the M8 and M9 mesh crosses
-it. The west pair of partitions ends at x = 179.064 um, clear of the
-keep-out's west edge by 4.717 um, which holds the rule that the partition
+it. The west pair of partitions ends at x = 172.584 um, clear of the
+keep-out's west edge by 18.973 um, which holds the rule that the partition
 stays below 0.4 W less 19 um.
 
 4.4 Banks
@@ -293,8 +304,8 @@ west channel, which the west partitions' relays take, a bank facing east
 and a bank facing west across a shared pin channel, a bank facing east back
 to back with the second, and the east channel, which that bank shares with
 the east partitions' relays. The channels take the width that the three
-columns leave (48.5 um) in the shares 2 : 4 : 3, so they are 10.7, 21.6 and
-16.3 um wide. The two-bank row keeps the eastern pair, east of the
+columns leave (80.9 um) in the shares 2 : 4 : 3, so they are 18.0, 36.0 and
+27.0 um wide. The two-bank row keeps the eastern pair, east of the
 keep-out. The western banks face the middle channel rather than the west
 channel, because the west channel already takes the west partitions'
 response relays, each of which gathers the lines of all eight banks. Each bank's four tag ways
@@ -465,13 +476,12 @@ clock tree is built. Ports are buffered at both levels, but for the TP ports
 of the top (section 4.5). After placement a global route reports the
 congestion.
 
-The placed results are listed below. The partition's come from
-``make THREADS=8 mau_tp-place`` on its first full netlist. The top's come
-from ``make THREADS=6 mau-channel mau-place`` on the netlist with the added
-stages of the L2 link and the return relays, with the settings of section
-4.2. The figures are those of ``build/LEVEL/place_timing.rpt`` (placement
-parasitics) and ``place_timing_routed.rpt`` (parasitics of the global
-routes), and the total overflow of the global route's congestion report.
+The placed results are listed below. They come from
+``make THREADS=8 mau_tp-gds mau_tp-views mau-gds`` on the outlines of
+section 2.4 (run route-1 of the runs table). The figures are those of
+``build/LEVEL/place_timing.rpt`` (placement parasitics) and
+``place_timing_routed.rpt`` (parasitics of the global routes), and the
+overflow of the global route.
 
 .. table:: Placement results
 
@@ -479,37 +489,15 @@ routes), and the total overflow of the global route's congestion report.
    Level      WNS, TNS (ps)       WNS, TNS (ps),      Overflow  Utilization SLVT
               placed              global routes       (tracks)  placed
    ========== =================== =================== ========= =========== =====
-   ``mau_tp`` +27.1, 0            +4.2, 0             0         70.0%       15.9%
-   ``mau``    +48.7, 0            -381.6, -15,761     179       67.7%       21.6%
+   ``mau_tp`` +31.5, 0            +10.3, 0            1         70.2%       20.4%
+   ``mau``    +30.9, 0            +16.5, 0            1         53.7%       16.1%
    ========== =================== =================== ========= =========== =====
 
-The partition meets the period. Its cell count grew from 76,008 to 82,880
-with the port buffers, taps and repairs.
-
-The top meets the period at placement. On the global routes it misses by
-382 ps, and the overflow left is at the corner of ``u_tp2`` below the west
-channel's mouth. The failing paths on the global routes are listed below.
-
-.. table:: Failing paths of the top on the global routes
-
-   ============================================== ======= =====================================
-   Endpoints                                      Worst   Cause
-   ============================================== ======= =====================================
-   ``u_l2.fill_data_middle`` (from the port       -382 ps the run from the die edge round the
-   register)                                              keep-out to the middle stage's
-                                                          fences, about 250 um, with the
-                                                          detours of the mouth
-   ``u_tp0`` response pins (from                  -240 ps the relay gathers all eight banks'
-   ``gen_port[0].u_return.rsp_data``)                     lines, and the partition's budget
-                                                          leaves it about 410 ps
-   ``u_l2.request_line`` (from a bank's table)    -229 ps bank 5 in the north row to the
-                                                          request stage near the mouth
-   ``gen_port[0].u_return.rsp_data`` (from its    -196 ps the take flags' spread over the
-   take flags)                                            relay's 256 bits
-   ============================================== ======= =====================================
-
-The placement varies by some 50 ps between runs that differ only in small
-settings, and the global-route figures by up to 250 ps, so a single figure of the top is not to be trusted within that.
+Both levels meet the period at placement and on the global routes. On the
+first outline the top missed by 382 ps on the global routes, mostly on the
+L2 fill line round the keep-out, and its spine's rows were 89% full. The
+clock tree, routing and their results are described in the record of run
+route-1.
 
 8 Make targets
 ==============
@@ -527,13 +515,21 @@ whose result comes out the same does not start the next one again.
    ``mau_tp-floorplan`` ``flow/mau_tp/floorplan.tcl``         outline, memories, pins, taps, grid
    ``mau_tp-scan``      ``flow/mau_tp/scan.tcl``              scan flops
    ``mau_tp-place``     ``flow/mau_tp/place.tcl``             chains, placement, timing, congestion
-   ``mau_tp-views``     ``flow/mau_tp/views.tcl``             abstract LEF, slow and fast timing views
+   ``mau_tp-cts``       ``flow/common/cts.tcl``               clock trees, setup and hold repair
+   ``mau_tp-route``     ``flow/common/route.tcl``             global and detailed routes, fill,
+                                                              ``final.def``, ``final.v``, ``final.spef``
+   ``mau_tp-gds``       ``flow/common/gds_merge.py``          ``final.gds``
+   ``mau_tp-views``     ``flow/mau_tp/views.tcl``             abstract LEF, slow, fast and typical
+                                                              timing views of the routed partition
    ``mau-floorplan``    ``flow/mau/floorplan.tcl``            outline, partitions, banks, keep-out,
                                                               fence, pins, taps, grid, bumps
    ``mau-channel``      ``flow/mau/channel.tcl``              global route of the west channel, which
                                                               fails on any overflow there
    ``mau-scan``         ``flow/mau/scan.tcl``                 scan flops
    ``mau-place``        ``flow/mau/place.tcl``                chains, placement, timing, congestion
+   ``mau-cts``          ``flow/common/cts.tcl``               as for the partition
+   ``mau-route``        ``flow/common/route.tcl``             as for the partition
+   ``mau-gds``          ``flow/common/gds_merge.py``          ``final.gds``, with the partition's GDS
    ``pnr-pictures``     ``checks/layout_picture.tcl``         ``place.png`` of each level
    ``floorplan-check``  ``checks/floorplan_check.tcl``        section 9, both levels and stages
    ``floorplan-faults`` ``tests/faults/floorplan_fault.tcl``  section 9.2
@@ -601,13 +597,13 @@ The check's results on the layouts of section 7 are listed below.
    ========== ============ =========================================================
    Level      Stage        Result
    ========== ============ =========================================================
-   ``mau_tp`` floorplan    all items pass, utilization 64.4%
+   ``mau_tp`` floorplan    all items pass, utilization 64.5%
    ``mau_tp`` place        all items pass, 8 chains (7 x 1,890 or 1,891 flops and
                            211), 13,444 registers on them
-   ``mau``    floorplan    utilization 58.6% misses the 64% start (section 2.3),
+   ``mau``    floorplan    utilization 47.1% misses the 64% start (section 2.3),
                            all other items pass
-   ``mau``    place        all items pass, utilization 67.7%, 8 chains, 8,684
-                           registers on them
+   ``mau``    place        utilization 53.7% misses the 64% start, all other
+                           items pass, 8 chains
    ========== ============ =========================================================
 
 The fault test passes: the check fails with exactly one instance in the

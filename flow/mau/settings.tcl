@@ -9,8 +9,8 @@
 # 3:2 outline. Both sides are whole sites and rows and land half a track
 # pitch off the M4 and M5 grids, as the partition's do, so that the
 # partitions' pins fall on the top's tracks in all four orientations.
-set die_width         506.952
-set die_height        338.040
+set die_width         526.392
+set die_height        351.000
 set core_margin       2.160
 set utilization       0.64
 set max_utilization   80

@@ -8,8 +8,8 @@
 
 # Both sides are whole sites and rows, and land half a track pitch off the
 # M4 and M5 grids, so that the mirrored copies keep every pin on a track.
-set die_width         178.200
-set die_height        163.080
+set die_width         171.720
+set die_height        169.560
 set core_margin       2.160
 set utilization       0.64
 set max_utilization   80
