@@ -123,8 +123,19 @@ reason = "scan flip-flops replace the flops after the floorplan, and the chains 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_rst_n", "u_ring_node.request_line*", "u_ring_node.acknowledge*", "u_ring_node.snapshot_toggle", "u_ring_node.snapshot_taken"]
-reason = "handshake lines, snapshot toggles and the core reset level reach the other clock through a two-flop synchronizer (sync_bit)"
+from   = ["core_rst_n"]
+to     = ["u_ring_node.u_core_up_sync.first_stage*"]
+reason = "the core reset level reaches the ring clock through a two-flop synchronizer (sync_bit)"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+reason = "the core reset is a synchronous reset of the core clock, timed by its input delay at every core register; the top drives it from its own reset synchronizer in the core clock, so these paths are no crossings"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request_line*", "u_ring_node.acknowledge*", "u_ring_node.snapshot_toggle", "u_ring_node.snapshot_taken"]
+reason = "handshake lines and snapshot toggles reach the other clock through a two-flop synchronizer (sync_bit)"
 
 [[crossing]]
 scheme = "qualified"

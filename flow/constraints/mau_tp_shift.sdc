@@ -78,15 +78,7 @@ set_output_delay {*}$ring_side -min 0 [get_ports {ring_out_* scan_out[7]}]
 # Clock crossings
 # ----------------------------------------------------------------------------
 
-# Ring to core: every path ends on a two-flop synchronizer or on a register that a synchronized
-# handshake enables, so it needs only a bound on skew between bits, one core period.
-set_max_delay -ignore_clock_latency 666.7 -from [get_clocks ring_clk] -to [get_clocks core_clk]
-
-# Core to ring: the same structure in the other direction, bounded alike.
-set_max_delay -ignore_clock_latency 666.7 -from [get_clocks core_clk] -to [get_clocks ring_clk]
-
-# The clocks are asynchronous, so a hold check between them has no meaning.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-
-# The clocks are asynchronous, so a hold check between them has no meaning.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# None. Shift selects the scan input of every flip-flop, which cuts each
+# register path between the clocks, and both clocks run at the shift period
+# in one phase, so the core reset's path into the ring synchronizer is timed
+# as a plain input of the core clock.
