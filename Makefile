@@ -12,6 +12,7 @@ include tools/tools.mk
 PNR_THREADS := $(THREADS)
 -include flow/pnr.mk
 -include model/murphi/model.mk
+-include checks/checks.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -132,7 +133,7 @@ signoff: synth layout
 	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) $(PROJECT_CHECKS))
 
 # The layout stages that CI and sign-off build, as far as the flow goes.
-LAYOUT_TARGETS ?= mau_tp-views mau-channel mau-place
+LAYOUT_TARGETS ?= mau_tp-gds mau_tp-views mau-channel mau-gds
 
 ifeq ($(wildcard flow/pnr.mk),)
 layout:

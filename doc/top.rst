@@ -336,7 +336,8 @@ Scan chains 0 to 31 are the partitions' own (``scan_in[8k + j]`` to chain *j*
 of ``u_tpk``). The top's own flip-flops form chains 32 to 38 (core) and 39
 (ring, which holds the ring reset pipeline). They are stitched after
 placement, and ``scan_out[39:32]`` is driven low in the RTL. The reset
-synchronizer flip-flops stay off the chains.
+synchronizer flip-flops are on the chains too, and no chain ends on a
+synchronizer's first stage.
 
 9 Size and timing
 =================

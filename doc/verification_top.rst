@@ -83,8 +83,8 @@ drops every request, fill and credit in flight and restarts its counts. The
 ``core_reset_l2`` run also sends stray credits and fills with random tags
 and data during the reset, which the design must discard. The fill data is
 ``line_content(line, generation)``. A run changes memory by raising the
-generation. A run can hold back the fill of one line until it releases it,
-and can hold back returned credits.
+generation. A run can hold back the fills of chosen lines until it
+releases them, and can hold back returned credits.
 
 2.3 Ring master
 ---------------
@@ -154,12 +154,20 @@ from power-up and writes all eight descriptors of all four partitions.
                           different banks; prints the three figures of section 5
    ``latency``            for every partition, bank and lane, one lookup that misses in L0 and   5.4
                           hits in the bank, alone in the design: ``fch_valid`` must come 15
-                          cycles after the transfer; the same line again must come after 8
+                          cycles after the transfer; the same line again must come after 8;
+                          then 1,600 L0 hits per partition on the 16 lines of surface 0 with
+                          ``fch_ready`` high in 35% of cycles, so that a lane's data read
+                          waits while the next hit is held behind it
    ``bank_conflict``      eight rounds of four partitions on one bank in one cycle, exactly one  8.5
                           served in 15 cycles; eight rounds on four banks, all four in 15;
                           a held fill with new requests from the other three partitions at
                           offsets of -14 to +14 cycles from the fill: the waiter's fetch must
-                          come a fixed number of cycles after the fill, so its resend wins
+                          come a fixed number of cycles after the fill, so its resend wins;
+                          for each bank, four partitions read 16 bank hits each at once, and
+                          while all four still wait their served counts may differ by at
+                          most 4; 4 lines waiting in every bank with no request credit, then
+                          credits returned: a bank may send again only after every other bank
+                          with a line still waiting has sent one
    ``wait_notify``        all partitions miss one line together (WAIT and wait mask); a second   R3
                           and a third partition miss a held line 30 cycles before to 10 cycles
                           after its fill, which covers the cycle of the fill's grant;
@@ -171,7 +179,11 @@ from power-up and writes all eight descriptors of all four partitions.
                           progress limit
    ``fill_race``          25 rounds: four lines fill one bank set, a fifth takes a victim way    R5
                           and its fill is held; two other partitions read the four old lines
-                          from 16 cycles before to 8 cycles after the fill
+                          from 16 cycles before to 8 cycles after the fill; for each bank and
+                          each of its 4 miss table entries, four lines of one set wait for
+                          held fills, a second partition waits on one of them and a new line
+                          of the set arrives: the line whose fill is released must be fetched
+                          from L2 once, so it stays until its waiters have DATA
    ``reset_first_access`` core reset in mid-traffic with memory changed, lookups waiting at its  R6
                           end (cleared descriptors read line 0, which was in the banks); after
                           it every line read before must carry the new content; then 64
@@ -185,9 +197,13 @@ from power-up and writes all eight descriptors of all four partitions.
    ``flush``              FLUSH of all four partitions with new memory content, idle and in      10
                           traffic, STATUS polled to done: every later fetch must carry the new
                           content; a second FLUSH one ring cycle after the first must be
-                          REFUSED, and one during the flush is merged
+                          REFUSED, and one during the flush is merged; six core resets, each
+                          followed by a FLUSH of one partition while the banks clear their
+                          tags, from each core phase of the ring clock, STATUS polled to done
    ``ring``               counters and STATUS zero after reset; lookups on all 32 surfaces;      6
-                          nine undefined requests per node; 16 words for no node; a second
+                          nine undefined requests per node (WRITE to 0x40 and 0x80 among
+                          them), then lookups on all 32 surfaces, which must use the
+                          descriptors written before; 16 words for no node; a second
                           WRITE one ring cycle later REFUSED and a third after the crossing OK;
                           READs during a 200-cycle core reset REFUSED
    ``resets``             core reset alone in mid-traffic; ring reset alone in mid-traffic with  3
@@ -222,16 +238,13 @@ figures from that run.
 6 Results
 =========
 
-The results below were measured on the RTL of the current tree with the
-command below, which builds the design and the testbench as sign-off does
-(file list of the design and of the testbench, then the memory and cell
-models) and runs each line of ``tb/mau_tb.runs``.
+The runs below were made by the sign-off bench check, which builds the
+design and the testbench in Verilator and runs each line of
+``tb/mau_tb.runs`` with ``+period_ns=0.6667``.
 
 .. code-block:: sh
 
-   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-       -Wno-TIMESCALEMOD -j 2 --top-module mau_tb -f FILES.f -Mdir obj -o simv
-   obj/simv +test=workload +seed=1 +period_ns=0.6667
+   signoff run signoff/mau.toml -j 4 --only lock,design,bench,coverage --out build/mau/signoff_coverage
 
 The ``workload`` run printed the figures below.
 
@@ -245,55 +258,160 @@ The ``workload`` run printed the figures below.
    ``bank_hit_latency_cycles``       6
    ================================= =========
 
-The runs gave the results below. The same runs in the four-state simulator
-gave the same verdicts.
+Every run passed, in the times below.
 
 .. table:: Run results
 
-   ========================================= ======== ======== ===================================================
-   Run                                       Result   Time     Cause of a failure
-   ========================================= ======== ======== ===================================================
-   ``+test=workload +seed=1``                pass     1.1 s
-   ``+test=latency +seed=2``                 pass     0.7 s
-   ``+test=bank_conflict +seed=3``           pass     0.9 s
-   ``+test=wait_notify +seed=4``             pass     0.8 s
-   ``+test=flood +seed=2``                   fail     1.0 s    from core cycle 2,051 the lookups of TP1 are never
-                                                               served; at the stop the L2 link is idle with every
-                                                               credit back
-   ``+test=fill_race +seed=6``               pass     0.7 s
-   ``+test=reset_first_access +seed=7``      fail     1.1 s    the ring words of the first 4 ring cycles after
-                                                               the ring reset ends are lost (section 3.3)
-   ``+test=core_reset_l2 +seed=8``           fail     0.9 s    request credits returned in the first cycles after
-                                                               the core reset ends are not counted; with 3
-                                                               credits no request is ever sent (section 9)
-   ``+test=flush +seed=9``                   pass     0.8 s
-   ``+test=ring +seed=10``                   pass     1.0 s
-   ``+test=resets +seed=11``                 fail     4.6 s    as ``reset_first_access``, ring words after the
-                                                               ring reset
-   ========================================= ======== ======== ===================================================
+   ========================================= ======== ========
+   Run                                       Result   Time
+   ========================================= ======== ========
+   ``+test=workload +seed=1``                pass     1.5 s
+   ``+test=latency +seed=2``                 pass     1.0 s
+   ``+test=bank_conflict +seed=3``           pass     1.7 s
+   ``+test=wait_notify +seed=4``             pass     0.9 s
+   ``+test=flood +seed=2``                   pass     0.8 s
+   ``+test=fill_race +seed=6``               pass     2.0 s
+   ``+test=reset_first_access +seed=7``      pass     1.1 s
+   ``+test=core_reset_l2 +seed=8``           pass     0.9 s
+   ``+test=flush +seed=9``                   pass     1.5 s
+   ``+test=ring +seed=10``                   pass     1.2 s
+   ``+test=resets +seed=11``                 pass     5.2 s
+   ========================================= ======== ========
 
-The eleven runs take 13.6 s together. ``flood`` fails with seed 2 and
-passes with seeds 1, 3, 4 and 5, and the list keeps the failing seed.
-Delaying the fabric's first credits until 60 cycles after the reset starts
-made ``core_reset_l2`` pass with seed 1, which confirms its cause. In the four-state
-simulator every run also reports RTL assertions (``tp_ring_node`` and
-``tp_lane``) in the first 14 ns, while the reset pipeline still carries
-unknown values, and none after that.
+The eleven runs take 17.9 s together (``rtl_simulation_s``) on a shared
+machine, and the bench check takes 132 s with the build. The runs were not
+repeated in the four-state simulator after the changes of section 7.
 
 Each check of section 3 that the RTL did not trip was seen to fail at least
 once on a behavioural stand-in of the top, kept outside the repository, with
 deviations built in: latencies one cycle long, a reset synchroniser on the
 ring that drops the first words, lost credits after reset and a miss path
-without resend priority.
+without resend priority. The checks added for section 7 were each seen to
+fail on the mutant that they answer.
 
-7 Limits of the testbench
+7 Mutants
+=========
+
+The mutant check draws 30 mutants over all modules and 20 in control
+logic, and a mutant is caught when a run fails or hangs. The bars are 26 of
+30 and 14 of 20. The results before and after the tests below are given in
+the table.
+
+.. table:: Mutant results
+
+   ============================== ============ ============ ==============================
+   Testbench                      All          Control      Run
+   ============================== ============ ============ ==============================
+   before                         24 of 30     17 of 20     earlier run, older testbench
+   after                          27 of 30     19 of 20     ``build/mau/signoff_mutants``
+   ============================== ============ ============ ==============================
+
+Both were made with the command below. CI repeats it as its step ``mutants_mau``.
+
+.. code-block:: sh
+
+   signoff run signoff/mau.toml -j 4 --only mutants --out build/mau/signoff_mutants
+
+The RTL of the lanes changed between the two runs (the input register moved
+to the free clock), and the draw was the same. The survivors of the first run
+were answered by the tests below, each written from the interface
+specification.
+
+.. table:: Tests added for survivors
+
+   =========================================================== ================= ===================================
+   Survivor                                                    Run               Test
+   =========================================================== ================= ===================================
+   ``u_tp3.u_ring_node.accept`` takes a request that is not    ``ring``          lookups on every surface after the
+   answered OK (6.2)                                                             undefined WRITEs
+   ``gen_bank[0]`` arbiter picks the last candidate after the  ``bank_conflict`` four partitions on each bank, served
+   pointer (8.3)                                                                 counts at most 4 apart
+   ``u_l2.upper`` keeps the banks below the last grant (9)     ``bank_conflict`` L2 request order with four lines
+                                                                                 waiting in every bank
+   ``u_tp2.g_lane[0].u_lane.ram_enable`` stuck at 1 (5.3)      ``latency``       L0 hits with ``fch_ready`` high in
+                                                                                 35% of cycles
+   ``gen_bank[1]`` miss table entry freed while its wait mask  ``fill_race``     one L2 request for a line kept for
+   is not empty (8.4)                                                            its waiter
+   =========================================================== ================= ===================================
+
+The survivors of the last run are listed below. None was proved
+equivalent, and each stays without a test for the reason given.
+
+.. table:: Survivors
+
+   ============================================================ ===================================================
+   Survivor                                                     Reason
+   ============================================================ ===================================================
+   ``u_tp0.u_miss_table.victim_pointer`` never moves (all)      the L0 replacement is not specified (5.6), and the
+                                                                counters are checked only as a sum and a lower
+                                                                bound on misses
+   ``gen_bank[1]`` pseudo-LRU bit of set 30 stuck at 1 (all)    the choice is specified only as pseudo-LRU among
+                                                                free ways (8.2), and the stuck bit still spares
+                                                                the most recently used way
+   ``gen_port[0]`` request relay resets ``bank_resend[0]`` to   the bit acts only at the first edge after the
+   1 (all)                                                      core reset, when every bank still clears its tags
+                                                                and answers RETRY, and no run showed a difference
+   ``u_tp2.g_lane[3].u_lane.reset_seen`` stuck at 0 (control)   every lane register with a reset also opens the
+                                                                lane clock gate while it is set, so only a random
+                                                                power-up state shows it, and the mutant runs start
+                                                                from zeros
+   ============================================================ ===================================================
+
+8 Coverage
+==========
+
+The coverage check counts the lines and branches of the RTL reached by all
+runs together, with the bar at 90% of each. The run below gave the figures
+in the table.
+
+.. table:: Coverage
+
+   ============ ============== ========= ================================
+   Measure      Covered        Percent   Run
+   ============ ============== ========= ================================
+   lines        1,212 of 1,216 99.67     ``build/mau/signoff_coverage``
+   branches     450 of 453     99.34     ``build/mau/signoff_coverage``
+   ============ ============== ========= ================================
+
+The points left out by ``[[coverage.exclude]]`` in ``signoff/mau.toml`` are
+listed below with their reasons.
+
+.. table:: Coverage exclusions
+
+   ================== ============================================ ===============================================
+   Module             Text                                         Reason
+   ================== ============================================ ===============================================
+   ``top_bank_table`` ``default: begin``                           ``state`` uses five of its eight codes and
+                                                                   ``flush_state`` three of its four, and no item
+                                                                   or reset writes another code
+   ``top_bank_table`` ``if (written && written_entry == ...)``     an entry leaves ``ENTRY_GRANTED`` at the next
+                                                                   edge, because ``top_bank`` registers the same
+                                                                   fill into ``s2_fill`` and ``s2_fill_entry`` at
+                                                                   its grant edge, on a clock that
+                                                                   ``fill_valid`` keeps running
+   ================== ============================================ ===============================================
+
+Three points remain uncovered. Two are the ``flush_late`` branch of
+``top_bank_table``, taken only when a partition's first flush request to a
+bank reaches it in the last cycle of a tag clear. The ``flush`` run sends a
+FLUSH after six core resets from each core phase of the ring clock, and a
+sweep of 24 resets with added ring-cycle delays did not reach that cycle
+either. The third is the ``notified`` arm of the WAIT response in
+``tp_miss_table``, which needs a notify in the same cycle as the WAIT that
+it answers. None of the three was shown to be unreachable, so none is
+excluded.
+
+9 Limits of the testbench
 =========================
 
 The testbench does not check the items below.
 
-* The round-robin order among new requests is not checked, only that one of
-  four same-cycle requests is served first and that a resend is not delayed
-  by new requests.
+* The round-robin order among new requests at a bank is checked only as
+  fairness: one of four same-cycle requests is served first, a resend is
+  not delayed by new requests, and four partitions streaming into one bank
+  stay within 4 lines of each other.
+* The bank's pseudo-LRU choice and the L0 replacement are not checked,
+  because the specification defines neither beyond the free ways.
 * The exact cycle of a bank's fill grant is not visible, so R3 and R5 are
   covered by sweeps of offsets around the fill, not by one aimed case.
 * A lookup that is still allocating its bank entry has no progress bound

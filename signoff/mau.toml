@@ -80,3 +80,17 @@ scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "each reset pin is asynchronous and reaches only its own two-flop synchronizer (reset_sync)"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "top_bank_table"
+text   = ["default: begin"]
+reason = "state holds five of its eight codes and flush_state three of its four, and reset and every other item write only named codes"
+
+[[coverage.exclude]]
+module = "top_bank_table"
+text   = ["if (written && written_entry == 2'(entry)) begin"]
+reason = "an entry leaves ENTRY_GRANTED at the next edge, because top_bank registers the same fill into s2_fill and s2_fill_entry at its grant edge, on a clock that fill_valid keeps running"

@@ -1194,15 +1194,20 @@ module mau_tb;
   // Flush
   // ==========================================================================
 
-  task automatic flush_all(input bit strict_after);
+  // With only set to a partition number, that partition is flushed alone.
+  task automatic flush_all(input bit strict_after, input int only = -1);
     logic [47:0] response;
     int          ids [4];
     int          status;
     logic [31:0] value;
+    int          first;
+    int          last;
+    first = only < 0 ? 0 : only;
+    last  = only < 0 ? partitions - 1 : only;
 
-    for (int p = 0; p < partitions; p++)
+    for (int p = first; p <= last; p++)
       u_ring.post(request(p, OP_FLUSH, 8'h00, random_word()), 1'b1, ids[p]);
-    for (int p = 0; p < partitions; p++) begin
+    for (int p = first; p <= last; p++) begin
       u_ring.wait_done(ids[p], response, status);
       if (status != 0)
         fail($sformatf("FLUSH of tp%0d ended with status %0d", p, status));
@@ -1210,7 +1215,7 @@ module mau_tb;
 
     // The ring-side copy of STATUS may be 8 ring cycles old
     wait_ring(12);
-    for (int p = 0; p < partitions; p++) begin
+    for (int p = first; p <= last; p++) begin
       int polls;
       polls = 0;
       do begin
@@ -1226,7 +1231,219 @@ module mau_tb;
     end
     if (strict_after)
       generation_either = 1'b0;
-    $display("INFO cycle %0d: all four partitions flushed", cycle);
+    if (only < 0)
+      $display("INFO cycle %0d: all four partitions flushed", cycle);
+    else
+      $display("INFO cycle %0d: tp%0d flushed", cycle, only);
+  endtask
+
+  // ==========================================================================
+  // Order of L2 requests over the banks
+  // ==========================================================================
+
+  bit order_on;
+  int order_banks [$];
+
+  always @(posedge core_clk)
+    if (order_on && core_rst_n && l2_req_valid === 1'b1)
+      order_banks.push_back(int'(l2_req_tag[4:2]));
+
+  // Four lines wait in every bank while the block holds no request credit. Once the
+  // credits come back, a bank sends again only after every other bank with a line still
+  // waiting has sent one.
+  task automatic l2_round_robin();
+    int     remaining [8];
+    bit     owed [8][8];
+    int     spend;
+    longint requests_before;
+    u_fabric.return_hold = 1'b1;
+
+    // Spend the credits that the block holds
+    spend = u_fabric.block_credits;
+    for (int index = 0; index < spend; index++)
+      push_line(index % 4, (index / 4) % 4, fresh_line());
+    wait_quiet();
+    if (u_fabric.block_credits != 0)
+      fail($sformatf("block still holds %0d request credits", u_fabric.block_credits));
+
+    // Four new lines in every bank, one bank entry each
+    requests_before = u_fabric.requests_total;
+    for (int bank = 0; bank < banks; bank++) begin
+      remaining[bank] = 4;
+      for (int index = 0; index < 4; index++)
+        push_line((bank + index) % 4, index, fresh_line_in_bank(bank));
+    end
+    wait_core(200);
+    if (u_fabric.requests_total != requests_before)
+      fail("L2 requests went out with no request credit");
+
+    order_banks.delete();
+    order_on = 1'b1;
+    u_fabric.return_hold = 1'b0;
+    wait_quiet();
+    order_on = 1'b0;
+
+    for (int bank = 0; bank < banks; bank++)
+      for (int other = 0; other < banks; other++)
+        owed[bank][other] = 1'b0;
+    if (order_banks.size() != 32)
+      fail($sformatf("%0d L2 requests for the 32 waiting lines", order_banks.size()));
+    foreach (order_banks[index]) begin
+      int bank;
+      bank = order_banks[index];
+      if (remaining[bank] == 0) begin
+        fail($sformatf("bank %0d sent more requests than it had lines", bank));
+        continue;
+      end
+      for (int other = 0; other < banks; other++)
+        if (owed[bank][other])
+          fail($sformatf("L2 request %0d from bank %0d again before bank %0d, which had a line waiting",
+                         index, bank, other));
+      remaining[bank]--;
+      for (int other = 0; other < banks; other++) begin
+        owed[bank][other] = other != bank && remaining[other] > 0;
+        owed[other][bank] = 1'b0;
+      end
+    end
+    $display("INFO L2 request order over the banks: %p", order_banks);
+  endtask
+
+  // ==========================================================================
+  // Four partitions streaming into one bank
+  // ==========================================================================
+
+  // Each partition reads 16 new lines of one bank, all of them bank hits. The bank's
+  // round robin serves the four partitions in turn, so none gets far ahead.
+  task automatic bank_fairness(input int bank);
+    localparam int PER_PARTITION = 16;
+    localparam int SLACK         = 4;
+    logic [34:0] lines [4][$];
+    longint      start [4];
+    int          widest;
+    int          lagging;
+
+    for (int p = 0; p < partitions; p++) begin
+      lines[p].delete();
+      while (lines[p].size() < PER_PARTITION) begin
+        logic [34:0] line;
+        line = fresh_line_in_bank(bank);
+        if (bank_set_use[bank][bank_set_of(line)] <= 4)
+          lines[p].push_back(line);
+      end
+      foreach (lines[p][index])
+        push_line((p + 1) % 4, index % 4, lines[p][index]);
+    end
+    wait_quiet();
+
+    for (int p = 0; p < partitions; p++) begin
+      start[p] = fetched_total[p];
+      foreach (lines[p][index])
+        push_line(p, index % 4, lines[p][index]);
+    end
+
+    widest = 0;
+    do begin
+      longint served [4];
+      longint most;
+      longint least;
+      @(posedge core_clk);
+      lagging = 0;
+      most    = 0;
+      least   = PER_PARTITION;
+      for (int p = 0; p < partitions; p++) begin
+        served[p] = fetched_total[p] - start[p];
+        if (served[p] < PER_PARTITION)
+          lagging++;
+        if (served[p] > most)
+          most = served[p];
+        if (served[p] < least)
+          least = served[p];
+      end
+      if (lagging == 4 && int'(most - least) > widest)
+        widest = int'(most - least);
+    end while (lagging > 0 && pending_all() > 0);
+    wait_quiet();
+    $display("INFO bank %0d shared by four partitions: served counts apart by at most %0d", bank, widest);
+    if (widest > SLACK)
+      fail($sformatf("bank %0d served one partition %0d lines ahead of another", bank, widest));
+  endtask
+
+  // ==========================================================================
+  // L0 hits under fetch back-pressure
+  // ==========================================================================
+
+  // A lane whose fetch stage is full holds its data read while the next hit waits. The
+  // line copy must keep the older read until it is taken.
+  task automatic hits_under_stall(input int cycles);
+    for (int p = 0; p < partitions; p++) begin
+      `ON_TP(p, clear_stream())
+      for (int tile = 0; tile < count_of(16); tile++) begin
+        push(p, tile % 4, working_lookup(tile));
+        `ON_TP(p, add_stream(working_lookup(tile)))
+      end
+    end
+    wait_quiet();
+    set_ready(35);
+    for (int p = 0; p < partitions; p++)
+      `ON_TP(p, start_stream(cycles))
+    wait_quiet();
+    for (int p = 0; p < partitions; p++)
+      `ON_TP(p, clear_stream())
+    set_ready(100);
+  endtask
+
+  // ==========================================================================
+  // Line kept for its waiters
+  // ==========================================================================
+
+  bit count_on;
+  int line_requests [logic [34:0]];
+
+  always @(posedge core_clk)
+    if (count_on && core_rst_n && l2_req_valid === 1'b1)
+      line_requests[l2_req_addr]++;
+
+  // Three lines of a bank set wait for their fills, and a fourth waits with a second
+  // partition in its wait mask. A new line of the set gets RETRY until the waiter has its
+  // DATA, so the filled line is never replaced under the waiter and never fetched twice.
+  // The kept line is sent in the given position, so that it takes each miss table entry.
+  task automatic line_kept_for_waiter(input int bank, input int position);
+    int          loader;
+    int          waiter;
+    int          other;
+    int          set;
+    logic [34:0] lines [4];
+    logic [34:0] newcomer;
+    loader = random_below(4);
+    waiter = (loader + 1) % 4;
+    other  = (loader + 2) % 4;
+    do
+      set = random_below(64);
+    while (bank_set_use[bank][set] != 0);
+
+    line_requests.delete();
+    count_on = 1'b1;
+    for (int way = 0; way < 4; way++) begin
+      lines[way] = line_in_bank_set(bank, set);
+      u_fabric.held_lines[lines[way]] = 1'b1;
+      push_line(loader, way, lines[way]);
+      wait_core(12);
+    end
+    wait_core(20);
+    push_line(waiter, random_below(4), lines[position]);
+    wait_core(40);
+
+    newcomer = line_in_bank_set(bank, set);
+    push_line(other, random_below(4), newcomer);
+    wait_core(30 + 2 * position);
+    u_fabric.held_lines.delete(lines[position]);
+    wait_core(120);
+    u_fabric.held_lines.delete();
+    wait_quiet();
+    count_on = 1'b0;
+    if (line_requests[lines[position]] != 1)
+      fail($sformatf("bank %0d line %h fetched %0d times while lookups waited on it",
+                     bank, lines[position], line_requests[lines[position]]));
   endtask
 
   // ==========================================================================
@@ -1243,6 +1460,7 @@ module mau_tb;
 
   task automatic run_latency();
     measure_latencies(1'b1, 1'b0);
+    hits_under_stall(1600);
     check_counters();
   endtask
 
@@ -1255,6 +1473,9 @@ module mau_tb;
     resend_priority(0, 1'b1, reference);
     for (int offset = -14; offset <= count_of(14); offset++)
       resend_priority(offset, 1'b0, reference);
+    for (int bank = 0; bank < banks; bank++)
+      bank_fairness(bank);
+    l2_round_robin();
     check_link_idle();
     check_counters();
   endtask
@@ -1324,6 +1545,9 @@ module mau_tb;
   task automatic run_fill_race();
     for (int offset = -16; offset <= count_of(8); offset++)
       victim_race(offset);
+    for (int bank = 0; bank < banks; bank++)
+      for (int position = 0; position < count_of(4); position++)
+        line_kept_for_waiter(bank, position);
     check_link_idle();
     check_counters();
   endtask
@@ -1511,6 +1735,22 @@ module mau_tb;
     wait_quiet();
     check_link_idle();
     check_counters();
+
+    // FLUSH of one partition while the banks clear their tags after a core reset, from
+    // each core phase of the ring clock
+    for (int step = 0; step < count_of(6); step++) begin
+      wait_core(step);
+      core_reset(32);
+      flush_all(1'b1, random_below(4));
+    end
+    set_generation(generation + 1, 1'b0);
+    flush_all(1'b1);
+    reload_surfaces(1'b1);
+    for (int p = 0; p < partitions; p++)
+      push_mixed(p, 200, pool);
+    wait_quiet();
+    check_link_idle();
+    check_counters();
   endtask
 
   task automatic run_ring();
@@ -1556,6 +1796,15 @@ module mau_tb;
                          p, ops[index], addresses[index], status));
       end
     end
+
+    // Nothing was written, so every surface still reads as before
+    wait_ring(8);
+    for (int p = 0; p < partitions; p++)
+      for (int s = 0; s < surface_count; s++)
+        for (int index = 0; index < count_of(8); index++)
+          push(p, random_below(4), s == 1 ? lookup_for_line(p, plain_base + 35'(random_below(64)))
+                                          : random_lookup(s));
+    wait_quiet();
 
     // Words that no node takes
     for (int index = 0; index < count_of(16); index++) begin

@@ -39,6 +39,9 @@ module top_bench_fabric
   longint      hold_seen_cycle;
   longint      hold_fill_cycle;
 
+  // More lines can be held as a set, each until the test deletes it.
+  bit          held_lines [logic [34:0]];
+
   localparam int RESET_GRACE      = 8;
   localparam int FILL_CREDITS     = 4;
   localparam int REQUEST_CREDIT_MAX = 15;
@@ -241,7 +244,8 @@ module top_bench_fabric
         ready.delete();
         foreach (requests[index])
           if (requests[index].due <= cycle
-              && !(hold_on && !hold_release && requests[index].line == hold_line))
+              && !(hold_on && !hold_release && requests[index].line == hold_line)
+              && !held_lines.exists(requests[index].line))
             ready.push_back(index);
         if (ready.size() > 0) begin
           int pick;
