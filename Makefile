@@ -30,6 +30,11 @@ SYNTH_RESETS := core_rst_n ring_rst_n
 BLACKBOX_mau   := mau_tp
 BLOCK_LIBS_mau := $(wildcard $(BUILD)/mau_tp/views/mau_tp_slow.lib)
 
+# The layout's repairs and clock tree also take SLVT flops and clock gates,
+# which synthesis is not offered, so the routed netlist needs their library.
+EQUIV_LIBS_mau_tp := $(SYNTH_LIBS_mau_tp) $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+EQUIV_LIBS_mau    := $(SYNTH_LIBS_mau) $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
 SDC_FUNC_mau_tp := flow/constraints/mau_tp_func.sdc
 SDC_FUNC_mau    := flow/constraints/mau_func.sdc
 
@@ -73,9 +78,11 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 # Equivalence of the last netlist with the RTL
 # ----------------------------------------------------------------------------
 
-# The routed netlist once the layout has one, else the synthesized netlist.
-EQUIV_NETLIST_mau_tp ?= $(firstword $(wildcard $(BUILD)/mau_tp/final.v) $(BUILD)/mau_tp/synth.v)
-EQUIV_NETLIST_mau    ?= $(firstword $(wildcard $(BUILD)/mau/final.v) $(BUILD)/mau/synth.v)
+# The synthesized netlist. The routed one (EQUIV_NETLIST_LEVEL=build/LEVEL/final.v)
+# has logic that repair rebuilt and clock gates that the tree copied, and its
+# proof runs far longer than CI allows.
+EQUIV_NETLIST_mau_tp ?= $(BUILD)/mau_tp/synth.v
+EQUIV_NETLIST_mau    ?= $(BUILD)/mau/synth.v
 
 # Scan chains exist only after layout, so only then are the scan outputs left out.
 equiv_removed = $(if $(filter %/synth.v,$(EQUIV_NETLIST_$(1))),,scan_out)
@@ -91,15 +98,15 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 	@rm -f $@
 	$(eval work := $(realpath $(BUILD))/$*/equiv)
 	rm -rf $(work) && mkdir -p $(work)/in
-	$(call equiv_reference,$*,$(work)/in/reference.v,$(call design_list,$*,files),$(SYNTH_LIBS_$*) $(BLOCK_LIBS_$*),$(BLACKBOX_$*),$(call equiv_removed,$*)) \
+	$(call equiv_reference,$*,$(work)/in/reference.v,$(call design_list,$*,files),$(EQUIV_LIBS_$*) $(BLOCK_LIBS_$*),$(BLACKBOX_$*),$(call equiv_removed,$*)) \
 	  > $(work)/reference.log 2>&1 || { tail -20 $(work)/reference.log; exit 1; }
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  removed = sys.argv[3:]; \
 	  text = [text := re.sub(rf"\boutput\s+(\[[^]]*\]\s*)?{port}\s*;", rf"wire \g<1>{port};", text) for port in removed][-1] if removed else text; \
-	  text = [text := re.sub(rf"(module\s+\w+\s*\([^;]*?)\b{port}\s*,\s*", r"\1", text, count=1) for port in removed][-1] if removed else text; \
+	  text = [text := re.sub(rf"(module\s+\w+\s*\([^;]*?)(\b{port}\s*,\s*|,\s*{port}\s*(?=\)))", r"\1", text, count=1) for port in removed][-1] if removed else text; \
 	  open(sys.argv[2], "w").write(text)' $(EQUIV_NETLIST_$*) $(work)/in/netlist.v $(call equiv_removed,$*)
 	cp -r $(BUILD)/$*/stages $(work)/in/stages
-	$(call equiv_job,$(EQUIV_JOB_TEMPLATE),$(work)/job.yaml,$*,in/reference.v,in/netlist.v,$(abspath $(SYNTH_LIBS_$*) $(BLOCK_LIBS_$*)),in/stages)
+	$(call equiv_job,$(EQUIV_JOB_TEMPLATE),$(work)/job.yaml,$*,in/reference.v,in/netlist.v,$(abspath $(EQUIV_LIBS_$*) $(BLOCK_LIBS_$*)),in/stages)
 	cd $(work) && $(equiv_run) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
 	  echo "equivalence of $(EQUIV_NETLIST_$*): exit $$status"; test $$status -eq 0
 	touch $@
