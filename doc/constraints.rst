@@ -242,10 +242,10 @@ within one clock.
      - both, every mode
      - selects the mode
    * - ``set_max_delay -ignore_clock_latency`` of 666.7 ps between the clocks, both ways
-     - ``mau_tp``, every mode
+     - ``mau_tp``, func
      - every path ends on a two-flop synchronizer or on a register that a synchronized handshake enables, so only the skew between bits is bounded, to one core period
    * - ``set_false_path -hold`` between the clocks, both ways
-     - ``mau_tp``, every mode
+     - ``mau_tp``, func
      - the clocks are asynchronous
    * - ``set_max_delay -ignore_clock_latency`` of 666.7 ps from ``core_rst_n`` and ``ring_rst_n``
      - ``mau``, func
@@ -258,4 +258,9 @@ The bound of 666.7 ps equals the specification's longest allowed maximum
 delay. Every crossing between the clocks lies inside the partitions (their
 ring nodes), so the top's own logic has none and its files carry no such
 exception. In ``shift`` the top's resets are timed as data inputs, because the
-tester drives them in step with the shift clock.
+tester drives them in step with the shift clock. The partition's shift mode
+has no crossing exceptions: shift selects every scan input, which cuts each
+register path between the clocks, and both clocks run at the shift period in
+one phase. The first whole sign-off run found the four exceptions matching no
+path there, and the bound of one core period broke the core reset's 3000 ps
+shift budget by 2.6 ns.
