@@ -14,8 +14,9 @@ Every run that decided something is listed below, failed ones too. Slack is
 at SS with 5% OCV and the specification's uncertainty, before clock-tree
 synthesis (ideal clocks), in ps. "GR" figures are timed on global-route
 parasitics. Overflow is the placer's last global-route figure, in gcell
-edges short of tracks, and in tracks for place-top-fp-1. No run has reached detailed routing yet, so there is no
-DRC count.
+edges short of tracks, and in tracks for place-top-fp-1. From route-tp-0 on,
+slack after the clock tree is with propagated clocks, setup at SS and hold
+at FF, and the DRC count is the router's.
 
 .. table:: Runs
 
@@ -32,6 +33,17 @@ DRC count.
                                                   GR -222.5  GR -7,405
    place-top-fp-1          mau      placement     +48.7      0            not run    179        not run    67.7% placed utilization;
                                                   GR -381.6  GR -15,761                                    west channel clear
+   route-tp-0              mau_tp   GDS           +0.8       0            +10.0      0          0          first outline; whole sign-off
+                                                                                                           run fails 5 checks
+   route-top-0             mau      detailed      not timed  n/a          n/a        139        102,555    first outline, spine rows 89%
+                                    route,                                                      after 2    full; stopped
+                                    stopped                                                     passes
+   route-1                 mau_tp   GDS           +5.2       0            +10.1      1          0          second outline, 70.2% placed
+   route-1                 mau      GDS           -2.7       -6.5         -38.6      1          64         second outline, spine rows
+                                                                                                           82.8% full
+   signoff-top-1           mau      whole         met        0            -47.5 SS,  n/a        0 (its     fails crossings, gatesim,
+                                    sign-off                              -40.7 FF              own check) electrical, slack (hold), ir
+   flat-1                  both     flat timing   -53.3      -2,496       -39.1      n/a        n/a        route-1 netlists and SPEF
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The estimates ("est.") are the synthesis tool's own, with wires by fan-out
@@ -46,6 +58,9 @@ and an ideal clock. The records of the runs are listed below.
    place-top-1,            Top timing fix (its own record)
    place-top-fix-5
    place-top-fp-1          Top floorplan (its own record)
+   route-tp-0,             First routing and whole sign-off runs (its own record)
+   route-top-0, route-1,
+   signoff-top-1, flat-1
    ======================= ================================================================
 
 2 Partition first pass
