@@ -215,6 +215,14 @@ from power-up and writes all eight descriptors of all four partitions.
                           descriptor must read zero after it)
    ====================== ====================================================================== ============
 
+Sign-off also runs every run on the synthesized netlist and on the final
+netlist, each from three random start states and from all ones. At power-on,
+and in the final netlist after the shift-like start of ``reset_first_access``,
+the reset synchronizers and pipelines hold such a state. The testbench
+therefore holds the design's assertions off and judges no port until edge 6
+of each clock after both reset pins are low, and from that edge on it makes
+the same checks as on the RTL.
+
 5 Figures
 =========
 

@@ -33,6 +33,10 @@ module mau_tb;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  // Set while the design's flops hold a start state that no reset has cleared
+  bit   core_start = 1'b1;
+  bit   ring_start = 1'b1;
+
   int   core_high_ps = 333;
   int   core_low_ps  = 334;
   int   ring_high_ps = 2000;
@@ -170,7 +174,7 @@ module mau_tb;
   int          worst_latency        [4];
 
   top_bench_tp u_tp0 (
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .partition (2'd0),
+    .core_clk (core_clk), .core_rst_n (core_rst_n), .start_state (core_start), .partition (2'd0),
     .lkp_valid (lkp_valid[0]), .lkp_ready (lkp_ready[0]), .lkp_data (lkp_data[0]),
     .fch_valid (fch_valid[0]), .fch_ready (fch_ready[0]), .fch_data (fch_data[0]),
     .ready_percent (ready_percent[0]), .present_percent (present_percent[0]),
@@ -184,7 +188,7 @@ module mau_tb;
   );
 
   top_bench_tp u_tp1 (
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .partition (2'd1),
+    .core_clk (core_clk), .core_rst_n (core_rst_n), .start_state (core_start), .partition (2'd1),
     .lkp_valid (lkp_valid[1]), .lkp_ready (lkp_ready[1]), .lkp_data (lkp_data[1]),
     .fch_valid (fch_valid[1]), .fch_ready (fch_ready[1]), .fch_data (fch_data[1]),
     .ready_percent (ready_percent[1]), .present_percent (present_percent[1]),
@@ -198,7 +202,7 @@ module mau_tb;
   );
 
   top_bench_tp u_tp2 (
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .partition (2'd2),
+    .core_clk (core_clk), .core_rst_n (core_rst_n), .start_state (core_start), .partition (2'd2),
     .lkp_valid (lkp_valid[2]), .lkp_ready (lkp_ready[2]), .lkp_data (lkp_data[2]),
     .fch_valid (fch_valid[2]), .fch_ready (fch_ready[2]), .fch_data (fch_data[2]),
     .ready_percent (ready_percent[2]), .present_percent (present_percent[2]),
@@ -212,7 +216,7 @@ module mau_tb;
   );
 
   top_bench_tp u_tp3 (
-    .core_clk (core_clk), .core_rst_n (core_rst_n), .partition (2'd3),
+    .core_clk (core_clk), .core_rst_n (core_rst_n), .start_state (core_start), .partition (2'd3),
     .lkp_valid (lkp_valid[3]), .lkp_ready (lkp_ready[3]), .lkp_data (lkp_data[3]),
     .fch_valid (fch_valid[3]), .fch_ready (fch_ready[3]), .fch_data (fch_data[3]),
     .ready_percent (ready_percent[3]), .present_percent (present_percent[3]),
@@ -228,6 +232,7 @@ module mau_tb;
   top_bench_fabric u_fabric (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .start_state    (core_start),
     .l2_req_valid   (l2_req_valid),
     .l2_req_addr    (l2_req_addr),
     .l2_req_tag     (l2_req_tag),
@@ -241,6 +246,7 @@ module mau_tb;
   top_bench_ring u_ring (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),
+    .start_state    (ring_start),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
@@ -341,7 +347,7 @@ module mau_tb;
     end
 
     // Every line that the fabric is asked for was needed by some lookup
-    if (core_rst_n && l2_req_valid === 1'b1
+    if (core_rst_n && !core_start && l2_req_valid === 1'b1
         && !(u_tp0.needs(l2_req_addr) || u_tp1.needs(l2_req_addr)
              || u_tp2.needs(l2_req_addr) || u_tp3.needs(l2_req_addr)))
       fail($sformatf("L2 request for line %h, which no lookup needed", l2_req_addr));
@@ -428,10 +434,36 @@ module mau_tb;
     join
   endtask
 
+  // At power-on and after a shift the design's own resets come from flops in a random
+  // state, so its assertions fire at random. They are held off, and no port is judged,
+  // until every unit is in reset, from edge 5 of its own clock after both pins are low.
+  task automatic hold_checks();
+    $assertoff(0, dut);
+    core_start = 1'b1;
+    ring_start = 1'b1;
+  endtask
+
+  task automatic resume_checks();
+    wait (core_rst_n === 1'b0 && ring_rst_n === 1'b0);
+    fork
+      begin
+        wait_core(6);
+        core_start = 1'b0;
+      end
+      begin
+        wait_ring(6);
+        ring_start = 1'b0;
+      end
+    join
+    $asserton(0, dut);
+  endtask
+
   task automatic power_on();
+    hold_checks();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     fork
+      resume_checks();
       begin
         #(random_range(40, 48) * (core_high_ps + core_low_ps) * 1ps);
         clear_core_state();
@@ -1599,6 +1631,7 @@ module mau_tb;
     check_counters();
 
     // Shift-like start, then both resets at their shortest
+    hold_checks();
     core_high_ps = 5000;
     core_low_ps  = 5000;
     ring_high_ps = 5000;
@@ -1621,7 +1654,10 @@ module mau_tb;
     for (int p = 0; p < partitions; p++)
       for (int lane = 0; lane < lanes; lane++)
         push(p, lane, random_lookup(random_range(0, 7)));
-    both_resets(32, 8);
+    fork
+      both_resets(32, 8);
+      resume_checks();
+    join
     wait_quiet();
     reload_surfaces(1'b1);
     for (int p = 0; p < partitions; p++)

@@ -9,6 +9,7 @@ module top_bench_fabric
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  bit           start_state,
   input  logic         l2_req_valid,
   input  logic [34:0]  l2_req_addr,
   input  logic [4:0]   l2_req_tag,
@@ -140,10 +141,13 @@ module top_bench_fabric
     fill_tag   = '0;
     fill_data  = '0;
 
-    if (!core_rst_n) begin
+    if (!core_rst_n || start_state) begin
 
-      // Reset drops every request, fill and credit in flight
-      if (!in_reset) begin
+      // Reset drops every request, fill and credit in flight. A start state ahead of the
+      // pin's fall is treated the same, but its grace counts from the fall.
+      if (core_rst_n) begin
+        in_reset = 1'b0;
+      end else if (!in_reset) begin
         in_reset         = 1'b1;
         reset_fall_cycle = cycle;
       end
@@ -157,7 +161,7 @@ module top_bench_fabric
       fill_pulses     = 0;
       credit_expected = '0;
       in_flight       = 0;
-      checks_on       = cycle - reset_fall_cycle >= RESET_GRACE;
+      checks_on       = in_reset && cycle - reset_fall_cycle >= RESET_GRACE;
 
       if (checks_on) begin
         if (l2_req_valid !== 1'b0)

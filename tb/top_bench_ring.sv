@@ -9,6 +9,7 @@ module top_bench_ring
 (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  bit          start_state,
   output logic        ring_in_valid,
   output logic [47:0] ring_in_data,
   input  logic        ring_out_valid,
@@ -197,13 +198,13 @@ module top_bench_ring
     rcycle++;
 
     // Words in flight are lost in a ring reset
-    if (!ring_rst_n)
+    if (!ring_rst_n || start_state)
       for (int index = 0; index < 8; index++)
         slot_tainted[index] = 1'b1;
 
     // Output of the word sent RING_DELAY edges ago
     slot = int'((rcycle - RING_DELAY) % 8);
-    if (slot_valid[slot]) begin
+    if (rcycle >= RING_DELAY && slot_valid[slot]) begin
       if (slot_used[slot]) begin
         in_flight--;
         judge(slot_item[slot], slot_tainted[slot], ring_out_valid, ring_out_data);
@@ -220,7 +221,7 @@ module top_bench_ring
     slot = int'(rcycle % 8);
     send = 1'b0;
     word = '0;
-    if (ring_rst_n && release_edges >= 5) begin
+    if (ring_rst_n && release_edges >= 5 && !start_state) begin
       for (int index = 0; index < waiting.size(); index++) begin
         item_t       item;
         logic [2:0]  hop;
@@ -241,7 +242,7 @@ module top_bench_ring
       end
     end
     slot_used[slot]    = send;
-    slot_tainted[slot] = !ring_rst_n;
+    slot_tainted[slot] = !ring_rst_n || start_state;
     slot_valid[slot]   = 1'b1;
     if (send)
       in_flight++;

@@ -9,6 +9,7 @@ module top_bench_tp
 (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  bit           start_state,
   input  logic [1:0]   partition,
   output logic [3:0]   lkp_valid,
   input  logic         lkp_ready,
@@ -77,7 +78,7 @@ module top_bench_tp
   int          outstanding;
   int unsigned seen_generation;
   longint      reset_fall_cycle;
-  bit          in_reset;
+  bit          in_reset = 1'b0;
 
   logic [63:0] random_state;
 
@@ -283,7 +284,7 @@ module top_bench_tp
       distinct_since_reset = 0;
       present_lines.delete();
     end
-    checks_on = !in_reset || (cycle - reset_fall_cycle >= RESET_GRACE);
+    checks_on = !start_state && (!in_reset || cycle - reset_fall_cycle >= RESET_GRACE);
 
     // Lookups in flight when the memory content changes may see either content
     if (generation != seen_generation) begin
@@ -319,13 +320,13 @@ module top_bench_tp
             fail($sformatf("lane %0d fetch bundle changed before its transfer", lane));
         end
       end
-      if (fch_valid[lane] === 1'b1 && !hold_last[lane]) begin
+      if (!start_state && fch_valid[lane] === 1'b1 && !hold_last[lane]) begin
         if (busy[lane][data[55:48]] && first_seen[lane][data[55:48]] < 0)
           first_seen[lane][data[55:48]] = cycle;
       end
-      if (fch_valid[lane] === 1'b1 && fch_ready)
+      if (!start_state && fch_valid[lane] === 1'b1 && fch_ready)
         complete(lane, data);
-      hold_last[lane] = !in_reset && fch_valid[lane] === 1'b1 && !fch_ready;
+      hold_last[lane] = !in_reset && !start_state && fch_valid[lane] === 1'b1 && !fch_ready;
       held_data[lane] = data;
     end
 
@@ -370,7 +371,7 @@ module top_bench_tp
       lkp_valid[lane]          <= presented[lane];
       lkp_data[54 * lane +: 54] <= presented[lane] ? 54'(presenting[lane]) : 54'd0;
     end
-    fch_ready <= random_below(100) < ready_percent;
+    fch_ready <= random_below(100) < ready_percent && !start_state;
     pending_count = pending();
   end
 
