@@ -82,10 +82,13 @@ Specification or the partition's rules before the RTL was written.
 
 Every testbench run named in the tables passes on the current RTL, in the
 partition and top benches' signoff runs of the function group. R9 and R10 pass
-the floorplan check. R12 passed the west channel's global route at the
-floorplan in the floorplan run, but a clean build leaves one congestion
-marker there, so it stays open. R11 stays open until the IR analysis of the routed levels; the
-estimate at placement reads 0.68% in the partition, above its 0.5% share.
+the floorplan check. R12 stays open: on the second outline the west channel's
+trial global route at the floorplan leaves two markers of capacity 0 in the
+corridor at the keep-out's west edge, while the routed top (run route-1) has
+no router violation in the channel or its mouth. R11 is open at the top: the
+sign-off IR analysis of the partition's routed layout stayed within its 0.5%
+share (run route-tp-0), and the top's read 8.69% against 2.5% (run
+signoff-top-1).
 
 The flush of case S5 adds the ``miss_flush`` port, the DONE response and the
 ring status field to the plan, and is reviewed with the rest of those ports.

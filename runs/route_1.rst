@@ -125,7 +125,9 @@ had made stale; the row is gone.
                                                               from it is not listed
    gatesim       every run from random starts                 RTL assertions fire before the reset
                                                               synchronizers have reset the logic, and the
-                                                              fetch sink judges cycles 2 to 6
+                                                              fetch sink judges cycles 2 to 6; fixed in
+                                                              the testbench (22 of 22 items on a later
+                                                              gate-level run)
    levels        the partition's GDS has no passing run       follows from the partition's open items
    ============= ============================================ ===========================================
 
