@@ -43,6 +43,8 @@ at FF, and the DRC count is the router's.
                                                                                                            82.8% full
    signoff-top-1           mau      whole         met        0            -47.5 SS,  n/a        0 (its     fails crossings, gatesim,
                                     sign-off                              -40.7 FF              own check) electrical, slack (hold), ir
+   signoff-tp-1            mau_tp   whole         +15.7      0            -111 shift n/a        0          fails slack (shift hold) and
+                                    sign-off                              SS                               one port buffer
    flat-1                  both     flat timing   -53.3      -2,496       -39.1      n/a        n/a        route-1 netlists and SPEF
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
@@ -60,7 +62,8 @@ and an ideal clock. The records of the runs are listed below.
    place-top-fp-1          Top floorplan (its own record)
    route-tp-0,             First routing and whole sign-off runs (its own record)
    route-top-0, route-1,
-   signoff-top-1, flat-1
+   signoff-top-1,
+   signoff-tp-1, flat-1
    ======================= ================================================================
 
 2 Partition first pass

@@ -151,11 +151,32 @@ partition's exceptions taken over, the worst paths are the top's own.
                     scan input (hold)
    ====== ========= ===================================================================
 
-6 Not run or not finished
+6 Whole run of the partition on route-1 (signoff-tp-1)
+=====================================================
+
+The partition's whole run on the second outline (``--record``, 58 minutes,
+made while CI ran beside it) passed 26 checks, gatesim, crossings,
+exceptions, drc, lvs, ir, equiv and mutants among them, with setup met by
+15.7 ps. It failed two:
+
+.. table:: Failures of the partition's whole run (signoff-tp-1)
+
+   ============= ============================================ ===========================================
+   Check         Figure                                       First diagnosis
+   ============= ============================================ ===========================================
+   slack         hold in shift -111 ps at SS, -81 ps at FF,   the ring node's paths into its
+                 8 to 70 endpoints                            synchronizers' first stages, which the
+                                                              shift constraints no longer exempt between
+                                                              the clocks; the exceptions check had found
+                                                              those exemptions matching no path
+   electrical    ``rsp_valid`` meets logic with no buffer     the port's buffer was sized away or not
+                                                              kept by a repair
+   ============= ============================================ ===========================================
+
+7 Not run or not finished
 =========================
 
-The partition's whole run has not been repeated on the second outline. The
-routed partition netlist's equivalence proof ended inconclusive after 12
+The routed partition netlist's equivalence proof ended inconclusive after 12
 minutes, with 1,921 registers that it could not pair with the RTL's, so CI
 proves the synthesized netlists. The bank-hit latency has not been measured
 on a netlist. The top's routing left 64 router violations, which no ECO has

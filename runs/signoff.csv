@@ -15,3 +15,20 @@ mau,setup_slack_ns,0.002905
 mau,synth_cells,34164
 mau,timed_endpoints,49356
 mau,wire_length_um,1.22512e+06
+mau_tp,bench_cycles,4371
+mau_tp,bench_lookups_per_clock,4
+mau_tp,bench_miss_lookups_per_clock,4
+mau_tp,bench_miss_requests_per_clock,1
+mau_tp,cell_area_um2,12816.7
+mau_tp,core_area_um2,27661.2
+mau_tp,die_area_um2,29116.8
+mau_tp,excepted_endpoints,3716
+mau_tp,exceptions,8
+mau_tp,hold_slack_ns,-0.110967
+mau_tp,max_delays_ns,0.6667
+mau_tp,period_ns,0.6667
+mau_tp,power_mw,94.8332
+mau_tp,setup_slack_ns,0.015732
+mau_tp,synth_cells,76687
+mau_tp,timed_endpoints,57144
+mau_tp,wire_length_um,627523
