@@ -83,8 +83,10 @@ equiv_run = $(EQUIV_TOOL) --config
 
 sim_run = $(SIM_TOOL) sim
 
-# The layout stages run as $(PNR) SCRIPT.
+# The layout stages run as $(PNR) SCRIPT, and source the router's own
+# commands and options from these hooks.
 PNR := $(PNR_TOOL)
+PNR_HOOKS := tools/pnr_hooks
 
 # The simulator's commands for the project's own checks.
 include tools/sim.mk
