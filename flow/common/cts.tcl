@@ -13,6 +13,7 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # The platform's clock wire values are those of a thin layer. The trunks
 # run on M5, so the tree is built for M5.
 set_wire_rc -clock -layer M5
+set clock_tree_options {}
 hook cts_start
 
 # ----------------------------------------------------------------------------
@@ -20,7 +21,7 @@ hook cts_start
 # ----------------------------------------------------------------------------
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_size $clock_cluster_size -max_skew $clock_max_skew -clone_clock_gates
+  -sink_clustering_size $clock_cluster_size {*}$clock_tree_options
 hook cts_tree
 
 # Port budgets count from the tree's mean arrival once it is built.
