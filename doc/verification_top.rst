@@ -434,3 +434,61 @@ The testbench does not check the items below.
 * The first cycles after power-up are not used to test first-cycle access,
   which the ``resets`` and ``reset_first_access`` runs cover.
 * Only ``LANES`` of 4 is tested.
+
+10 Latency on the routed netlists
+=================================
+
+The ``latency`` run of section 4 is repeated on the routed netlists by
+``make latency-netlist``. The top's netlist is simulated with the
+partition's netlist in each of its four places, the kit's cell models and
+the memory models in ``sim/macros/``, in four states. The cell models are
+the renamed copies that the scan shift check uses, with no delays except
+10 ps at every flop output. The plusargs are those of the run's line in
+``tb/mau_tb.runs``, and the testbench holds the scan inputs low. The netlist
+starts from unknown values, so the start window of section 4 applies.
+
+For each partition, bank and lane the testbench prints the bank hit
+latency, which is the L0-miss latency less 9 cycles as in section 5.
+``checks/latency_table.py`` reads the log into a table of partitions by
+banks, each entry being the largest of the four lanes, and writes it to
+``latency.txt`` in the output folder (``build/mau/latency_netlist`` by
+default). The target fails unless all of the conditions below hold.
+
+* The simulator exits with 0 within ``CHECK_TIMEOUT`` (900 s).
+* The last line of the log is ``BENCH PASS``, and no line starts with
+  ``ERROR`` or ``BENCH FAIL``.
+* Every line that starts as a latency line can be read, and none is
+  repeated.
+* All 128 measurements (32 pairs of four lanes) are found.
+* No entry exceeds 8 cycles, the limit in section 7 of the block
+  specification.
+
+``make latency-netlist-fault`` copies the log of the last run twice, once
+with tp2 bank 5 lane 1 at 9 cycles and once without the lines of tp3
+bank 7. The intact copy must pass and both altered copies must fail.
+
+The run ``latency-net-1`` gave the table below, in core cycles.
+
+.. table:: Bank hit latency on the routed netlists, run latency-net-1
+
+   ========== ======= ======= ======= ======= ======= ======= ======= =======
+   Partition  Bank 0  Bank 1  Bank 2  Bank 3  Bank 4  Bank 5  Bank 6  Bank 7
+   ========== ======= ======= ======= ======= ======= ======= ======= =======
+   tp0        6       6       6       6       6       6       6       6
+   tp1        6       6       6       6       6       6       6       6
+   tp2        6       6       6       6       6       6       6       6
+   tp3        6       6       6       6       6       6       6       6
+   ========== ======= ======= ======= ======= ======= ======= ======= =======
+
+Every lane of every pair measured 6 cycles, as on the RTL, and the run
+ended with ``BENCH PASS``. The simulator exited with 0 after 5 s, and the
+whole target took 6 s with 4 threads. The fault target passed the intact
+copy of that log and failed both altered copies.
+
+The run is functional only. It counts the cycles of the netlist's logic and
+says nothing of whether its paths meet the 1.5 GHz period, which the flat
+timing check covers. The memories are behavioural models that return read
+data one clock after the address, as the RTL assumes. The latency is
+derived at the ports from the L0-miss latency, because the testbench does
+not reach the partition's miss port. Only one seed was run, from the
+four-state start.

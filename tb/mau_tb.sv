@@ -882,6 +882,7 @@ module mau_tb;
           push_line(p, lane, lines[p][bank][variant]);
           wait_quiet();
           latency = last_latency[p][lane];
+          $display("INFO bank hit latency tp%0d bank %0d lane %0d: %0d cycles", p, bank, lane, latency - 9);
           if (latency - 9 > worst)
             worst = latency - 9;
           if (latency != 15)
