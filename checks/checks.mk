@@ -123,23 +123,41 @@ four-state-fault:
 # Flat timing of the whole die
 # ----------------------------------------------------------------------------
 
-.PHONY: flat-timing
+.PHONY: flat-timing port-skew
 
 FLAT_OUT := $(CHECK_OUT)/flat_timing
+
+# Registers at the two ends of a path through a partition's edge must see
+# their clocks within this many ps of each other. The sign-off's rule for
+# port registers on ASAP7 allows 5% of the period or 30 ps, and the 30 ps is
+# taken here.
+PORT_SKEW_LIMIT_PS := 30
 
 # $(call flat_timing,CORNER)
 flat_timing = FLOW_DIR=$(abspath $(PNR_FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) CORNER=$(1) \
   PARTITION_NETLIST=$(BUILD)/mau_tp/final.v PARTITION_SPEF=$(BUILD)/mau_tp/final.spef \
   TOP_NETLIST=$(BUILD)/mau/final.v TOP_SPEF=$(BUILD)/mau/final.spef SDC=$(TOP_SDC) PARTITION_SDC=$(TP_SDC) \
-  RESULTS=$(FLAT_OUT) REPORT=$(FLAT_OUT)/$(1).rpt STAGE_SCRIPT=$(abspath checks/flat_timing.tcl) \
+  RESULTS=$(FLAT_OUT) REPORT=$(FLAT_OUT)/$(1).rpt SKEW_REPORT=$(FLAT_OUT)/port_skew_$(1).rpt \
+  STAGE_SCRIPT=$(abspath checks/flat_timing.tcl) \
   $(PNR) $(abspath $(PNR_FLOW)/common/run_stage.tcl) < /dev/null > $(FLAT_OUT)/$(1).log 2>&1 \
   || { tail -n 20 $(FLAT_OUT)/$(1).log; exit 1; }
 
-flat-timing: $(BUILD)/mau_tp/route.odb $(BUILD)/mau/route.odb
+# $(call port_skew,REPORTS,FIGURES): judges the skew reports, one shell line
+port_skew = $(PYTHON) checks/port_skew.py --limit $(PORT_SKEW_LIMIT_PS) $(if $(2),--figures $(2)) $(1)
+
+# Slack and port skew are both judged before the target fails.
+flat-timing: $(BUILD)/mau_tp/final.spef $(BUILD)/mau/final.spef
 	rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
 	$(call flat_timing,slow)
 	$(call flat_timing,fast)
 	head -n 2 $(FLAT_OUT)/slow.rpt $(FLAT_OUT)/fast.rpt
-	@awk 'FNR == 1 && /^worst slack (max|min) / { found++; if ($$4 < 0) missed++ } \
+	@status=0; \
+	awk 'FNR == 1 && /^worst slack (max|min) / { found++; if ($$4 < 0) missed++ } \
 	  END { if (found != 2) { print "flat timing: a report has no worst slack"; exit 1 } \
-	        if (missed) { print "flat timing: negative slack"; exit 1 } }' $(FLAT_OUT)/slow.rpt $(FLAT_OUT)/fast.rpt
+	        if (missed) { print "flat timing: negative slack"; exit 1 } }' $(FLAT_OUT)/slow.rpt $(FLAT_OUT)/fast.rpt || status=1; \
+	$(call port_skew,$(FLAT_OUT)/port_skew_slow.rpt $(FLAT_OUT)/port_skew_fast.rpt) || status=1; \
+	exit $$status
+
+# The reports of the last flat-timing run, judged again.
+port-skew:
+	$(call port_skew,$(FLAT_OUT)/port_skew_slow.rpt $(FLAT_OUT)/port_skew_fast.rpt)

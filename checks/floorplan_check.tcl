@@ -6,14 +6,41 @@ set level $::env(LEVEL)
 set flow  $::env(FLOW_DIR)
 
 # At the floorplan the netlist is as synthesized, so its utilization is held
-# to the start, and the items that need placed cells or chains wait.
+# to the start, and the items that need placed cells or chains wait. The
+# routed DEF (STAGE=route) adds the Vt mix.
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
 set misses 0
 
-proc verdict {name ok detail} {
-  puts [format "%-4s  %-22s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+# Vt mix of the specification, in percent of a level's standard cells
+set max_slvt_share 25
+
+# An item with a value goes into the figures table (FIGURES) as a row of
+# its own, and the rest into one row of counts.
+set figures {}
+set items 0
+set item_misses 0
+
+proc verdict {name ok detail {value ""} {limit ""}} {
+  set result [expr {$ok ? "PASS" : "FAIL"}]
+  puts [format "%-4s  %-22s %s" $result $name $detail]
   if {!$ok} {
     incr ::misses
+  }
+  if {$value ne ""} {
+    lappend ::figures [list $name $value $limit $result]
+  } else {
+    incr ::items
+    incr ::item_misses [expr {!$ok}]
+  }
+}
+
+proc write_figures {rows} {
+  if {[info exists ::env(FIGURES)]} {
+    set table [open $::env(FIGURES) w]
+    foreach row $rows {
+      puts $table [join [linsert $row 0 $::level] \t]
+    }
+    close $table
   }
 }
 
@@ -23,6 +50,11 @@ proc um {value} {
 
 proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+proc overlaps_box {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0}]
 }
 
 # The edge of the die that a pin lies on, or "inside".
@@ -96,6 +128,32 @@ proc source_of {net} {
     }
   }
   return none
+}
+
+# Layers and bounds of every routed shape of a net's wire, a via with both
+# of its layers.
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
 }
 
 # The clock port behind a clock pin, through buffers, inverters and gates.
@@ -172,6 +230,30 @@ if {$level eq "mau"} {
                  {expr {int(round($value * $dbu))}}]
 }
 
+# Routed signal wires, walked once for the keep-out and the layer limit
+set order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
+set high_signal {}
+set routed_in_keepout 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [wire_shapes $wire] {
+    lassign $shape layers x0 y0 x1 y1
+    set inside [expr {[llength $keepout] && [overlaps_box $keepout $x0 $y0 $x1 $y1]}]
+    foreach layer $layers {
+      if {[lsearch $order $layer] > [lsearch $order $limit_layer]} {
+        lappend high_signal [$net getName]
+      }
+      if {$inside && $layer in $keepout_layers} {
+        incr routed_in_keepout
+        set inside 0
+      }
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Outline and utilization
 # ----------------------------------------------------------------------------
@@ -184,11 +266,15 @@ verdict outline [expr {[$die dx] == round($die_width * $dbu) && [$die dy] == rou
 set own 0.0
 set blocks 0.0
 set placed 1
+set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {![$inst isPlaced]} {
     set placed 0
+  }
+  if {[$master isBlock]} {
+    lappend macros $inst
   }
   if {[$master getName] eq "mau_tp"} {
     set box [$inst getBBox]
@@ -198,7 +284,7 @@ foreach inst [$block getInsts] {
     set own [expr {$own + $area}]
   }
 }
-if {$stage eq "place"} {
+if {$stage ne "floorplan"} {
   verdict placed $placed "every instance placed"
 }
 set free [expr {double([$core dx]) * [$core dy] - $blocks}]
@@ -211,11 +297,40 @@ set start [expr {100 * $utilization}]
 if {$stage eq "floorplan"} {
   verdict utilization [expr {abs($used - $start) <= 2}] \
     [format "%.1f%% of %.0f um2 at the floorplan, taps in (start %.0f%%, within 2 points)" \
-       $used [expr {$free / $dbu / $dbu}] $start]
-} else {
+       $used [expr {$free / $dbu / $dbu}] $start] \
+    [format "%.1f%% at the floorplan" $used] [format "%.0f%% +- 2" $start]
+} elseif {$stage eq "place"} {
   verdict utilization [expr {$used >= $start - 2 && $used <= $max_utilization}] \
     [format "%.1f%% of %.0f um2 placed (from %.0f%%, at most %.0f%%)" $used [expr {$free / $dbu / $dbu}] \
-       $start $max_utilization]
+       $start $max_utilization] \
+    [format "%.1f%% placed" $used] [format "%.0f%% to %.0f%%" [expr {$start - 2}] $max_utilization]
+} else {
+  verdict utilization [expr {$used <= $max_utilization}] \
+    [format "%.1f%% of %.0f um2 routed, taps in, fill and decap out (at most %.0f%%, the %.0f%% start is held at the floorplan)" \
+       $used [expr {$free / $dbu / $dbu}] $max_utilization $start] \
+    [format "%.1f%% routed" $used] [format "%.0f%%" $max_utilization]
+}
+
+# Standard cells of the level alone. Fill, decap and tap cells have no
+# function and are left out by their LEF class.
+if {$stage eq "route"} {
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+  verdict "SLVT share" [expr {$cells > 0 && $share <= $max_slvt_share}] \
+    [format "%.1f%%, %d SLVT of %d cells without fill, decap and taps (at most %d%%)" \
+       $share $slvt $cells $max_slvt_share] \
+    [format "%.1f%%" $share] "$max_slvt_share%"
 }
 
 # ----------------------------------------------------------------------------
@@ -243,20 +358,22 @@ if {$level eq "mau"} {
     set bottom_box [dict get $boxes $lower]
     set width [um [expr {[$top_box yMin] - [$bottom_box yMax]}]]
     set plain 1
-    foreach inst [$block getInsts] {
+    foreach inst $macros {
       if {[[$inst getMaster] isBlock] && [overlaps [$inst getBBox] [$top_box xMin] [$bottom_box yMax] \
                                             [$top_box xMax] [$top_box yMin]]} {
         set plain 0
       }
     }
     verdict "channel $side" [expr {$width > 0 && $width <= $max_channel && $plain}] \
-      [format "%.3f um wide (at most %.1f), %s" $width $max_channel [expr {$plain ? "plain" : "holds a macro"}]]
+      [format "%.3f um wide (at most %.1f), %s" $width $max_channel [expr {$plain ? "plain" : "holds a macro"}]] \
+      [format "%.3f um, %s" $width [expr {$plain ? "plain" : "macro"}]] [format "%.1f um, plain" $max_channel]
   }
 
   lassign $keepout kx0 ky0 kx1 ky1
   set west_width [um [expr {[[dict get $boxes northwest] xMax] - [$die xMin]}]]
   verdict "partition width" [expr {$west_width < 0.4 * $die_width - $keepout_side / 2 - $keepout_halo}] \
-    [format "west pair reaches %.3f um, keep-out starts at %.3f um" $west_width [um $kx0]]
+    [format "west pair reaches %.3f um, keep-out starts at %.3f um" $west_width [um $kx0]] \
+    [format "%.3f um" $west_width] [format "below %.3f um" [um $kx0]]
 
   # Nothing may touch the keep-out but the M8 and M9 mesh.
   set intruders {}
@@ -266,7 +383,7 @@ if {$level eq "mau"} {
     }
   }
   verdict "keep-out instances" [expr {[llength $intruders] == 0}] \
-    "[llength $intruders] instances inside [lrange $intruders 0 4]"
+    "[llength $intruders] instances inside [lrange $intruders 0 4]" [llength $intruders] 0
 
   set pins {}
   foreach bterm [$block getBTerms] {
@@ -278,7 +395,8 @@ if {$level eq "mau"} {
       }
     }
   }
-  verdict "keep-out pins" [expr {[llength $pins] == 0}] "[llength $pins] pins inside [lrange $pins 0 4]"
+  verdict "keep-out pins" [expr {[llength $pins] == 0}] "[llength $pins] pins inside [lrange $pins 0 4]" \
+    [llength $pins] 0
 
   set shapes 0
   foreach net [$block getNets] {
@@ -304,17 +422,10 @@ if {$level eq "mau"} {
         }
       }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[[$shape getTechLayer] getName] in $keepout_layers
-            && [$shape xMin] < $kx1 && [$shape xMax] > $kx0 && [$shape yMin] < $ky1 && [$shape yMax] > $ky0} {
-          incr shapes
-        }
-      }
-    }
   }
-  verdict "keep-out wires" [expr {$shapes == 0}] "$shapes shapes on [lindex $keepout_layers 0] to [lindex $keepout_layers end]"
+  verdict "keep-out wires" [expr {$shapes + $routed_in_keepout == 0}] \
+    "$shapes grid and $routed_in_keepout routed shapes on [lindex $keepout_layers 0] to [lindex $keepout_layers end]" \
+    [expr {$shapes + $routed_in_keepout}] 0
 
   set hard 0
   foreach blockage [$block getBlockages] {
@@ -332,7 +443,8 @@ if {$level eq "mau"} {
   }
   set unblocked [lmap layer $keepout_layers {expr {$layer in $blocked ? [continue] : $layer}}]
   verdict "keep-out blockages" [expr {$hard && [llength $unblocked] == 0}] \
-    "placement [expr {$hard ? "hard" : "missing"}], routing blocked on [lsort -unique $blocked]"
+    "placement [expr {$hard ? "hard" : "missing"}], routing blocked on [lsort -unique $blocked]" \
+    "placement [expr {$hard ? "hard" : "open"}], [llength $unblocked] layers open" "hard, 0 open"
 }
 
 # ----------------------------------------------------------------------------
@@ -374,9 +486,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict "pin sides" [expr {[llength $wrong] == 0 && [llength $unplanned] == 0}] \
-  "[llength $wrong] off their edge [lrange $wrong 0 3], [llength $unplanned] without a plan [lrange $unplanned 0 3]"
+  "[llength $wrong] off their edge [lrange $wrong 0 3], [llength $unplanned] without a plan [lrange $unplanned 0 3]" \
+  [expr {[llength $wrong] + [llength $unplanned]}] 0
 
-if {$stage eq "place"} {
+if {$stage ne "floorplan"} {
 
 # ----------------------------------------------------------------------------
 # Macro orientation
@@ -389,7 +502,7 @@ if {$stage eq "place"} {
 # halo in front of it.
 set facing {}
 set memories 0
-foreach inst [$block getInsts] {
+foreach inst $macros {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] eq "mau_tp"} {
     continue
@@ -399,7 +512,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set side [dict get {R0 west MX west MY east R180 east} $orient]
   set back_limit [expr {$side eq "west" ? [$core xMax] : [$core xMin]}]
-  foreach other [$block getInsts] {
+  foreach other $macros {
     set other_box [$other getBBox]
     if {$other eq $inst || ![[$other getMaster] isBlock]
         || [$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} {
@@ -438,7 +551,7 @@ foreach inst [$block getInsts] {
   set front_x0 [expr {$side eq "west" ? [$box xMin] - int($macro_halo * $dbu) : [$box xMax]}]
   set front_x1 [expr {$side eq "west" ? [$box xMin] : [$box xMax] + int($macro_halo * $dbu)}]
   set blocked 0
-  foreach other [$block getInsts] {
+  foreach other $macros {
     if {$other ne $inst && [[$other getMaster] isBlock]
         && [overlaps [$other getBBox] $front_x0 [$box yMin] $front_x1 [$box yMax]]} {
       set blocked 1
@@ -450,7 +563,8 @@ foreach inst [$block getInsts] {
   }
 }
 verdict "macro orientation" [expr {$memories > 0 && [llength $facing] == 0}] \
-  "$memories memories, [llength $facing] not facing their logic [lrange $facing 0 3]"
+  "$memories memories, [llength $facing] not facing their logic [lrange $facing 0 3]" \
+  "[llength $facing] of $memories" 0
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -563,19 +677,8 @@ if {$level eq "mau"} {
 # Routing layers
 # ----------------------------------------------------------------------------
 
-set order {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad}
-set high_signal {}
 set high_supply {}
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [[$shape getTechLayer] getName]
-      if {[lsearch $order $layer] > [lsearch $order $limit_layer]} {
-        lappend high_signal [$net getName]
-      }
-    }
-  }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       if {[$sbox isVia]} {
@@ -589,14 +692,20 @@ foreach net [$block getNets] {
   }
 }
 verdict "routing layers" [expr {$max_signal_layer eq $limit_layer && [llength $high_signal] == 0}] \
-  "signals $min_signal_layer to $max_signal_layer in the flow, limit $limit_layer, [llength [lsort -unique $high_signal]] nets above"
+  "signals $min_signal_layer to $max_signal_layer in the flow, limit $limit_layer, [llength [lsort -unique $high_signal]] nets above" \
+  "$max_signal_layer, [llength [lsort -unique $high_signal]] nets above" $limit_layer
 verdict "supply layers" [expr {[llength $high_supply] == 0}] \
-  "supply limit $limit_supply_layer, [llength [lsort -unique $high_supply]] nets above"
+  "supply limit $limit_supply_layer, [llength [lsort -unique $high_supply]] nets above" \
+  "[llength [lsort -unique $high_supply]] nets above" $limit_supply_layer
 
 } message]} {
   puts "FAIL  check could not run: $message"
+  write_figures [list [list "floorplan check" "no result" "" FAIL]]
   exit 2
 }
 
+lappend figures [list "other floorplan items" "[expr {$items - $item_misses}] of $items" all \
+  [expr {$item_misses ? "FAIL" : "PASS"}]]
+write_figures $figures
 puts "$misses misses"
 exit [expr {$misses ? 1 : 0}]

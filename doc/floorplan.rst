@@ -533,6 +533,8 @@ whose result comes out the same does not start the next one again.
    ``pnr-pictures``     ``checks/layout_picture.tcl``         ``place.png`` of each level
    ``floorplan-check``  ``checks/floorplan_check.tcl``        section 9, both levels and stages
    ``floorplan-faults`` ``tests/faults/floorplan_fault.tcl``  section 9.2
+   ``figures``          ``checks/figures.mk``                 section 10, the routed levels' figures
+   ``figures-faults``   ``tests/faults/routed_fault.tcl``     section 10.3
    ==================== ===================================== ==========================================
 
 Each corner's timing view of the partition is written in a session of its
@@ -548,7 +550,8 @@ driver would otherwise enter every arc of the view.
 ``checks/floorplan_check.tcl`` reads a level's DEF, the level's settings
 (``flow/LEVEL/settings.tcl``) and its sign-off limits, and exits with 1 on
 any miss and 2 when it cannot run. On the floorplan's DEF it judges the
-items that need no placed cells. Its items are listed below.
+items that need no placed cells, and on the routed DEF it adds the SLVT
+share. Its items are listed below.
 
 .. table:: Floorplan check items
 
@@ -558,13 +561,17 @@ items that need no placed cells. Its items are listed below.
    outline              the die is the size that the settings give
    placed               every instance is placed
    utilization          the level's utilization (section 2.1) is within 2 points
-                        of 64% at the floorplan, and between 62% and 80% placed
+                        of 64% at the floorplan, between 62% and 80% placed,
+                        and at most 80% routed
+   SLVT share           SLVT cells are at most 25% of the level's standard
+                        cells, routed
    partition            each partition has its orientation and corner (top)
    channel              each side's channel is over 0 and at most 12 um wide and
                         holds no macro (top)
    partition width      the west pair ends west of the keep-out (top)
-   keep-out             no instance, pin or M1 to M7 shape inside, a hard
-                        placement blockage and obstructions on M1 to M7 (top)
+   keep-out             no instance, pin, or M1 to M7 shape of the grid or of a
+                        routed wire or via inside, a hard placement blockage
+                        and obstructions on M1 to M7 (top)
    pin sides            every signal pin lies on its planned edge, and every L2
                         pin in the west channel on M4 or M6
    macro orientation    every memory faces its logic: more of its cells stand in
@@ -576,7 +583,7 @@ items that need no placed cells. Its items are listed below.
    scan coverage        every register is on exactly one chain
    partition chains     each partition's chains reach the top's ports (top)
    routing layers       the flow's top signal layer is the limits' one, and no
-                        signal wire lies above it
+                        routed signal wire or via lies above it
    supply layers        no supply wire lies above the limits' supply layer
    ==================== ===========================================================
 
@@ -609,3 +616,105 @@ The check's results on the layouts of section 7 are listed below.
 The fault test passes: the check fails with exactly one instance in the
 keep-out.
 
+10 Routed figures
+=================
+
+The routed layout of each level is held to the floorplan once more, and the
+flat timing session of both levels measures the clock skew between the
+registers at the two ends of every path through a partition's edge. The
+sign-off command measures neither. ``make figures`` runs the floorplan check
+on both routed DEFs and both flat sessions, and writes one table of the
+figures to ``build/figures/figures.txt``. It prints every row and fails when
+a figure misses its limit or a row is missing.
+
+10.1 Measures
+-------------
+
+After routing, utilization is counted as in section 2.1, with taps in and
+fill and decap cells left out. The start of 64% is judged at the floorplan,
+so the routed figure is held to the placement limit of 80%. The SLVT share is
+the number of SLVT cells (masters ending in ``_ASAP7_75t_SL``) over all
+standard cells of the level, with fill, decap and tap cells left out by
+their LEF class, and must not exceed 25%. The keep-out and routing layer
+items count every routed wire and via of the signal nets.
+
+Port skew is measured at SS and at FF, one corner a session. For each
+partition copy and clock, the paths through the copy's pins are followed to
+their launch and capture registers. A register's clock arrival is the late
+arrival of the rising edge at its clock pin. Every launch register of a pin
+pairs with every capture register of that pin on the other side of the edge,
+and the largest difference between the two arrivals of a pair must not
+exceed 30 ps. This is the sign-off's rule for port registers on ASAP7 (5% of
+the period or 30 ps of the mean) applied to the pair, with the 30 ps taken.
+Ports end no pair, registers of different clocks are not paired, and a copy
+or clock without a pair fails.
+
+10.2 Results
+------------
+
+The floorplan figures of run figures-1 are listed below.
+
+.. table:: Routed floorplan figures (run figures-1)
+
+   ================================ ============ ================ ================
+   Figure                           ``mau_tp``   ``mau``          Limit
+   ================================ ============ ================ ================
+   Utilization, routed              72.7%        55.2%            80%
+   SLVT share                       17.4%        15.4%            25%
+   Channels, west and east          n/a          10.152 um, plain 12.0 um, plain
+   Keep-out instances, pins, shapes n/a          0, 0, 0          0
+   Keep-out blockages               n/a          hard, M1 to M7   hard, M1 to M7
+   Pins off their edge              0            0                0
+   Memories not facing their logic  0 of 8       0 of 40          0
+   Top signal layer, nets above it  M6, 0        M7, 0            M6 and M7
+   Other items of section 9.1       11 of 11     16 of 16         all pass
+   ================================ ============ ================ ================
+
+The port skew of the same run is listed below, in ps. "Inside" and
+"outside" are the mean arrivals of the copy's own registers and of those at
+the other end of its paths.
+
+.. table:: Port skew (run figures-1)
+
+   ========= ========= ======== ========= ========== ======== ========= ==========
+   Copy      Clock     SS       SS        SS worst   FF       FF        FF worst
+                       inside   outside   pair       inside   outside   pair
+   ========= ========= ======== ========= ========== ======== ========= ==========
+   ``u_tp0`` core_clk  666.5    559.8     148.1      426.9    349.9     119.2
+   ``u_tp1`` core_clk  616.0    540.0     102.3      372.9    330.7     68.0
+   ``u_tp2`` core_clk  662.4    554.7     145.0      420.4    344.1     112.9
+   ``u_tp3`` core_clk  623.7    543.9     108.3      377.4    334.9     71.5
+   ``u_tp0`` ring_clk  349.2    348.0     23.1       214.3    214.0     15.9
+   ``u_tp1`` ring_clk  343.6    349.0     17.7       212.2    214.1     13.9
+   ``u_tp2`` ring_clk  349.7    348.8     23.5       214.7    213.3     16.2
+   ``u_tp3`` ring_clk  348.7    349.4     22.7       213.1    214.4     14.8
+   ========= ========= ======== ========= ========== ======== ========= ==========
+
+Every floorplan figure meets its limit. Every core clock pair misses the
+30 ps, while the ring clock pairs meet it. At SS the core clock reaches the
+partitions' clock pins at 318 to 369 ps, the western pair about 45 ps later
+than the eastern one, and the partitions' registers about 298 ps after
+their pin. The slow timing view of the partition gives a clock tree path of
+only 170 to 204 ps at that pin's slew. The same sessions give a worst setup
+slack of -104.4 ps at SS and a worst hold slack of -56.2 ps at FF.
+
+10.3 Fault tests
+----------------
+
+``make figures-faults`` damages one input for each check and passes only
+when the check fails with exit 1 on the damaged item. The cases are listed
+below. All of them failed as they must on the layouts of run figures-1.
+
+.. table:: Routed figure fault tests
+
+   ================================================ ==============================================
+   Damaged input                                    Failing items
+   ================================================ ==============================================
+   Partition's routed DEF with every LVT ``INVx1``  utilization (86.4%) and SLVT share (32.4%)
+   replaced by the SLVT ``BUFx16f``
+   Top's routed DEF with one M3 wire across the     keep-out wires (1 routed shape)
+   keep-out's centre
+   ``tests/cases/port_skew_over.rpt``               the pair of 31.0 ps
+   ``tests/cases/port_skew_empty.rpt``              the copy without a pair
+   ``tests/cases/figures_missed.tsv``               the table, with one missed figure
+   ================================================ ==============================================
