@@ -12,7 +12,7 @@ module top_reset #(
 );
 
   logic synced_n;
-  logic root_n;
+  logic [LEAVES-1:0] root_n;
   logic [LEAVES-1:0] branch_n;
 
   reset_sync u_sync (
@@ -22,10 +22,12 @@ module top_reset #(
     .rst_n     (synced_n)
   );
 
-  // Three stages after the synchronizer, one leaf per unit
+  // Three stages after the synchronizer, one leaf per unit. Each leaf has
+  // its own root flop: the test bypass can reach the root from the pin, so
+  // every root must feed one flop alone, as a synchronizer's first stage does.
   always_ff @(posedge clk) begin
-    root_n   <= synced_n;
-    branch_n <= {LEAVES{root_n}};
+    root_n   <= {LEAVES{synced_n}};
+    branch_n <= root_n;
     rst_n    <= branch_n;
   end
 

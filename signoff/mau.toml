@@ -70,16 +70,18 @@ reason = "scan flip-flops replace the flops after the floorplan, and the chains 
 # ----------------------------------------------------------------------------
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "test_mode hands both reset pins to the tester, which holds them steady while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "each reset pin is asynchronous and reaches only its own two-flop synchronizer (reset_sync)"
+reason = "each reset pin is asynchronous and reaches only its own two-flop synchronizer (reset_sync), and through the test bypass each leaf's root flop, which feeds one flop alone"
+
+# The partition is a hardened block here, so its own crossing check proves
+# the synchronizer behind this pin.
+[[crossing]]
+scheme = "other"
+from   = ["u_core_reset.rst_n"]
+to     = ["u_tp*.core_rst_n"]
+reason = "the core reset leaf is a core clock register; inside each partition it resets core registers synchronously and reaches the ring clock only through the ring node's two-flop synchronizer (u_ring_node.u_core_up_sync), which the partition's crossing check verifies"
 
 # ----------------------------------------------------------------------------
 # Coverage exclusions
