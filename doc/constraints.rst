@@ -153,7 +153,24 @@ input then needs at most 1780 ps inside the first partition, the wire, and
 
 Scan ports and ``test_mode`` only act in shift, where every port has
 3000 ps. In ``func`` they are given the spine budget, so that no port is
-unconstrained.
+unconstrained. The core reset keeps its 200 ps in shift too, since the top's
+reset pipeline drives it in both modes and it crosses into the ring
+synchronizer under the bound of one core period.
+
+The minimum delay of every partition input is 0 ps but for those that the
+top connects straight to its own pins, with no cell between (the lookup
+inputs, ``fch_ready`` and the scan inputs). Their hold check at the top
+spans the whole clock tree of the top and the partition, about 500 ps at
+SS, whose 5% derates early and late cost about 50 ps with no credit for
+the shared part of the tree. The top has no rows between its pins and the
+partition's, so the partition keeps that hold in hand itself, through a
+negative minimum input delay of 30 ps. Without it the top missed hold on
+these pins by up to 15 ps at FF on the global routes (run trial-a). With
+it the top still misses by up to 13 ps on ``fch_ready``, whose loads spread
+over the partition (run trial-f). A budget of 60 ps on ``lkp_valid`` and
+``fch_ready`` left the partition itself 10 ps short of setup and 37 ps of
+hold after its repair on the routed layout (run trial-g), so it was not
+kept.
 
 4.2 Budgets
 -----------
@@ -171,7 +188,7 @@ The resulting budgets are listed below. They are also the partition's
      - shift (ps)
    * - ``lkp_valid``, ``lkp_data``, ``fch_ready``
      - core
-     - 340
+     - 340 (min -30)
      - 
      - 3000
    * - ``lkp_ready``, ``fch_valid``, ``fch_data``
@@ -193,7 +210,7 @@ The resulting budgets are listed below. They are also the partition's
      - core
      - 200
      - 
-     - 3000
+     - 200
    * - ``ring_in_*``, ``ring_rst_n``
      - ring
      - 2200
@@ -211,12 +228,12 @@ The resulting budgets are listed below. They are also the partition's
      - 3000
    * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - core
-     - 300
+     - 300 (min -30)
      - 300
      - 3000
    * - ``scan_in[7]``, ``scan_out[7]``
      - ring
-     - 2200
+     - 2200 (min -30)
      - 2200
      - 3000
 
@@ -247,6 +264,12 @@ within one clock.
    * - ``set_false_path -hold`` between the clocks, both ways
      - ``mau_tp``, func
      - the clocks are asynchronous
+   * - ``set_max_delay -ignore_clock_latency`` of 10000 ps between the clocks, both ways
+     - ``mau_tp``, shift
+     - the same crossings as in func, whose data inputs shift does not select, bounded to one shift period
+   * - ``set_false_path -hold`` between the clocks, both ways
+     - ``mau_tp``, shift
+     - the tester gives the two shift clocks no defined phase
    * - ``set_max_delay -ignore_clock_latency`` of 666.7 ps from ``core_rst_n`` and ``ring_rst_n``
      - ``mau``, func
      - each reset pin feeds only its own synchronizer
@@ -258,9 +281,12 @@ The bound of 666.7 ps equals the specification's longest allowed maximum
 delay. Every crossing between the clocks lies inside the partitions (their
 ring nodes), so the top's own logic has none and its files carry no such
 exception. In ``shift`` the top's resets are timed as data inputs, because the
-tester drives them in step with the shift clock. The partition's shift mode
-has no crossing exceptions: shift selects every scan input, which cuts each
-register path between the clocks, and both clocks run at the shift period in
-one phase. The first whole sign-off run found the four exceptions matching no
-path there, and the bound of one core period broke the core reset's 3000 ps
-shift budget by 2.6 ns.
+tester drives them in step with the shift clock. In the partition's shift
+mode the paths between the clocks end on the same synchronizers and enabled
+registers as in func. Shift selects their scan inputs, so the data inputs
+take nothing, and the tester gives the two shift clocks no defined phase.
+They keep a bound of one shift period, which the core reset's 3000 ps input
+budget into the ring synchronizer also meets, and no hold check. With no
+exception there, the first whole sign-off run found hold misses of up to
+111 ps on these paths (run signoff-tp-1); a bound of one core period
+instead broke the core reset's shift budget by 2.6 ns.

@@ -39,15 +39,33 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 # ----------------------------------------------------------------------------
 
 [[timing.port]]
-name      = "lkp_*"
+name      = "lkp_valid*"
 modes     = ["func"]
-input_ns  = [0.0, 0.340]
+input_ns  = [-0.030, 0.340]
+
+[[timing.port]]
+name      = "lkp_data*"
+modes     = ["func"]
+input_ns  = [-0.030, 0.340]
+
+[[timing.port]]
+name      = "lkp_ready"
+modes     = ["func"]
 output_ns = [0.0, 0.307]
 
 [[timing.port]]
-name      = "fch_*"
+name      = "fch_ready"
 modes     = ["func"]
-input_ns  = [0.0, 0.340]
+input_ns  = [-0.030, 0.340]
+
+[[timing.port]]
+name      = "fch_valid*"
+modes     = ["func"]
+output_ns = [0.0, 0.307]
+
+[[timing.port]]
+name      = "fch_data*"
+modes     = ["func"]
 output_ns = [0.0, 0.307]
 
 [[timing.port]]
@@ -67,7 +85,7 @@ input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name     = "core_rst_n"
-modes    = ["func"]
+modes    = ["func", "shift"]
 input_ns = [0.0, 0.200]
 
 [[timing.port]]
@@ -86,10 +104,19 @@ modes    = ["func"]
 input_ns = [0.0, 2.2]
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [-0.030, 0.300]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = "scan_en"
 modes     = ["func"]
 input_ns  = [0.0, 0.300]
-output_ns = [0.0, 0.300]
 
 [[timing.port]]
 name     = "test_mode"

@@ -55,7 +55,10 @@ set core_side [at_mean_arrival core_clk]
 
 # Lookup and fetch, at the die edge
 set_input_delay {*}$core_side -max 340 [get_ports {lkp_valid* lkp_data* fch_ready}]
-set_input_delay {*}$core_side -min 0 [get_ports {lkp_valid* lkp_data* fch_ready}]
+
+# At the top these inputs come straight from the die's pins, with no cell
+# between, so the partition keeps 30 ps of hold in hand for the top.
+set_input_delay {*}$core_side -min -30 [get_ports {lkp_valid* lkp_data* fch_ready}]
 set_output_delay {*}$core_side -max 307 [get_ports {lkp_ready fch_valid* fch_data*}]
 set_output_delay {*}$core_side -min 0 [get_ports {lkp_ready fch_valid* fch_data*}]
 
@@ -75,7 +78,8 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_input_delay {*}$core_side -max 300 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_side -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_side -max 300 $core_scan_in
-set_input_delay {*}$core_side -min 0 $core_scan_in
+# Scan inputs also come straight from the die's pins at the top.
+set_input_delay {*}$core_side -min -30 $core_scan_in
 set_output_delay {*}$core_side -max 300 $core_scan_out
 set_output_delay {*}$core_side -min 0 $core_scan_out
 
@@ -86,7 +90,8 @@ set_output_delay {*}$core_side -min 0 $core_scan_out
 set ring_side [at_mean_arrival ring_clk]
 
 set_input_delay {*}$ring_side -max 2200 [get_ports {ring_in_* ring_rst_n scan_in[7]}]
-set_input_delay {*}$ring_side -min 0 [get_ports {ring_in_* ring_rst_n scan_in[7]}]
+set_input_delay {*}$ring_side -min 0 [get_ports {ring_in_* ring_rst_n}]
+set_input_delay {*}$ring_side -min -30 [get_ports scan_in[7]]
 set_output_delay {*}$ring_side -max 2200 [get_ports {ring_out_* scan_out[7]}]
 set_output_delay {*}$ring_side -min 0 [get_ports {ring_out_* scan_out[7]}]
 

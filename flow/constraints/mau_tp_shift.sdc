@@ -53,7 +53,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
 
-set core_inputs [get_ports {lkp_valid* lkp_data* fch_ready rsp_* ntf_* core_rst_n scan_en test_mode
+set core_inputs [get_ports {lkp_valid* lkp_data* fch_ready rsp_* ntf_* scan_en test_mode
   scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {lkp_ready fch_valid* fch_data* miss_*
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -62,6 +62,11 @@ set_input_delay {*}$core_side -max 3000 $core_inputs
 set_input_delay {*}$core_side -min 0 $core_inputs
 set_output_delay {*}$core_side -max 3000 $core_outputs
 set_output_delay {*}$core_side -min 0 $core_outputs
+
+# The core reset comes from the top's reset pipeline in shift too, so it
+# keeps its functional budget.
+set_input_delay {*}$core_side -max 200 [get_ports core_rst_n]
+set_input_delay {*}$core_side -min 0 [get_ports core_rst_n]
 
 # ----------------------------------------------------------------------------
 # Ring clock ports
@@ -78,7 +83,14 @@ set_output_delay {*}$ring_side -min 0 [get_ports {ring_out_* scan_out[7]}]
 # Clock crossings
 # ----------------------------------------------------------------------------
 
-# None. Shift selects the scan input of every flip-flop, which cuts each
-# register path between the clocks, and both clocks run at the shift period
-# in one phase, so the core reset's path into the ring synchronizer is timed
-# as a plain input of the core clock.
+# Each path between the clocks ends on a synchronizer or on a register that
+# a synchronized handshake enables, as in the functional mode. Shift selects
+# the scan input of those flops, so their data input takes nothing, and the
+# tester gives the two shift clocks no defined phase. The skew between bits
+# keeps the functional bound of one core period.
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 666.7 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# The clocks have no defined phase in shift, so no hold check between them.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
