@@ -13,6 +13,8 @@ PNR_THREADS := $(THREADS)
 -include flow/pnr.mk
 -include model/murphi/model.mk
 -include checks/checks.mk
+-include checks/latency.mk
+-include checks/figures.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -131,16 +133,21 @@ early: $(LEVELS:%=early-%)
 early-%: $(BUILD)/%/synth.v
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_INPUT_$*) --out $(BUILD)/$*/signoff_early
 
-# Each level is built to GDS, then judged whole, partition first.
-PROJECT_CHECKS ?=
+# Each level is built to GDS with its hand-off views, then judged whole,
+# partition first, and the project's own checks follow. Every one runs, and
+# the target fails at the end if any of them failed.
+PROJECT_CHECKS ?= mau-channel four-state-mau_tp four-state-mau scan-shift-mau_tp scan-shift-mau \
+  flat-timing latency-netlist floorplan-check figures
 
-signoff: synth layout
-	signoff run signoff/mau_tp.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/mau.toml -j $(SIGNOFF_CORES)
-	$(if $(strip $(PROJECT_CHECKS)),$(MAKE) $(PROJECT_CHECKS))
+signoff: synth layout handoff
+	status=0; \
+	signoff run signoff/mau_tp.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/mau.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
+	exit $$status
 
-# The layout stages that CI and sign-off build, as far as the flow goes.
-LAYOUT_TARGETS ?= mau_tp-gds mau_tp-views mau-channel mau-gds
+# The layout stages that sign-off builds.
+LAYOUT_TARGETS ?= mau_tp-gds mau_tp-views mau-gds mau-views
 
 ifeq ($(wildcard flow/pnr.mk),)
 layout:

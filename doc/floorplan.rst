@@ -237,10 +237,16 @@ placer's bulk stays in the spine while port buffers and repeaters may stand
 in them.
 
 The L2 port registers (the fill's valid, tag and data port registers, the
-request outputs and the credits, 305 flops) stand in a fence of 36 um at
+request outputs and the credits, 305 flops) stand in a fence of 60 um at
 the die-edge end of the west channel. The port's buffers, and the inverters
 in a plain chain between a pin and its register, join them there after the
-ports are buffered. Their port paths have 45% of the period and the paths
+ports are buffered. The hold buffers that the repairs after the clock tree
+and on the global routes put between a fenced cell and a pin or another
+fenced cell join the fence too, since no cell from outside a fence's group
+may enter it. A fence of 36 um was full before those buffers came, and the
+port registers then missed hold by 65 ps (run trial-a). Released after the
+clock tree instead, the fence let the hold buffers spread into the channel,
+and the global route overflowed by 6,428 tracks there (run trial-d). Their port paths have 45% of the period and the paths
 into the spine a whole period, so the long run through the channel falls on
 the latter.
 
@@ -312,7 +318,10 @@ response relays, each of which gathers the lines of all eight banks. Each bank's
 (``fakeram7_64x28``, 14.63 x 6.00 um) form a 2 x 2 block in the bank's own
 column, on the side of the line array (``fakeram7_256x256``, 33.25 x 84.00 um)
 that faces the middle of the die. The tag way beside the line array's pin
-edge faces the same way, and the other faces the column's back. All macros
+edge faces the same way, and the other faces the column's back. The two
+ways stand back to back with a gap of 0.54 um, as the line arrays do:
+their obstructions reach their edges on M1 to M4, and the 4 nm gap of the
+first placement left 64 spacing violations between them (run route-1). All macros
 stand on a 2.16 um pitch in y, so their M4 pins land on tracks.
 
 The bank positions are listed below. Positions are lower-left corners of the
@@ -516,11 +525,14 @@ whose result comes out the same does not start the next one again.
    ``mau_tp-scan``      ``flow/mau_tp/scan.tcl``              scan flops
    ``mau_tp-place``     ``flow/mau_tp/place.tcl``             chains, placement, timing, congestion
    ``mau_tp-cts``       ``flow/common/cts.tcl``               clock trees, setup and hold repair
-   ``mau_tp-route``     ``flow/common/route.tcl``             global and detailed routes, fill,
+   ``mau_tp-route``     ``flow/common/route.tcl``             global and detailed routes, with up to
+                                                              three detailed calls while violations
+                                                              remain
+   ``mau_tp-eco``       ``flow/common/eco.tcl``               repair on the extracted layout, fill,
                                                               ``final.def``, ``final.v``, ``final.spef``
    ``mau_tp-gds``       ``flow/common/gds_merge.py``          ``final.gds``
-   ``mau_tp-views``     ``flow/mau_tp/views.tcl``             abstract LEF, slow, fast and typical
-                                                              timing views of the routed partition
+   ``mau_tp-views``     ``flow/common/views.tcl``             abstract LEF, slow, fast and typical
+                                                              timing views of the repaired partition
    ``mau-floorplan``    ``flow/mau/floorplan.tcl``            outline, partitions, banks, keep-out,
                                                               fence, pins, taps, grid, bumps
    ``mau-channel``      ``flow/mau/channel.tcl``              global route of the west channel, which
@@ -529,7 +541,12 @@ whose result comes out the same does not start the next one again.
    ``mau-place``        ``flow/mau/place.tcl``                chains, placement, timing, congestion
    ``mau-cts``          ``flow/common/cts.tcl``               as for the partition
    ``mau-route``        ``flow/common/route.tcl``             as for the partition
+   ``mau-eco``          ``flow/common/eco.tcl``               as for the partition
    ``mau-gds``          ``flow/common/gds_merge.py``          ``final.gds``, with the partition's GDS
+   ``mau-views``        ``flow/common/views.tcl``             abstract LEF and timing views of the top
+   ``handoff``          ``flow/pnr.mk``                       GDS, LEF, Liberty by corner, netlist,
+                                                              SPEF and SDC by mode of both levels in
+                                                              ``build/handoff/LEVEL``, with checksums
    ``pnr-pictures``     ``checks/layout_picture.tcl``         ``place.png`` of each level
    ``floorplan-check``  ``checks/floorplan_check.tcl``        section 9, both levels and stages
    ``floorplan-faults`` ``tests/faults/floorplan_fault.tcl``  section 9.2
@@ -537,9 +554,11 @@ whose result comes out the same does not start the next one again.
    ``figures-faults``   ``tests/faults/routed_fault.tcl``     section 10.3
    ==================== ===================================== ==========================================
 
-Each corner's timing view of the partition is written in a session of its
+Each corner's timing view of a level is written in a session of its
 own, from the functional constraints without their driving cells, since the
-driver would otherwise enter every arc of the view.
+driver would otherwise enter every arc of the view. The hand-off SDC files
+source the sign-off command's ``sdc.tcl`` for the mean clock arrival, so
+they need it where they are read.
 
 9 Floorplan check
 =================

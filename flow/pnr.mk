@@ -20,7 +20,7 @@ TOP_SDC := $(PNR_FLOW)/constraints/mau_func.sdc
 
 # The partition's views come from its routed layout, or from its placement
 # while the top is brought up.
-TP_VIEW_SOURCE ?= route
+TP_VIEW_SOURCE ?= eco
 
 # Cell layouts for the GDS merge; the memories have none.
 CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -31,6 +31,11 @@ CELL_LAYOUTS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)
 # $(call gds_merge,DEF,GDS,BLOCK_LEFS,BLOCK_LAYOUTS)
 gds_merge = PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(PNR_FLOW)/common/gds_merge.py $(1) $(2) $(CELL_LEFS) $(3) \
   -- $(CELL_LAYOUTS) $(4) > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+
+define newline
+
+
+endef
 
 PNR_COMMON := $(PNR_FLOW)/common/setup.tcl $(PNR_FLOW)/common/run_stage.tcl $(if $(PNR_HOOKS),$(wildcard $(PNR_HOOKS)/*.tcl))
 
@@ -66,8 +71,10 @@ TP_CTS_IN   := $(TP_DIR)/place.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/settings.tcl
   $(PNR_FLOW)/common/cts.tcl $(TP_SDC)
 TP_ROUTE_IN := $(TP_DIR)/cts.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/settings.tcl \
   $(PNR_FLOW)/common/route.tcl $(TP_SDC)
+TP_ECO_IN   := $(TP_DIR)/route.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/settings.tcl \
+  $(PNR_FLOW)/common/eco.tcl $(TP_SDC)
 TP_GDS_IN   := $(TP_DIR)/final.def $(PNR_FLOW)/common/gds_merge.py
-TP_VIEWS_IN := $(TP_DIR)/$(TP_VIEW_SOURCE).odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/views.tcl $(TP_SDC)
+TP_VIEWS_IN := $(TP_DIR)/$(TP_VIEW_SOURCE).odb $(PNR_COMMON) $(PNR_FLOW)/common/views.tcl $(TP_SDC)
 
 $(TP_DIR)/floorplan.sums: $(TP_FLOORPLAN_IN) pnr-force
 	@$(call checksums,$(TP_FLOORPLAN_IN))
@@ -94,7 +101,12 @@ $(TP_DIR)/route.sums: $(TP_ROUTE_IN) pnr-force
 	@$(call checksums,$(TP_ROUTE_IN))
 $(TP_DIR)/route.odb: $(TP_DIR)/route.sums
 	$(call pnr_stage,$(TP_DIR),route,$(PNR_FLOW)/common/route.tcl,SDC=$(abspath $(TP_SDC)) LEVEL=mau_tp CORNERS="slow fast")
-$(TP_DIR)/final.def $(TP_DIR)/final.v $(TP_DIR)/final.spef: $(TP_DIR)/route.odb
+
+$(TP_DIR)/eco.sums: $(TP_ECO_IN) pnr-force
+	@$(call checksums,$(TP_ECO_IN))
+$(TP_DIR)/eco.odb: $(TP_DIR)/eco.sums
+	$(call pnr_stage,$(TP_DIR),eco,$(PNR_FLOW)/common/eco.tcl,SDC=$(abspath $(TP_SDC)) LEVEL=mau_tp CORNERS="slow fast")
+$(TP_DIR)/final.def $(TP_DIR)/final.v $(TP_DIR)/final.spef: $(TP_DIR)/eco.odb
 
 $(TP_DIR)/gds.sums: $(TP_GDS_IN) pnr-force
 	@$(call checksums,$(TP_GDS_IN))
@@ -105,9 +117,8 @@ $(TP_DIR)/final.gds: $(TP_DIR)/gds.sums
 $(TP_DIR)/views.sums: $(TP_VIEWS_IN) pnr-force
 	@$(call checksums,$(TP_VIEWS_IN))
 $(TP_DIR)/views/mau_tp.lef: $(TP_DIR)/views.sums
-	$(call pnr_stage,$(TP_DIR),views_slow,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=$(TP_VIEW_SOURCE) CORNER=slow)
-	$(call pnr_stage,$(TP_DIR),views_fast,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=$(TP_VIEW_SOURCE) CORNER=fast)
-	$(call pnr_stage,$(TP_DIR),views_typical,$(PNR_FLOW)/mau_tp/views.tcl,SDC=$(abspath $(TP_SDC)) VIEW_SOURCE=$(TP_VIEW_SOURCE) CORNER=typical)
+	$(foreach corner,slow fast typical,$(call pnr_stage,$(TP_DIR),views_$(corner),$(PNR_FLOW)/common/views.tcl,\
+	  SDC=$(abspath $(TP_SDC)) LEVEL=mau_tp VIEW_SOURCE=$(TP_VIEW_SOURCE) CORNER=$(corner))$(newline))
 $(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib $(TP_DIR)/views/mau_tp_typical.lib: $(TP_DIR)/views/mau_tp.lef
 
 # ----------------------------------------------------------------------------
@@ -126,6 +137,7 @@ TOP_SCAN_IN  := $(TOP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/common/scan_s
 TOP_CTS_IN   := $(TOP_DIR)/place.odb $(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib \
   $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/cts.tcl $(TOP_SDC)
 TOP_ROUTE_IN := $(TOP_DIR)/cts.odb $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/route.tcl $(TOP_SDC)
+TOP_ECO_IN   := $(TOP_DIR)/route.odb $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/eco.tcl $(TOP_SDC)
 TOP_GDS_IN   := $(TOP_DIR)/final.def $(TP_DIR)/final.gds $(PNR_FLOW)/common/gds_merge.py
 TOP_PLACE_IN := $(TOP_DIR)/scan.odb $(TP_DIR)/views/mau_tp_slow.lib $(PNR_COMMON) \
   $(PNR_FLOW)/common/scan_stitch.tcl $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/mau/place.tcl $(TOP_SDC)
@@ -160,13 +172,59 @@ $(TOP_DIR)/route.sums: $(TOP_ROUTE_IN) pnr-force
 	@$(call checksums,$(TOP_ROUTE_IN))
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sums
 	$(call pnr_stage,$(TOP_DIR),route,$(PNR_FLOW)/common/route.tcl,SDC=$(abspath $(TOP_SDC)) LEVEL=mau CORNERS="slow fast" $(TOP_BLOCKS))
-$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/route.odb
+
+$(TOP_DIR)/eco.sums: $(TOP_ECO_IN) pnr-force
+	@$(call checksums,$(TOP_ECO_IN))
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sums
+	$(call pnr_stage,$(TOP_DIR),eco,$(PNR_FLOW)/common/eco.tcl,SDC=$(abspath $(TOP_SDC)) LEVEL=mau CORNERS="slow fast" $(TOP_BLOCKS))
+$(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef: $(TOP_DIR)/eco.odb
 
 # The partition's layout goes in whole, from its own GDS.
 $(TOP_DIR)/gds.sums: $(TOP_GDS_IN) pnr-force
 	@$(call checksums,$(TOP_GDS_IN))
 $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sums
 	$(call gds_merge,$(TOP_DIR)/final.def,$@,$(TP_DIR)/views/mau_tp.lef,$(TP_DIR)/final.gds)
+
+# The top's own views, for the level above, come from its routed layout.
+TOP_VIEWS_IN := $(TOP_DIR)/eco.odb $(TP_DIR)/views/mau_tp_typical.lib $(PNR_COMMON) \
+  $(PNR_FLOW)/common/views.tcl $(TOP_SDC)
+
+$(TOP_DIR)/views.sums: $(TOP_VIEWS_IN) pnr-force
+	@$(call checksums,$(TOP_VIEWS_IN))
+$(TOP_DIR)/views/mau.lef: $(TOP_DIR)/views.sums
+	$(foreach corner,slow fast typical,$(call pnr_stage,$(TOP_DIR),views_$(corner),$(PNR_FLOW)/common/views.tcl,\
+	  SDC=$(abspath $(TOP_SDC)) LEVEL=mau VIEW_SOURCE=eco CORNER=$(corner) $(TOP_BLOCKS))$(newline))
+$(TOP_DIR)/views/mau_slow.lib $(TOP_DIR)/views/mau_fast.lib $(TOP_DIR)/views/mau_typical.lib: $(TOP_DIR)/views/mau.lef
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each level's layout, abstract, timing views by corner, netlist, parasitics
+# and constraints by mode, gathered with a checksum list.
+HANDOFF_DIR := $(PNR_BUILD)/handoff
+
+# $(call handoff_level,LEVEL,LEVEL_DIR)
+define handoff_level
+	rm -rf $(HANDOFF_DIR)/$(1) && mkdir -p $(HANDOFF_DIR)/$(1)
+	cp $(2)/final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/views/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	$(foreach corner,slow fast typical,cp $(2)/views/$(1)_$(corner).lib $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib$(newline))
+	cp $(2)/final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp $(2)/final.spef $(HANDOFF_DIR)/$(1)/$(1).spef
+	$(foreach mode,func shift,cp $(PNR_FLOW)/constraints/$(1)_$(mode).sdc $(HANDOFF_DIR)/$(1)/$(1)_$(mode).sdc$(newline))
+	cd $(HANDOFF_DIR)/$(1) && sha256sum $(1).* $(1)_* > SHA256SUMS
+endef
+
+.PHONY: handoff
+handoff: $(TP_DIR)/final.gds $(TP_DIR)/views/mau_tp.lef $(TOP_DIR)/final.gds $(TOP_DIR)/views/mau.lef
+	$(call handoff_level,mau_tp,$(TP_DIR))
+	$(call handoff_level,mau,$(TOP_DIR))
+	@for level in mau_tp mau; do \
+	  count=$$(wc -l < $(HANDOFF_DIR)/$$level/SHA256SUMS); \
+	  test $$count -eq 9 || { echo "handoff: $$level has $$count of 9 views" >&2; exit 1; }; \
+	  echo "handoff: $$level, 9 views in $(HANDOFF_DIR)/$$level"; \
+	done
 
 # ----------------------------------------------------------------------------
 # Pictures and the floorplan check
@@ -187,14 +245,15 @@ floorplan_check_env = PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(PNR_FLOW) \
 floorplan_check = env $(floorplan_check_env) LEVEL=$(1) DEF=$(2) STAGE=$(3) \
   $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) checks/floorplan_check.tcl
 
-.PHONY: mau_tp-floorplan mau_tp-scan mau_tp-place mau_tp-cts mau_tp-route mau_tp-gds mau_tp-views
-.PHONY: mau-floorplan mau-channel mau-scan mau-place mau-cts mau-route mau-gds
+.PHONY: mau_tp-floorplan mau_tp-scan mau_tp-place mau_tp-cts mau_tp-route mau_tp-eco mau_tp-gds mau_tp-views
+.PHONY: mau-floorplan mau-channel mau-scan mau-place mau-cts mau-route mau-eco mau-gds mau-views
 .PHONY: pnr-pictures floorplan-check floorplan-faults
 mau_tp-floorplan: $(TP_DIR)/floorplan.odb
 mau_tp-scan: $(TP_DIR)/scan.odb
 mau_tp-place: $(TP_DIR)/place.odb
 mau_tp-cts: $(TP_DIR)/cts.odb
 mau_tp-route: $(TP_DIR)/route.odb
+mau_tp-eco: $(TP_DIR)/eco.odb
 mau_tp-gds: $(TP_DIR)/final.gds
 mau_tp-views: $(TP_DIR)/views/mau_tp.lef
 mau-floorplan: $(TOP_DIR)/floorplan.odb
@@ -203,7 +262,9 @@ mau-scan: $(TOP_DIR)/scan.odb
 mau-place: $(TOP_DIR)/place.odb
 mau-cts: $(TOP_DIR)/cts.odb
 mau-route: $(TOP_DIR)/route.odb
+mau-eco: $(TOP_DIR)/eco.odb
 mau-gds: $(TOP_DIR)/final.gds
+mau-views: $(TOP_DIR)/views/mau.lef
 pnr-pictures: $(TP_DIR)/place.png $(TOP_DIR)/place.png
 
 # Every level and stage is checked, and the target fails at the end if one

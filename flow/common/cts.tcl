@@ -37,6 +37,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 check_placement -verbose
 hook cts_repair

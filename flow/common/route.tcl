@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : routing, fill and extraction of a level
+# route.tcl : global and detailed routing of a level
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/setup.tcl
@@ -28,6 +28,7 @@ if {$route_repair_design} {
 }
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -38,31 +39,33 @@ hook route_global
 # Detailed route and fill
 # ----------------------------------------------------------------------------
 
-detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer
+# A further call goes on from the wires that the last one left, so the
+# route is taken up again while violations remain, up to a set number of
+# calls.
+proc route_violations {report} {
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+set route_calls 0
+while {1} {
+  detailed_route -output_drc $results/route_drc.rpt -bottom_routing_layer $min_signal_layer \
+    -top_routing_layer $max_signal_layer
+  incr route_calls
+  set violations [route_violations $results/route_drc.rpt]
+  puts "detailed route call $route_calls: $violations violations"
+  if {$violations == 0 || $route_calls >= $detailed_route_calls} {
+    break
+  }
+}
 hook route_detailed
 
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-
 # ----------------------------------------------------------------------------
-# Extraction and reports
+# Results
 # ----------------------------------------------------------------------------
 
-# Written before extraction, which would drop the router's patches.
+# The routed layout goes to the ECO stage, which extracts it, repairs what
+# the route left, and adds the fill.
 write_db $results/route.odb
-write_def $results/final.def
-write_verilog $results/final.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-
-set report $results/route_timing.rpt
-report_worst_slack -max > $report
-report_tns >> $report
-report_worst_slack -min >> $report
-report_clock_skew >> $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $report
-report_design_area >> $report

@@ -66,3 +66,80 @@ proc hook {name} {
     uplevel #0 [list source $::env(PNR_HOOKS)/$name.tcl]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------------------
+
+# Repairs put their buffers in no group, and a fence's region takes no cell
+# from outside its group. Each chain of single-load buffers or inverters
+# that a repair puts in front of a fenced cell, from another fenced cell or
+# a port, joins that fence, so the detailed placer keeps it inside.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach group [$block getGroups] {
+    if {[$group getRegion] eq "NULL"} {
+      continue
+    }
+    set members {}
+    foreach inst [$group getInsts] {
+      dict set members [$inst getName] 1
+    }
+    foreach inst [$group getInsts] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        set chain {}
+        set ends 0
+        while {1} {
+          if {[llength [$net getBTerms]]} {
+            set ends 1
+            break
+          }
+          set driver ""
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [$other getInst]
+            }
+          }
+          if {$driver eq ""} {
+            break
+          }
+          if {[dict exists $members [$driver getName]]} {
+            set ends 1
+            break
+          }
+          set master [[$driver getMaster] getName]
+          if {![regexp {^(BUF|INV|HB)} $master] || [$driver getGroup] ne "NULL"
+              || [llength [$net getITerms]] != 2} {
+            break
+          }
+          lappend chain $driver
+          set net ""
+          foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              set net [$input getNet]
+            }
+          }
+          if {$net eq ""} {
+            break
+          }
+        }
+        if {$ends} {
+          foreach cell $chain {
+            $group addInst $cell
+            dict set members [$cell getName] 1
+            incr joined
+          }
+        }
+      }
+    }
+  }
+  puts "fences: $joined repair cells joined"
+}

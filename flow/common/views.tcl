@@ -1,14 +1,15 @@
 # ============================================================================
-# views.tcl : partition abstract and timing view for the top
+# views.tcl : abstract and timing view of a level
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/setup.tcl
+set level $::env(LEVEL)
 
 read_db $results/$::env(VIEW_SOURCE).odb
 file mkdir $results/views
 
-# The port drivers would enter every arc of the view, and the top adds its
-# own, so the constraints are read without them.
+# The port drivers would enter every arc of the view, and the level above
+# adds its own, so the constraints are read without them.
 set constraints [open $::env(SDC)]
 set kept {}
 foreach line [split [read $constraints] \n] {
@@ -17,14 +18,14 @@ foreach line [split [read $constraints] \n] {
   }
 }
 close $constraints
-set view_sdc $results/views/mau_tp_$corner.sdc
+set view_sdc $results/views/${level}_$corner.sdc
 set copy [open $view_sdc w]
 puts $copy [join $kept \n]
 close $copy
 
 # A routed source has its tree, so its ports count from the tree's mean
 # arrival and its wires are extracted.
-if {$::env(VIEW_SOURCE) eq "route"} {
+if {$::env(VIEW_SOURCE) in {route eco}} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
@@ -36,7 +37,7 @@ if {$::env(VIEW_SOURCE) eq "route"} {
 }
 
 # One corner a session, so each view keeps its own clock-to-output delays.
-write_timing_model -library_name mau_tp_$corner $results/views/mau_tp_$corner.lib
+write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/views/mau_tp.lef
+  write_abstract_lef -bloat_occupied_layers $results/views/$level.lef
 }

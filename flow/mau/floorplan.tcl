@@ -154,9 +154,11 @@ set column_east   [snap [expr {$column_middle + $line_width + $back_gap}] 0.054]
 # Each bank's tag ways form a 2 x 2 block in its own column, on the side of
 # the line array that faces the middle of the die. The way beside the line
 # array's pin edge faces the same way, and the other faces the column's back.
+# The two ways stand back to back with the line arrays' gap between them,
+# since their obstructions reach their edges on M1 to M4.
 proc place_bank {bank x orient line_y tags_y} {
-  global line_width tag_width
-  set tag_step [snap_up $tag_width 0.054]
+  global line_width tag_width back_gap
+  set tag_step [snap_up [expr {$tag_width + $back_gap}] 0.054]
   place_macro -macro_name [lindex $bank 0] -location [list $x $line_y] -orientation $orient
   if {$orient eq "R0"} {
     set places [list [list $x R0] [list [expr {$x + $tag_step}] MY]]

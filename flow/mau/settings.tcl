@@ -40,7 +40,7 @@ set pin_sides {
   {^scan_(in|out)\[(1[6-9]|[23][0-9])\]$} south
 }
 set l2_pin_layers     {M4 M6}
-set l2_fence_length   36.0
+set l2_fence_length   60.0
 
 # Bands of the fill line's middle stage beside the keep-out: clearance
 # from the keep-out and the corridor, depth, and the bits that go north.
@@ -110,3 +110,6 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # buffered 14,333 nets that run over the partitions for their edges alone
 # (25,343 buffers), which the spine's rows could not hold (5,755 sites short).
 set route_repair_design 0
+
+# Detailed route calls at most, each going on from the last one's wires
+set detailed_route_calls 3

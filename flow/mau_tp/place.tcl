@@ -28,6 +28,16 @@ stitch_domain ring_clk $scan_ring_chains $scan_band
 # ----------------------------------------------------------------------------
 
 buffer_ports
+
+# Setup repair would take some port buffers out again where the port's
+# budget is short, and every switching port must keep one.
+foreach port [get_ports *] {
+  set pins [get_pins -quiet -of_objects [get_nets -of_objects $port]]
+  if {[llength $pins] == 1 && [string match BUF* [get_property [get_cells -of_objects $pins] ref_name]]} {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
+
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design

@@ -74,3 +74,6 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 
 # Limits are repaired again on the global routes.
 set route_repair_design 1
+
+# Detailed route calls at most, each going on from the last one's wires
+set detailed_route_calls 3

@@ -1,0 +1,53 @@
+# ============================================================================
+# eco.tcl : repair on the routed layout, fill and extraction
+# ============================================================================
+
+source $::env(FLOW_DIR)/common/setup.tcl
+source $::env(FLOW_DIR)/$::env(LEVEL)/settings.tcl
+
+read_db $results/route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# Timing as routed, before any repair
+proc timing_report {file} {
+  report_worst_slack -max > $file
+  report_tns >> $file
+  report_worst_slack -min >> $file
+  report_clock_skew >> $file
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> $file
+  report_design_area >> $file
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+timing_report $results/route_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------------
+
+# Estimates at global route set the clock's arrivals apart from what the
+# routed tree gives, so the last setup and hold misses are mended here on
+# the extracted layout, and only the nets that change are routed again.
+hook eco_repair
+
+# ----------------------------------------------------------------------------
+# Fill and results
+# ----------------------------------------------------------------------------
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Written before extraction, which would drop the router's patches.
+write_db $results/eco.odb
+write_def $results/final.def
+write_verilog $results/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/final.spef
+timing_report $results/eco_timing.rpt
