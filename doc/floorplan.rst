@@ -671,15 +671,16 @@ or clock without a pair fails.
 10.2 Results
 ------------
 
-The floorplan figures of run figures-1 are listed below.
+The floorplan figures of run figures-2, on the layouts of run route-2, are
+listed below.
 
-.. table:: Routed floorplan figures (run figures-1)
+.. table:: Routed floorplan figures (run figures-2)
 
    ================================ ============ ================ ================
    Figure                           ``mau_tp``   ``mau``          Limit
    ================================ ============ ================ ================
-   Utilization, routed              72.7%        55.2%            80%
-   SLVT share                       17.4%        15.4%            25%
+   Utilization, routed              72.5%        55.2%            80%
+   SLVT share                       18.6%        15.4%            25%
    Channels, west and east          n/a          10.152 um, plain 12.0 um, plain
    Keep-out instances, pins, shapes n/a          0, 0, 0          0
    Keep-out blockages               n/a          hard, M1 to M7   hard, M1 to M7
@@ -693,36 +694,41 @@ The port skew of the same run is listed below, in ps. "Inside" and
 "outside" are the mean arrivals of the copy's own registers and of those at
 the other end of its paths.
 
-.. table:: Port skew (run figures-1)
+.. table:: Port skew (run figures-2)
 
    ========= ========= ======== ========= ========== ======== ========= ==========
    Copy      Clock     SS       SS        SS worst   FF       FF        FF worst
                        inside   outside   pair       inside   outside   pair
    ========= ========= ======== ========= ========== ======== ========= ==========
-   ``u_tp0`` core_clk  666.5    559.8     148.1      426.9    349.9     119.2
-   ``u_tp1`` core_clk  616.0    540.0     102.3      372.9    330.7     68.0
-   ``u_tp2`` core_clk  662.4    554.7     145.0      420.4    344.1     112.9
-   ``u_tp3`` core_clk  623.7    543.9     108.3      377.4    334.9     71.5
-   ``u_tp0`` ring_clk  349.2    348.0     23.1       214.3    214.0     15.9
-   ``u_tp1`` ring_clk  343.6    349.0     17.7       212.2    214.1     13.9
-   ``u_tp2`` ring_clk  349.7    348.8     23.5       214.7    213.3     16.2
-   ``u_tp3`` ring_clk  348.7    349.4     22.7       213.1    214.4     14.8
+   ``u_tp0`` core_clk  617.5    532.3     109.5      372.9    317.5     70.7
+   ``u_tp1`` core_clk  621.5    529.7     106.0      374.7    317.1     71.1
+   ``u_tp2`` core_clk  617.0    534.3     98.0       376.8    318.1     69.9
+   ``u_tp3`` core_clk  629.0    533.6     106.8      382.9    317.4     75.7
+   ``u_tp0`` ring_clk  363.9    362.0     20.9       219.8    216.7     23.2
+   ``u_tp1`` ring_clk  359.9    363.8     15.4       211.7    219.6     14.5
+   ``u_tp2`` ring_clk  362.9    363.7     19.2       218.8    213.0     21.7
+   ``u_tp3`` ring_clk  363.8    362.5     20.4       210.9    218.0     14.1
    ========= ========= ======== ========= ========== ======== ========= ==========
 
 Every floorplan figure meets its limit. Every core clock pair misses the
-30 ps, while the ring clock pairs meet it. At SS the core clock reaches the
-partitions' clock pins at 318 to 369 ps, the western pair about 45 ps later
-than the eastern one, and the partitions' registers about 298 ps after
-their pin. The slow timing view of the partition gives a clock tree path of
-only 170 to 204 ps at that pin's slew. The same sessions give a worst setup
-slack of -104.4 ps at SS and a worst hold slack of -56.2 ps at FF.
+30 ps, while the ring clock pairs meet it. The partition's registers see
+the core clock about 85 to 95 ps later than the top's registers at the
+other end of their paths. The partition's own routed layout clocks its
+registers 255 to 293 ps after its clock pin at SS, while its slow timing
+view gives a clock tree path of 190 to 235 ps, and the top's tree was
+balanced to the view. The same sessions give a worst setup slack of
+-139.5 ps at SS, from ``u_tp3``'s miss valid register to the top's request
+relay, and a worst hold slack of -5.8 ps at FF. The first run of the
+figures (figures-1), on a build that was not kept, gave 68 to 148 ps of
+core clock skew.
 
 10.3 Fault tests
 ----------------
 
 ``make figures-faults`` damages one input for each check and passes only
 when the check fails with exit 1 on the damaged item. The cases are listed
-below. All of them failed as they must on the layouts of run figures-1.
+below. All of them failed as they must on the layouts of runs figures-1
+and figures-2.
 
 .. table:: Routed figure fault tests
 

@@ -46,7 +46,29 @@ at FF, and the DRC count is the router's.
    signoff-tp-1            mau_tp   whole         +15.7      0            -111 shift n/a        0          fails slack (shift hold) and
                                     sign-off                              SS                               one port buffer
    flat-1                  both     flat timing   -53.3      -2,496       -39.1      n/a        n/a        route-1 netlists and SPEF
+   signoff-tp-2            mau_tp   whole         +9.2       0            +8.4       n/a        0          25 pass; sdc (shift bound over
+                                    sign-off                                                               the limit) and stale rows
+   trial-a                 mau      GDS           -39.8      -367.4       -44.7      n/a        64         reset fix; L2 port over-padded
+   trial-b                 mau      GDS           -61.2      -901.1       -9.7       n/a        64         fences released after the tree
+   trial-c                 mau      placement     -113.7     -3,520       not run    n/a        not run    HB cells offered; stopped
+   trial-d                 mau      detailed      not timed  n/a          n/a        6,428      56,005     fences released with ECO;
+                                    route,                                                                 stopped
+                                    stopped
+   trial-e                 mau      ECO           -0.9       n/a          -80.5      n/a        0          fence kept at 36 um
+   trial-f                 mau      ECO           +0.4       0            -12.9      n/a        0          fence of 60 um, hold buffers
+                                                                                                           join it
+   trial-g                 mau_tp   ECO           -10.1      -324.0       -37.1      n/a        0          60 ps hold budget; not kept
+   route-2                 mau_tp   GDS, views    +2.3       0            +10.1      n/a        0          72.5% routed, 18.6% SLVT
+   route-2                 mau      GDS, views    -13.4      -299.1       -13.5      0 (west    0          55.2% routed, 15.4% SLVT
+                                                                                     channel)
+   flat-2                  both     flat timing   -139.5     -5,380       -5.8       n/a        n/a        route-2; core clock 98 to 110 ps
+                                                                                                           apart across the levels
+   figures-2               both     figures       n/a        n/a          n/a        n/a        n/a        29 of 39 figures met
+   latency-net-2           mau      netlist run   n/a        n/a          n/a        n/a        n/a        6 cycles, all 32 pairs
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
+
+The RTL is frozen from commit 1bb4787 on (route-2 and later runs); the
+outline that 64% gives is stated in the README, section 5.
 
 The estimates ("est.") are the synthesis tool's own, with wires by fan-out
 and an ideal clock. The records of the runs are listed below.
@@ -64,6 +86,10 @@ and an ideal clock. The records of the runs are listed below.
    route-top-0, route-1,
    signoff-top-1,
    signoff-tp-1, flat-1
+   signoff-tp-2, trial-a   Reset crossing, ECO stage and second routing (its own record)
+   to trial-g, route-2,
+   flat-2, figures-2,
+   latency-net-2
    ======================= ================================================================
 
 2 Partition first pass
