@@ -74,7 +74,7 @@ TP_ROUTE_IN := $(TP_DIR)/cts.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/settings.tcl \
 TP_ECO_IN   := $(TP_DIR)/route.odb $(PNR_COMMON) $(PNR_FLOW)/mau_tp/settings.tcl \
   $(PNR_FLOW)/common/eco.tcl $(TP_SDC)
 TP_GDS_IN   := $(TP_DIR)/final.def $(PNR_FLOW)/common/gds_merge.py
-TP_VIEWS_IN := $(TP_DIR)/$(TP_VIEW_SOURCE).odb $(PNR_COMMON) $(PNR_FLOW)/common/views.tcl $(TP_SDC)
+TP_VIEWS_IN := $(TP_DIR)/$(TP_VIEW_SOURCE).odb $(TP_DIR)/final.spef $(PNR_COMMON) $(PNR_FLOW)/common/views.tcl $(TP_SDC)
 
 $(TP_DIR)/floorplan.sums: $(TP_FLOORPLAN_IN) pnr-force
 	@$(call checksums,$(TP_FLOORPLAN_IN))
@@ -186,7 +186,7 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sums
 	$(call gds_merge,$(TOP_DIR)/final.def,$@,$(TP_DIR)/views/mau_tp.lef,$(TP_DIR)/final.gds)
 
 # The top's own views, for the level above, come from its routed layout.
-TOP_VIEWS_IN := $(TOP_DIR)/eco.odb $(TP_DIR)/views/mau_tp_typical.lib $(PNR_COMMON) \
+TOP_VIEWS_IN := $(TOP_DIR)/eco.odb $(TOP_DIR)/final.spef $(TP_DIR)/views/mau_tp_typical.lib $(PNR_COMMON) \
   $(PNR_FLOW)/common/views.tcl $(TOP_SDC)
 
 $(TOP_DIR)/views.sums: $(TOP_VIEWS_IN) pnr-force

@@ -23,13 +23,16 @@ set copy [open $view_sdc w]
 puts $copy [join $kept \n]
 close $copy
 
-# A routed source has its tree, so its ports count from the tree's mean
-# arrival and its wires are extracted.
-if {$::env(VIEW_SOURCE) in {route eco}} {
+# A repaired source has its tree, so its ports count from the tree's mean
+# arrival, and it is timed on the level's written parasitics. The router's
+# own extraction in the session gave the partition's clock tree 187 ps of
+# mean latency at SS where the SPEF and sign-off give 286 ps, and the top's
+# tree was balanced to that.
+if {$::env(VIEW_SOURCE) eq "eco"} {
   set ::clock_tree_built 1
   read_sdc $view_sdc
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef $results/final.spef
 } else {
   read_sdc $view_sdc
   source $platform/setRC.tcl
