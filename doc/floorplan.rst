@@ -671,16 +671,16 @@ or clock without a pair fails.
 10.2 Results
 ------------
 
-The floorplan figures of run figures-2, on the layouts of run route-2, are
+The floorplan figures of run figures-3, on the layouts of run route-3, are
 listed below.
 
-.. table:: Routed floorplan figures (run figures-2)
+.. table:: Routed floorplan figures (run figures-3)
 
    ================================ ============ ================ ================
    Figure                           ``mau_tp``   ``mau``          Limit
    ================================ ============ ================ ================
-   Utilization, routed              72.5%        55.2%            80%
-   SLVT share                       18.6%        15.4%            25%
+   Utilization, routed              72.5%        54.8%            80%
+   SLVT share                       18.6%        16.2%            25%
    Channels, west and east          n/a          10.152 um, plain 12.0 um, plain
    Keep-out instances, pins, shapes n/a          0, 0, 0          0
    Keep-out blockages               n/a          hard, M1 to M7   hard, M1 to M7
@@ -694,33 +694,31 @@ The port skew of the same run is listed below, in ps. "Inside" and
 "outside" are the mean arrivals of the copy's own registers and of those at
 the other end of its paths.
 
-.. table:: Port skew (run figures-2)
+.. table:: Port skew (run figures-3)
 
    ========= ========= ======== ========= ========== ======== ========= ==========
    Copy      Clock     SS       SS        SS worst   FF       FF        FF worst
                        inside   outside   pair       inside   outside   pair
    ========= ========= ======== ========= ========== ======== ========= ==========
-   ``u_tp0`` core_clk  617.5    532.3     109.5      372.9    317.5     70.7
-   ``u_tp1`` core_clk  621.5    529.7     106.0      374.7    317.1     71.1
-   ``u_tp2`` core_clk  617.0    534.3     98.0       376.8    318.1     69.9
-   ``u_tp3`` core_clk  629.0    533.6     106.8      382.9    317.4     75.7
-   ``u_tp0`` ring_clk  363.9    362.0     20.9       219.8    216.7     23.2
-   ``u_tp1`` ring_clk  359.9    363.8     15.4       211.7    219.6     14.5
-   ``u_tp2`` ring_clk  362.9    363.7     19.2       218.8    213.0     21.7
-   ``u_tp3`` ring_clk  363.8    362.5     20.4       210.9    218.0     14.1
+   ``u_tp0`` core_clk  640.0    676.8     50.8       386.7    409.3     36.4
+   ``u_tp1`` core_clk  661.1    683.7     32.4       401.1    416.0     24.4
+   ``u_tp2`` core_clk  664.7    675.1     21.9       407.8    407.7     7.9
+   ``u_tp3`` core_clk  668.4    679.3     25.0       407.0    411.2     17.7
+   ``u_tp0`` ring_clk  348.2    348.1     6.2        213.8    214.0     3.2
+   ``u_tp1`` ring_clk  348.3    348.2     6.4        215.6    213.8     3.2
+   ``u_tp2`` ring_clk  348.0    348.0     6.1        213.6    214.6     3.3
+   ``u_tp3`` ring_clk  347.9    348.1     6.9        215.0    213.3     3.3
    ========= ========= ======== ========= ========== ======== ========= ==========
 
-Every floorplan figure meets its limit. Every core clock pair misses the
-30 ps, while the ring clock pairs meet it. The partition's registers see
-the core clock about 85 to 95 ps later than the top's registers at the
-other end of their paths. The partition's own routed layout clocks its
-registers 255 to 293 ps after its clock pin at SS, while its slow timing
-view gives a clock tree path of 190 to 235 ps, and the top's tree was
-balanced to the view. The same sessions give a worst setup slack of
--139.5 ps at SS, from ``u_tp3``'s miss valid register to the top's request
-relay, and a worst hold slack of -5.8 ps at FF. The first run of the
-figures (figures-1), on a build that was not kept, gave 68 to 148 ps of
-core clock skew.
+Every floorplan figure meets its limit. The core clock misses the 30 ps at
+``u_tp0`` at both corners and at ``u_tp1`` at SS, where the partition's
+registers see the clock 23 to 37 ps before the top's registers at the
+other end of their paths; the ring clock pairs meet it. Before the timing
+views were timed on the written parasitics (run figures-2, on route-2),
+every core clock pair missed by 70 to 110 ps (runs/route_2.rst,
+sections 5 and 6). The same sessions give a worst setup slack of -36.8 ps
+at SS, on a TP lookup input into ``u_tp0``, and a worst hold slack of
+-12.6 ps at FF.
 
 10.3 Fault tests
 ----------------
@@ -728,7 +726,7 @@ core clock skew.
 ``make figures-faults`` damages one input for each check and passes only
 when the check fails with exit 1 on the damaged item. The cases are listed
 below. All of them failed as they must on the layouts of runs figures-1
-and figures-2.
+to figures-3.
 
 .. table:: Routed figure fault tests
 

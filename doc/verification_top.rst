@@ -483,7 +483,8 @@ The run ``latency-net-1`` gave the table below, in core cycles.
 Every lane of every pair measured 6 cycles, as on the RTL, and the run
 ended with ``BENCH PASS``. The simulator exited with 0 after 5 s, and the
 whole target took 6 s with 4 threads. The fault target passed the intact
-copy of that log and failed both altered copies.
+copy of that log and failed both altered copies. The runs latency-net-2 and
+latency-net-3, on the netlists of route-2 and route-3, gave the same table.
 
 The run is functional only. It counts the cycles of the netlist's logic and
 says nothing of whether its paths meet the 1.5 GHz period, which the flat

@@ -65,9 +65,14 @@ at FF, and the DRC count is the router's.
                                                                                                            apart across the levels
    figures-2               both     figures       n/a        n/a          n/a        n/a        n/a        29 of 39 figures met
    latency-net-2           mau      netlist run   n/a        n/a          n/a        n/a        n/a        6 cycles, all 32 pairs
+   route-3                 mau      GDS, views    -39.9      -6,333       +1.4       0 (west    0          views on written SPEF; 54.8%
+                                                                                     channel)              routed, 16.2% SLVT
+   flat-3                  both     flat timing   -36.8      -11,842      -12.6      n/a        n/a        route-3; skew 8 to 51 ps
+   figures-3               both     figures       n/a        n/a          n/a        n/a        n/a        34 of 39 figures met
+   latency-net-3           mau      netlist run   n/a        n/a          n/a        n/a        n/a        6 cycles, all 32 pairs
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
-The RTL is frozen from commit 1bb4787 on (route-2 and later runs); the
+The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
 outline that 64% gives is stated in the README, section 5.
 
 The estimates ("est.") are the synthesis tool's own, with wires by fan-out
@@ -89,7 +94,9 @@ and an ideal clock. The records of the runs are listed below.
    signoff-tp-2, trial-a   Reset crossing, ECO stage and second routing (its own record)
    to trial-g, route-2,
    flat-2, figures-2,
-   latency-net-2
+   latency-net-2, route-3,
+   flat-3, figures-3,
+   latency-net-3
    ======================= ================================================================
 
 2 Partition first pass

@@ -133,17 +133,52 @@ while its slow timing view gives a clock tree path of 190 to 235 ps, and
 the top's tree builder balanced to the view. Every floorplan figure and the
 SLVT share (18.6% partition, 15.4% top) meet their limits.
 
-6 Latency on the netlists (latency-net-1, latency-net-2)
-========================================================
+6 Timing views on the written parasitics (route-3)
+==================================================
+
+The gap had its cause in the views session. Timed on the router's own
+extraction inside that session, the routed partition's core registers saw
+the clock 171 to 199 ps (mean 187 ps) after the clock pin at SS, and the
+view's clock tree path was 190 to 236 ps. Timed on the partition's written
+SPEF, and on the sign-off command's own SS parasitics, the same layout
+gives 280 to 295 ps (mean 286 ps). The views are now timed on the written
+SPEF, which gives a clock tree path of 281 to 328 ps, and the top was
+rebuilt from synthesis on them (``make THREADS=8 mau_tp-views mau-gds
+mau-views handoff``, 14 minutes).
+
+.. table:: Top and flat timing before and after the views' fix (ps)
+
+   ======================= ============ ============ ============ ============
+   Figure                  route-2      route-3      flat-2       flat-3
+   ======================= ============ ============ ============ ============
+   Setup, SS               -13.4        -39.9        -139.5       -36.8
+   Hold, FF                -13.5        +1.4         -5.8         -12.6
+   Router violations       0            0            n/a          n/a
+   Core clock skew across  n/a          n/a          98 to 110    8 to 51
+   levels, worst pair
+   ======================= ============ ============ ============ ============
+
+The top now meets hold, and the core clock skew across the levels misses
+30 ps only at ``u_tp0`` (50.8 ps at SS, 36.4 ps at FF) and ``u_tp1``
+(32.4 ps at SS) (run figures-3). The worst setup paths, at the top and
+flat, are the TP lookup inputs that run from the die's pins straight into
+the partitions: the top's 300 ps and the partition's 340 ps budgets leave
+nothing for the derates on a tree of about 600 ps, which count at both
+ends with no credit for the shared part. These budgets are the next work.
+The route stage's and the ECO stage's own timing reports are still made on
+the router's extraction inside the session, so their absolute clock
+latencies read low.
+
+7 Latency on the netlists (latency-net-1 to latency-net-3)
+==========================================================
 
 ``make latency-netlist`` measured 6 cycles for every partition and bank, on
-the netlists of a first build of this session (latency-net-1) and on
-route-2 (latency-net-2), against 8.
+the netlists of a first build of this session (latency-net-1), on route-2
+(latency-net-2) and on route-3 (latency-net-3), against 8.
 
-7 Not run or not finished
+8 Not run or not finished
 =========================
 
-The top's IR drop and design rule deck have not been run on route-2. The
-cause of the gap between the partition's timing view and its routed clock
-tree is not yet found. The routed netlists' equivalence is still proved on
+The top's IR drop and design rule deck have not been run on route-2 or
+route-3. The routed netlists' equivalence is still proved on
 the synthesized netlists only.
