@@ -65,6 +65,12 @@ at FF, and the DRC count is the router's.
                                                                                                            apart across the levels
    figures-2               both     figures       n/a        n/a          n/a        n/a        n/a        29 of 39 figures met
    latency-net-2           mau      netlist run   n/a        n/a          n/a        n/a        n/a        6 cycles, all 32 pairs
+   signoff-tp-3            mau_tp   whole         met        0            met        n/a        0          SIGNOFF PASS, 28 checks
+                                    sign-off                                                               (route-2 partition)
+   top-checks-3            mau      crossings,    n/a        n/a          n/a        n/a        n/a        crossings, power, clocks pass;
+                                    power,                                                                 ir 8.66%, 8 slew pins, 1,800
+                                    clocks, ir,                                                            port buffers
+                                    electrical
    route-3                 mau      GDS, views    -39.9      -6,333       +1.4       0 (west    0          views on written SPEF; 54.8%
                                                                                      channel)              routed, 16.2% SLVT
    flat-3                  both     flat timing   -36.8      -11,842      -12.6      n/a        n/a        route-3; skew 8 to 51 ps
@@ -96,7 +102,9 @@ and an ideal clock. The records of the runs are listed below.
    flat-2, figures-2,
    latency-net-2, route-3,
    flat-3, figures-3,
-   latency-net-3
+   latency-net-3,
+   signoff-tp-3,
+   top-checks-3
    ======================= ================================================================
 
 2 Partition first pass

@@ -3,9 +3,9 @@
    route_2.rst : reset crossing, ECO stage and second routing
    ===========================================================================
 
-##########################################
+############################################
 Reset crossing, ECO stage and second routing
-##########################################
+############################################
 
 1 Reset pipeline (crossings)
 ============================
@@ -176,9 +176,23 @@ latencies read low.
 the netlists of a first build of this session (latency-net-1), on route-2
 (latency-net-2) and on route-3 (latency-net-3), against 8.
 
-8 Not run or not finished
+8 Whole run of the partition (signoff-tp-3)
+===========================================
+
+The partition of route-2 (unchanged in route-3) was run whole with
+``--record`` (63 minutes, beside CI): ``SIGNOFF PASS mau_tp: 28 passed``,
+with frozen, antenna (no rules in the kit), rebuilt, levels, faults and
+record not applicable. Setup, hold, electrical limits, sdc, exceptions,
+crossings, drc, lvs, ir, gatesim, equiv, coverage and mutants all passed.
+The top's own checks on route-3 (crossings, power, clocks, electrical and
+ir, run top-checks-3) passed crossings, power and clocks. Electrical failed on
+8 pins at 0.345 ns of slew against 0.32 and on the 1,800 straight TP
+ports, and ir on 8.66% at the middle row's tag memories, where the rails
+of the cells around them stand 55 mV down as well.
+
+9 Not run or not finished
 =========================
 
-The top's IR drop and design rule deck have not been run on route-2 or
-route-3. The routed netlists' equivalence is still proved on
+No whole run of the top was made on route-3, so its design rule deck, lvs,
+gatesim and equivalence were not run there. The routed netlists' equivalence is still proved on
 the synthesized netlists only.
