@@ -62,8 +62,11 @@ synth_summary = { awk '/ cells$$/ && !total { total = $$1; area = $$2 } \
 # Equivalence
 # ----------------------------------------------------------------------------
 
-EQUIV_WALL_S ?= 3600
-EQUIV_JOB_TEMPLATE := tools/eqcheck_job.yaml.in
+# Wall budget of each of the two proofs, in seconds
+EQUIV_WALL_S ?= 900
+EQUIV_JOB_TEMPLATE    := tools/eqcheck_job.yaml.in
+EQUIV_COPIES_TEMPLATE := tools/eqcheck_copies_job.yaml.in
+EQUIV_FOLD_SCRIPT     := tools/fold_gate_copies.py
 
 # $(call equiv_reference,TOP,OUT_FILE,FILES,LIBS,BLACKBOXES,REMOVED_PORTS)
 equiv_reference = $(SYNTH_TOOL) ref --top $(1) -o $(2) --findings $(2).findings --threads $(THREADS) \
@@ -76,6 +79,15 @@ equiv_job = sed -e 's|@TOP@|$(3)|g' -e 's|@REFERENCE@|$(4)|g' -e 's|@NETLIST@|$(
   -e 's|@THREADS@|$(THREADS)|g' -e 's|@WALL@|$(EQUIV_WALL_S)|g' $(1) > $(2)
 
 equiv_run = $(EQUIV_TOOL) --config
+
+# The tree builder copies clock gates, and the checker pairs no register behind
+# a copy with the RTL. The copies are folded onto their originals for the proof
+# against the RTL, and the folded netlist is proved equal to the routed one.
+# $(call equiv_fold,NETLIST,FOLDED)
+equiv_fold = $(PYTHON) $(EQUIV_FOLD_SCRIPT) $(1) $(2)
+
+# $(call equiv_damage,NETLIST,DAMAGED): the first copy moved to another gate's enable
+equiv_damage = $(PYTHON) $(EQUIV_FOLD_SCRIPT) --damage $(1) $(2)
 
 # ----------------------------------------------------------------------------
 # Simulation and layout
