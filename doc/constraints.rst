@@ -137,8 +137,72 @@ the partition 346.7 ps for its own register and the wire to its pin. The sum
 of both shares is exactly the period less the uncertainty, so a path that
 meets both budgets meets the period at the top.
 
-TP ports sit at the die edge. The top adds its port buffer and a short wire
-to its own budget of 300 ps in and 267 ps out, and 40 ps is allowed for them.
+TP ports sit at the die edge, where the top has its own budget of 300 ps
+in and 267 ps out, counted from the mean clock arrival at the top's
+registers. Between the die's pin and the partition's pin the top adds its
+port buffer and a wire of about 1.5 um. The partition's budget also counts
+from a mean clock arrival, that of its own registers, and its own analysis
+already holds the derates on its own share of the tree. In context the
+launch at the top's mean arrival is late-derated over the whole tree and
+the capture early-derated, with no credit for the common part, so the 5%
+derates on the top's share of the tree, up to the partition's clock pin,
+come on top. The top's tree is balanced so that the mean arrival at each
+partition's registers lies within 4 ps of the top's (Floorplan document,
+section 4.6), and that balance counts once more. Hold at the fast corner
+takes the same terms with their signs turned.
+
+The terms are listed below, from the first top layout with port buffers
+(run trial-h, after the clock tree).
+
+.. list-table:: Derivation of the TP port budgets
+   :header-rows: 1
+
+   * - Term
+     - Input, setup at SS (ps)
+     - Input, hold at FF (ps)
+     - Output, setup at SS (ps)
+     - Output, hold at FF (ps)
+   * - Top budget at the die's pin
+     - 300
+     - 0
+     - 267
+     - 0
+   * - Top port buffer and wire
+     - 18
+     - 8
+     - 18
+     - 8
+   * - Derates on the top's share of the tree (late less early arrival at
+       the partition's clock pin: 378 less 337 ps at SS, 236 less 210 ps at FF)
+     - 41
+     - -26
+     - 41
+     - -26
+   * - Balance of the partition's registers against the top's
+     - 4
+     - -4
+     - 4
+     - -4
+   * - Sum
+     - 363
+     - -22
+     - 330
+     - -22
+   * - Partition budget
+     - 360
+     - -20
+     - 325
+     - -20
+
+The partition keeps 3 ps less than the sum on its inputs and 5 ps less on
+its outputs, and 2 ps less of hold either way, because the lookup inputs
+branch to the lane heads just behind their buffers and could not meet a
+wider window (section 4.3). The differences are small against the terms'
+own spread between the four placements, and the flat timing of the whole
+die at SS and FF, which has none of these terms, is the check that they
+hold. Hold inside the partition is repaired to a margin of 6 ps, for the
+few ps by which flat timing reads a block's hold worse than the block
+alone.
 
 The core reset comes from the top's reset pipeline, whose last register
 stands beside the partition. Its budget is 200 ps, so the partition keeps
@@ -157,20 +221,9 @@ unconstrained. The core reset keeps its 200 ps in shift too, since the top's
 reset pipeline drives it in both modes and it crosses into the ring
 synchronizer under the bound of one core period.
 
-The minimum delay of every partition input is 0 ps but for those that the
-top connects straight to its own pins, with no cell between (the lookup
-inputs, ``fch_ready`` and the scan inputs). Their hold check at the top
-spans the whole clock tree of the top and the partition, about 500 ps at
-SS, whose 5% derates early and late cost about 50 ps with no credit for
-the shared part of the tree. The top has no rows between its pins and the
-partition's, so the partition keeps that hold in hand itself, through a
-negative minimum input delay of 30 ps. Without it the top missed hold on
-these pins by up to 15 ps at FF on the global routes (run trial-a). With
-it the top still misses by up to 13 ps on ``fch_ready``, whose loads spread
-over the partition (run trial-f). A budget of 60 ps on ``lkp_valid`` and
-``fch_ready`` left the partition itself 10 ps short of setup and 37 ps of
-hold after its repair on the routed layout (run trial-g), so it was not
-kept.
+The minimum delay of every other partition input is 0 ps, but for the
+scan inputs, which keep -30 ps, since the top's scan ports join them with
+a buffer and a short wire alone.
 
 4.2 Budgets
 -----------
@@ -188,13 +241,13 @@ The resulting budgets are listed below. They are also the partition's
      - shift (ps)
    * - ``lkp_valid``, ``lkp_data``, ``fch_ready``
      - core
-     - 340 (min -30)
+     - 360 (min -20)
      - 
      - 3000
    * - ``lkp_ready``, ``fch_valid``, ``fch_data``
      - core
      - 
-     - 307
+     - 325 (min -20)
      - 3000
    * - ``miss_*``
      - core
@@ -241,6 +294,20 @@ Every input is driven by a ``BUFx2_ASAP7_75t_L``. Outputs toward the die edge
 drive 5 fF, the top's port buffer and a short wire. Outputs toward the spine
 drive 6 fF: 30 um of wire at the platform's estimate of 0.173 fF/um and one
 flip-flop input.
+
+4.3 Lookup inputs
+-----------------
+
+Each lookup input branches just behind its port buffer: the short branch
+reaches a lane head's data input through one gate, the long one runs
+through the head's load enable, which drives 40 to 46 registers, and the
+two meet again at the head's input gate. Hold repair on the short branch
+put its cells on the shared stem and on the heads' data inputs, so they
+delayed the long branch as well, and a window of 365 ps and -30 ps left the
+heads 31 ps short of setup (run budget-1). Kept from repair, the stems left
+the lookup data's hold unmended (run budget-2). With 360 ps and -20 ps the
+partition meets both (run budget-4), and the partition's timing report
+lists the worst path from each port group to its first register.
 
 5 Exceptions
 ============

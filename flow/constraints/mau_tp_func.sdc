@@ -53,14 +53,14 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fak
 source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival core_clk]
 
-# Lookup and fetch, at the die edge
-set_input_delay {*}$core_side -max 340 [get_ports {lkp_valid* lkp_data* fch_ready}]
-
-# At the top these inputs come straight from the die's pins, with no cell
-# between, so the partition keeps 30 ps of hold in hand for the top.
-set_input_delay {*}$core_side -min -30 [get_ports {lkp_valid* lkp_data* fch_ready}]
-set_output_delay {*}$core_side -max 307 [get_ports {lkp_ready fch_valid* fch_data*}]
-set_output_delay {*}$core_side -min 0 [get_ports {lkp_ready fch_valid* fch_data*}]
+# Lookup and fetch, at the die edge. The top's budgets at its pins grow by
+# its port buffer, the derates on its share of the tree and the balance
+# between the levels, so the partition keeps 360 and 325 ps outside and
+# 20 ps of hold in hand either way (Constraints document, section 4.1).
+set_input_delay {*}$core_side -max 360 [get_ports {lkp_valid* lkp_data* fch_ready}]
+set_input_delay {*}$core_side -min -20 [get_ports {lkp_valid* lkp_data* fch_ready}]
+set_output_delay {*}$core_side -max 325 [get_ports {lkp_ready fch_valid* fch_data*}]
+set_output_delay {*}$core_side -min -20 [get_ports {lkp_ready fch_valid* fch_data*}]
 
 # Miss and response, facing the spine
 set_output_delay {*}$core_side -max 300 [get_ports miss_*]

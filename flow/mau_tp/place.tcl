@@ -31,12 +31,35 @@ buffer_ports
 
 # Setup repair would take some port buffers out again where the port's
 # budget is short, and every switching port must keep one.
+set port_buffers {}
 foreach port [get_ports *] {
   set pins [get_pins -quiet -of_objects [get_nets -of_objects $port]]
   if {[llength $pins] == 1 && [string match BUF* [get_property [get_cells -of_objects $pins] ref_name]]} {
     set_dont_touch [get_nets -of_objects $port]
+    lappend port_buffers [get_full_name [get_cells -of_objects $pins]] [get_full_name $port]
   }
 }
+
+# A kept port net gets no repair, so each port buffer is placed beside its
+# pin and held there. Drawn to its loads, the fch_ready buffer stood 91 um
+# from its pin, and the bare wire cost that port 28 ps (run budget-3).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach {cell port} $port_buffers {
+  set inst [$block findInst $cell]
+  set pin_box [[$block findBTerm $port] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
+  $inst setLocation $x $y
+}
+detailed_placement
+foreach {cell port} $port_buffers {
+  [$block findInst $cell] setPlacementStatus FIRM
+}
+puts "port buffers: [expr {[llength $port_buffers] / 2}] held beside their pins"
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

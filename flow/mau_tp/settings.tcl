@@ -60,7 +60,11 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew     20
-set hold_margin        10
+set hold_margin        6
+set eco_rounds         6
+
+# No hardened block below this level
+set clock_blocks       {}
 
 # ----------------------------------------------------------------------------
 # Fill
