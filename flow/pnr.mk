@@ -44,9 +44,16 @@ PNR_COMMON := $(PNR_FLOW)/common/setup.tcl $(PNR_FLOW)/common/run_stage.tcl $(if
 pnr_env = FLOW_DIR=$(abspath $(PNR_FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(PNR_THREADS) \
   $(if $(PNR_HOOKS),PNR_HOOKS=$(abspath $(PNR_HOOKS)))
 
+# The router's results depend on its thread count, so each level's count is
+# pinned to that of its recorded runs (budget-4 and route-4), whatever
+# THREADS the make call has.
+TP_THREADS  := 8
+TOP_THREADS := 7
+level_threads = $(if $(filter $(TOP_DIR),$(1)),$(TOP_THREADS),$(TP_THREADS))
+
 # $(call pnr_stage,LEVEL_DIR,STAGE,SCRIPT,EXTRA_ENV)
 pnr_stage = $(if $(PNR),,$(error PNR, the router's command, is not set)) \
-  cd $(1) && $(pnr_env) RESULTS=$(abspath $(1)) STAGE_SCRIPT=$(abspath $(3)) $(4) \
+  cd $(1) && $(pnr_env) THREADS=$(call level_threads,$(1)) RESULTS=$(abspath $(1)) STAGE_SCRIPT=$(abspath $(3)) $(4) \
   $(PNR) $(abspath $(PNR_FLOW)/common/run_stage.tcl) < /dev/null > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
 
 # $(call checksums,INPUTS) rewrites $@ only when the checksums, or the
@@ -119,14 +126,16 @@ $(TP_DIR)/views.sums: $(TP_VIEWS_IN) pnr-force
 $(TP_DIR)/views/mau_tp.lef: $(TP_DIR)/views.sums
 	$(foreach corner,slow fast typical,$(call pnr_stage,$(TP_DIR),views_$(corner),$(PNR_FLOW)/common/views.tcl,\
 	  SDC=$(abspath $(TP_SDC)) LEVEL=mau_tp VIEW_SOURCE=$(TP_VIEW_SOURCE) CORNER=$(corner))$(newline))
-$(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib $(TP_DIR)/views/mau_tp_typical.lib: $(TP_DIR)/views/mau_tp.lef
+$(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib $(TP_DIR)/views/mau_tp_typical.lib \
+  $(TP_DIR)/views/mau_tp_slow.latency: $(TP_DIR)/views/mau_tp.lef
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
 TOP_BLOCKS := BLOCK_LEFS=$(abspath $(TP_DIR)/views/mau_tp.lef) \
-  BLOCK_LIBS=$(abspath $(TP_DIR)/views)/mau_tp_@CORNER@.lib
+  BLOCK_LIBS=$(abspath $(TP_DIR)/views)/mau_tp_@CORNER@.lib \
+  BLOCK_LATENCY=$(abspath $(TP_DIR)/views)/mau_tp_@CORNER@.latency
 
 TOP_FLOORPLAN_IN := $(TOP_DIR)/synth.v $(TP_DIR)/views/mau_tp.lef $(PNR_COMMON) \
   $(PNR_FLOW)/common/floorplan_procs.tcl $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/mau/floorplan.tcl
@@ -135,7 +144,8 @@ TOP_CHANNEL_IN := $(TOP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/mau/setting
 TOP_SCAN_IN  := $(TOP_DIR)/floorplan.odb $(PNR_COMMON) $(PNR_FLOW)/common/scan_swap.tcl \
   $(PNR_FLOW)/mau/scan.tcl
 TOP_CTS_IN   := $(TOP_DIR)/place.odb $(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/views/mau_tp_fast.lib \
-  $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/cts.tcl $(TOP_SDC)
+  $(TP_DIR)/views/mau_tp_slow.latency $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/cts.tcl \
+  $(PNR_FLOW)/common/balance_blocks.tcl $(TOP_SDC)
 TOP_ROUTE_IN := $(TOP_DIR)/cts.odb $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/route.tcl $(TOP_SDC)
 TOP_ECO_IN   := $(TOP_DIR)/route.odb $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/eco.tcl $(TOP_SDC)
 TOP_GDS_IN   := $(TOP_DIR)/final.def $(TP_DIR)/final.gds $(PNR_FLOW)/common/gds_merge.py
@@ -281,3 +291,30 @@ floorplan-check: $(TP_DIR)/place.odb $(TOP_DIR)/place.odb
 floorplan-faults: $(TOP_DIR)/place.odb
 	CHECK_COMMAND="env $(floorplan_check_env) LEVEL=mau STAGE=place $(OPENROAD) -exit -no_init checks/floorplan_check.tcl" \
 	  FLOW_DIR=$(PNR_FLOW) tclsh tests/faults/floorplan_fault.tcl $(TOP_DIR)/place.def $(TOP_DIR)/faults
+
+# ----------------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------------
+
+# The IR analysis of sign-off reads the top's feed points from a committed
+# copy of what its floorplan writes, which must not fall behind.
+.PHONY: bumps bumps-check bumps-check-fault
+$(TOP_DIR)/bumps.toml: $(TOP_DIR)/floorplan.odb
+
+bumps: $(TOP_DIR)/bumps.toml
+	cp $< signoff/mau_bumps.toml
+
+bumps_compare = cmp -s $(1) $(2) || { echo "bumps-check: $(2) differs from the floorplan's $(1); run make bumps" >&2; exit 1; }
+
+bumps-check: $(TOP_DIR)/bumps.toml
+	@$(call bumps_compare,$<,signoff/mau_bumps.toml)
+	@echo "bumps-check: signoff/mau_bumps.toml matches $<"
+
+# The comparison must fail on a copy with one feed point moved.
+bumps-check-fault: $(TOP_DIR)/bumps.toml
+	@mkdir -p $(TOP_DIR)/faults
+	sed '0,/"M9", [0-9.]*, /s//"M9", 1.000, /' $< > $(TOP_DIR)/faults/bumps_moved.toml
+	@if cmp -s $< $(TOP_DIR)/faults/bumps_moved.toml; then echo "bumps-check-fault: the copy is unchanged" >&2; exit 1; fi
+	@if ( $(call bumps_compare,$<,$(TOP_DIR)/faults/bumps_moved.toml) ); then \
+	  echo "bumps-check-fault: the comparison passed a moved feed point" >&2; exit 1; \
+	else echo "bumps-check-fault: the comparison failed the moved feed point, as it must"; fi

@@ -2,13 +2,17 @@
 # mau.toml : top-level sign-off configuration
 # ============================================================================
 
-include = "signoff/mau.limits.toml"
+include = ["signoff/mau.limits.toml", "signoff/mau_bumps.toml"]
 design = "designs/mau.json"
 
+# A layout built elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/mau/synth.v"
-def   = "build/mau/final.def"
-gds   = "build/mau/final.gds"
+synth = "$build/mau/synth.v"
+def   = "$build/mau/final.def"
+gds   = "$build/mau/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -28,9 +32,9 @@ sdc  = ["flow/constraints/mau_shift.sdc"]
 
 [[macro]]
 name = "mau_tp"
-lef  = "build/mau_tp/views/mau_tp.lef"
-gds  = "build/mau_tp/final.gds"
-lib  = { slow = "build/mau_tp/views/mau_tp_slow.lib", typical = "build/mau_tp/views/mau_tp_typical.lib", fast = "build/mau_tp/views/mau_tp_fast.lib" }
+lef  = "$build/mau_tp/views/mau_tp.lef"
+gds  = "$build/mau_tp/final.gds"
+lib  = { slow = "$build/mau_tp/views/mau_tp_slow.lib", typical = "$build/mau_tp/views/mau_tp_typical.lib", fast = "$build/mau_tp/views/mau_tp_fast.lib" }
 
 [[macro]]
 name  = "fakeram7_256x256"

@@ -5,10 +5,14 @@
 include = "signoff/mau_tp.limits.toml"
 design = "designs/mau_tp.json"
 
+# A layout built elsewhere is judged with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/mau_tp/synth.v"
-def   = "build/mau_tp/final.def"
-gds   = "build/mau_tp/final.gds"
+synth = "$build/mau_tp/synth.v"
+def   = "$build/mau_tp/final.def"
+gds   = "$build/mau_tp/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -41,32 +45,32 @@ model = ["sim/macros/fakeregfile_64x64.sv"]
 [[timing.port]]
 name      = "lkp_valid*"
 modes     = ["func"]
-input_ns  = [-0.030, 0.340]
+input_ns  = [-0.020, 0.360]
 
 [[timing.port]]
 name      = "lkp_data*"
 modes     = ["func"]
-input_ns  = [-0.030, 0.340]
+input_ns  = [-0.020, 0.360]
 
 [[timing.port]]
 name      = "lkp_ready"
 modes     = ["func"]
-output_ns = [0.0, 0.307]
+output_ns = [-0.020, 0.325]
 
 [[timing.port]]
 name      = "fch_ready"
 modes     = ["func"]
-input_ns  = [-0.030, 0.340]
+input_ns  = [-0.020, 0.360]
 
 [[timing.port]]
 name      = "fch_valid*"
 modes     = ["func"]
-output_ns = [0.0, 0.307]
+output_ns = [-0.020, 0.325]
 
 [[timing.port]]
 name      = "fch_data*"
 modes     = ["func"]
-output_ns = [0.0, 0.307]
+output_ns = [-0.020, 0.325]
 
 [[timing.port]]
 name      = "miss_*"

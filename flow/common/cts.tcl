@@ -29,6 +29,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Partitions' registers against the top's
+if {[llength $clock_blocks]} {
+  source $::env(FLOW_DIR)/common/balance_blocks.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

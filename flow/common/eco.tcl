@@ -23,7 +23,12 @@ proc timing_report {file} {
   report_design_area >> $file
 }
 
+# The timer sees extracted wires only once they are written and read back.
+# Timed on the estimates instead, the routed partition's tree read 187 ps of
+# mean latency where the written parasitics give 286 ps.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/route.spef
+read_spef $results/route.spef
 timing_report $results/route_timing.rpt
 
 # ----------------------------------------------------------------------------
@@ -50,4 +55,11 @@ write_verilog $results/final.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
+read_spef $results/final.spef
 timing_report $results/eco_timing.rpt
+
+# Each port's path to or from its first register, the partition's budgets
+report_checks -from [all_inputs -no_clocks] -path_delay max -group_path_count 3 -fields {slew cap fanout} \
+  -digits 1 >> $results/eco_timing.rpt
+report_checks -to [all_outputs] -path_delay max -group_path_count 3 -fields {slew cap fanout} \
+  -digits 1 >> $results/eco_timing.rpt

@@ -117,6 +117,7 @@ proc join_fences {} {
           }
           set master [[$driver getMaster] getName]
           if {![regexp {^(BUF|INV|HB)} $master] || [$driver getGroup] ne "NULL"
+              || [$driver getPlacementStatus] in {FIRM LOCKED FIXED}
               || [llength [$net getITerms]] != 2} {
             break
           }

@@ -39,6 +39,16 @@ if {$::env(VIEW_SOURCE) eq "eco"} {
   estimate_parasitics -placement
 }
 
+# Mean latency at the level's registers, midway between early and late, to
+# which the level above balances its tree.
+if {$::env(VIEW_SOURCE) eq "eco"} {
+  set latency [open $results/views/${level}_$corner.latency w]
+  foreach clock {core_clk ring_clk} {
+    puts $latency [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+  }
+  close $latency
+}
+
 # One corner a session, so each view keeps its own clock-to-output delays.
 write_timing_model -library_name ${level}_$corner $results/views/${level}_$corner.lib
 if {$corner eq "slow"} {

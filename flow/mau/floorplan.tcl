@@ -339,15 +339,24 @@ foreach gap $strap_gaps {
 # ----------------------------------------------------------------------------
 
 # Each rail's pads stand on a square grid at the bump pitch, the VSS grid
-# offset by half a pitch in both directions. A pad feeds the M9 straps of
-# its net under it, at three points along each, which the IR analysis takes
-# as its sources.
+# offset by half a pitch in both directions, where the whole pad lies on the
+# die. A pad feeds the M9 straps of its net under it, at three points along
+# each, which the IR analysis takes as its sources.
 set feeds [open $results/bumps.toml w]
+puts $feeds "# [string repeat = 76]"
+puts $feeds "# mau_bumps.toml : supply feed points of the top, generated"
+puts $feeds "# [string repeat = 76]"
+puts $feeds ""
+puts $feeds "# Written by the top's floorplan stage (flow/mau/floorplan.tcl) and copied"
+puts $feeds "# here by make bumps."
+puts $feeds "\[power\]"
 foreach net_name {VDD VSS} offset [list 0 [expr {$bump_pitch / 2}]] {
   set net [$block findNet $net_name]
   set points {}
-  for {set x [expr {$bump_pitch / 2 + $offset}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y [expr {$bump_pitch / 2 + $offset}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
+  set last_x [expr {$die_width - $bump_pad / 2}]
+  set last_y [expr {$die_height - $bump_pad / 2}]
+  for {set x [expr {$bump_pitch / 2 + $offset}]} {$x <= $last_x} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {$bump_pitch / 2 + $offset}]} {$y <= $last_y} {set y [expr {$y + $bump_pitch}]} {
       set reach [expr {$bump_pad / 2 * $dbu}]
       foreach swire [$net getSWires] {
         foreach strap [$swire getWires] {

@@ -40,6 +40,42 @@ stitch_domain ring_clk $scan_ring_chains $scan_band
 
 buffer_ports
 
+# Setup repair would take port buffers out again and leave the port's wire
+# bare, as on the chain from scan_in[36] to the L2 port fence (-136 ps in
+# run route-4b), so each port buffer is kept, placed beside its pin and held.
+# The L2 port's buffers join its fence at the die edge below instead, and
+# their nets stay free for hold repair: kept, they drew 4,000 hold cells into
+# the fill line's middle stage beside the keep-out (run trial-l).
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match l2_* [$bterm getName]] || ![string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+  set pin_box [$bterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$core xMin], min(([$pin_box xMin] + [$pin_box xMax]) / 2 - $width / 2, [$core xMax] - $width))}]
+  set y [expr {max([$core yMin], min(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMax] - $row_height))}]
+  $inst setLocation $x $y
+  lappend port_buffers $inst
+}
+detailed_placement
+foreach inst $port_buffers {
+  $inst setPlacementStatus FIRM
+}
+puts "port buffers: [llength $port_buffers] held beside their pins"
+
 # The L2 port's buffers, and the inverters in a plain chain between a pin
 # and its register, join the register in its fence at the die edge. Left
 # out, an inverter on the register's output stands in the spine, and the

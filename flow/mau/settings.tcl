@@ -95,6 +95,16 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew     20
 set hold_margin        10
+set eco_rounds         6
+
+# The partitions' clock pins are delayed until the mean arrival at their
+# registers lies within the tolerance (ps) of the top's, the budget's share
+# for the balance (Constraints document, section 4.1).
+set clock_blocks       {u_tp0 u_tp1 u_tp2 u_tp3}
+set balance_clocks     {core_clk}
+set balance_cells      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                        BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set balance_tolerance  4
 
 # ----------------------------------------------------------------------------
 # Fill
