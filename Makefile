@@ -14,11 +14,12 @@ PNR_THREADS := $(THREADS)
 -include model/murphi/model.mk
 -include checks/checks.mk
 -include checks/latency.mk
+-include checks/sustained.mk
 -include checks/figures.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: all synth equiv bench early signoff ci designs layout model FORCE
+.PHONY: all synth equiv equiv-fault bench early signoff ci designs layout model FORCE
 
 all: synth
 
@@ -80,22 +81,26 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.hash
 # Equivalence of the last netlist with the RTL
 # ----------------------------------------------------------------------------
 
-# The synthesized netlist. The routed one (EQUIV_NETLIST_LEVEL=build/LEVEL/final.v)
-# has logic that repair rebuilt and clock gates that the tree copied, and its
-# proof runs far longer than CI allows.
-EQUIV_NETLIST_mau_tp ?= $(BUILD)/mau_tp/synth.v
-EQUIV_NETLIST_mau    ?= $(BUILD)/mau/synth.v
+# The last netlist of the flow, as the ECO stage writes it. The synthesized
+# one is proved with EQUIV_NETLIST_LEVEL=$(BUILD)/LEVEL/synth.v.
+EQUIV_NETLIST_mau_tp ?= $(BUILD)/mau_tp/final.v
+EQUIV_NETLIST_mau    ?= $(BUILD)/mau/final.v
 
 # Scan chains exist only after layout, so only then are the scan outputs left out.
 equiv_removed = $(if $(filter %/synth.v,$(EQUIV_NETLIST_$(1))),,scan_out)
+equiv_libs = $(abspath $(EQUIV_LIBS_$(1)) $(BLOCK_LIBS_$(1)))
 
 equiv: $(LEVELS:%=$(BUILD)/%/equiv.pass)
 
 $(BUILD)/%/equiv.hash: $(BUILD)/%/synth.v FORCE
-	$(call content_stamp,$(call design_list,$*,files) $(EQUIV_NETLIST_$*) $(EQUIV_JOB_TEMPLATE) tools/tools.mk,$(EQUIV_WALL_S))
+	@test -f $(EQUIV_NETLIST_$*) || { echo "equivalence: $(EQUIV_NETLIST_$*) is missing" >&2; exit 1; }
+	$(call content_stamp,$(call design_list,$*,files) $(EQUIV_NETLIST_$*) $(EQUIV_JOB_TEMPLATE) \
+	  $(EQUIV_COPIES_TEMPLATE) $(EQUIV_FOLD_SCRIPT) tools/tools.mk,$(EQUIV_WALL_S))
 
 # The checker refuses links and inputs in its own folder, so it runs in the real
-# folder with its inputs one level down.
+# folder with its inputs one level down. Two proofs make the claim: the RTL
+# against the netlist with its clock gate copies folded, and that folded
+# netlist against the netlist itself.
 $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 	@rm -f $@
 	$(eval work := $(realpath $(BUILD))/$*/equiv)
@@ -107,11 +112,31 @@ $(BUILD)/%/equiv.pass: $(BUILD)/%/equiv.hash
 	  text = [text := re.sub(rf"\boutput\s+(\[[^]]*\]\s*)?{port}\s*;", rf"wire \g<1>{port};", text) for port in removed][-1] if removed else text; \
 	  text = [text := re.sub(rf"(module\s+\w+\s*\([^;]*?)(\b{port}\s*,\s*|,\s*{port}\s*(?=\)))", r"\1", text, count=1) for port in removed][-1] if removed else text; \
 	  open(sys.argv[2], "w").write(text)' $(EQUIV_NETLIST_$*) $(work)/in/netlist.v $(call equiv_removed,$*)
+	$(call equiv_fold,$(work)/in/netlist.v,$(work)/in/folded.v)
 	cp -r $(BUILD)/$*/stages $(work)/in/stages
-	$(call equiv_job,$(EQUIV_JOB_TEMPLATE),$(work)/job.yaml,$*,in/reference.v,in/netlist.v,$(abspath $(EQUIV_LIBS_$*) $(BLOCK_LIBS_$*)),in/stages)
-	cd $(work) && $(equiv_run) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
-	  echo "equivalence of $(EQUIV_NETLIST_$*): exit $$status"; test $$status -eq 0
+	$(call equiv_job,$(EQUIV_JOB_TEMPLATE),$(work)/job.yaml,$*,in/reference.v,in/folded.v,$(call equiv_libs,$*),in/stages)
+	$(call equiv_job,$(EQUIV_COPIES_TEMPLATE),$(work)/copies.yaml,$*,in/folded.v,in/netlist.v,$(call equiv_libs,$*),)
+	cd $(work) && start=$$SECONDS; $(equiv_run) job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; \
+	  echo "equivalence of the RTL and $(EQUIV_NETLIST_$*), copies folded: exit $$status, $$((SECONDS - start)) s"; \
+	  test $$status -eq 0
+	cd $(work) && start=$$SECONDS; $(equiv_run) copies.yaml > copies_run.log 2>&1; status=$$?; tail -5 copies_run.log; \
+	  echo "equivalence of $(EQUIV_NETLIST_$*) and its folded copy: exit $$status, $$((SECONDS - start)) s"; \
+	  test $$status -eq 0
 	touch $@
+
+# The second proof must fail on a gate copy with the wrong enable. The
+# partition's first copy is given the enable of another lane's gate. Folding
+# removes that copy, so the folded netlist is the intact one.
+EQUIV_FAULT_DIR = $(realpath $(BUILD))/mau_tp/equiv_fault
+
+equiv-fault: $(BUILD)/mau_tp/equiv.pass
+	rm -rf $(EQUIV_FAULT_DIR) && mkdir -p $(EQUIV_FAULT_DIR)/in
+	$(call equiv_damage,$(BUILD)/mau_tp/equiv/in/netlist.v,$(EQUIV_FAULT_DIR)/in/netlist.v)
+	$(call equiv_fold,$(EQUIV_FAULT_DIR)/in/netlist.v,$(EQUIV_FAULT_DIR)/in/folded.v)
+	cmp $(EQUIV_FAULT_DIR)/in/folded.v $(BUILD)/mau_tp/equiv/in/folded.v
+	$(call equiv_job,$(EQUIV_COPIES_TEMPLATE),$(EQUIV_FAULT_DIR)/copies.yaml,mau_tp,in/folded.v,in/netlist.v,$(call equiv_libs,mau_tp),)
+	cd $(EQUIV_FAULT_DIR) && $(equiv_run) copies.yaml > copies_run.log 2>&1; status=$$?; tail -3 copies_run.log; \
+	  echo "equivalence of the damaged netlist and its folded copy: exit $$status, 1 expected"; test $$status -eq 1
 
 # ----------------------------------------------------------------------------
 # Sign-off command
@@ -122,7 +147,7 @@ SIGNOFF_CORES ?= $(THREADS)
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/$*/signoff_bench
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/$*/signoff_bench
 
 # Constraints on the placed DEF where the layout has one, else on the netlist.
 EARLY_INPUT_mau_tp ?= $(firstword $(wildcard $(BUILD)/mau_tp/place.def) $(BUILD)/mau_tp/synth.v)
@@ -131,18 +156,23 @@ EARLY_INPUT_mau    ?= $(firstword $(wildcard $(BUILD)/mau/place.def) $(BUILD)/ma
 early: $(LEVELS:%=early-%)
 
 early-%: $(BUILD)/%/synth.v
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_INPUT_$*) --out $(BUILD)/$*/signoff_early
+	signoff run signoff/$*.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT_$*) --out $(BUILD)/$*/signoff_early
 
 # Each level is built to GDS with its hand-off views, then judged whole,
 # partition first, and the project's own checks follow. Every one runs, and
 # the target fails at the end if any of them failed.
 PROJECT_CHECKS ?= mau-channel four-state-mau_tp four-state-mau scan-shift-mau_tp scan-shift-mau \
-  flat-timing latency-netlist floorplan-check figures
+  flat-timing latency-netlist sustained-netlist floorplan-check figures bumps-check equiv
+
+# SIGNOFF_FLAGS=--record records the figures of the runs that the README
+# quotes. Both runs write to the default folders, where the top's levels and
+# power checks read the partition's run.
+SIGNOFF_FLAGS ?=
 
 signoff: synth layout handoff
 	status=0; \
-	signoff run signoff/mau_tp.toml -j $(SIGNOFF_CORES) || status=1; \
-	signoff run signoff/mau.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/mau_tp.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mau.toml -D build=$(BUILD) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
