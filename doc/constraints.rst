@@ -139,20 +139,23 @@ meets both budgets meets the period at the top.
 
 TP ports sit at the die edge, where the top has its own budget of 300 ps
 in and 267 ps out, counted from the mean clock arrival at the top's
-registers. Between the die's pin and the partition's pin the top adds its
-port buffer and a wire of about 1.5 um. The partition's budget also counts
-from a mean clock arrival, that of its own registers, and its own analysis
-already holds the derates on its own share of the tree. In context the
-launch at the top's mean arrival is late-derated over the whole tree and
-the capture early-derated, with no credit for the common part, so the 5%
-derates on the top's share of the tree, up to the partition's clock pin,
-come on top. The top's tree is balanced so that the mean arrival at each
-partition's registers lies within 4 ps of the top's (Floorplan document,
-section 4.6), and that balance counts once more. Hold at the fast corner
-takes the same terms with their signs turned.
+registers. Between the die's pin and the partition's pin the top adds a
+straight wire of about 1.5 um, and the port buffer that the electrical check
+asks for would add about 16 ps more (Floorplan document, section 4.5). The
+partition's budget also counts from a mean clock arrival, that of its own
+registers, and its own analysis already holds the derates on its own share
+of the tree. In context the launch at the top's mean arrival is
+late-derated over the whole tree and the capture early-derated, with no
+credit for the common part, so the 5% derates on the top's share of the
+tree, up to the partition's clock pin, come on top. The top's tree is
+balanced so that the mean arrival at each partition's registers lies within
+4 ps of the top's (Floorplan document, section 4.6), and that balance
+counts once more. Hold at the fast corner takes the same terms with their
+signs turned.
 
-The terms are listed below, from the first top layout with port buffers
-(run trial-h, after the clock tree).
+The terms are listed below. The derates were read at the partitions' clock
+pins after the top's clock tree of run trial-h, the buffer in trial-h and
+the wire in route-4.
 
 .. list-table:: Derivation of the TP port budgets
    :header-rows: 1
@@ -167,11 +170,11 @@ The terms are listed below, from the first top layout with port buffers
      - 0
      - 267
      - 0
-   * - Top port buffer and wire
-     - 18
-     - 8
-     - 18
-     - 8
+   * - Top wire to the partition's pin
+     - 2
+     - 1
+     - 2
+     - 1
    * - Derates on the top's share of the tree (late less early arrival at
        the partition's clock pin: 378 less 337 ps at SS, 236 less 210 ps at FF)
      - 41
@@ -183,7 +186,12 @@ The terms are listed below, from the first top layout with port buffers
      - -4
      - 4
      - -4
-   * - Sum
+   * - Sum, as built
+     - 347
+     - -29
+     - 314
+     - -29
+   * - Sum with a top port buffer (16 ps at SS, 7 ps at FF)
      - 363
      - -22
      - 330
@@ -194,15 +202,17 @@ The terms are listed below, from the first top layout with port buffers
      - 325
      - -20
 
-The partition keeps 3 ps less than the sum on its inputs and 5 ps less on
-its outputs, and 2 ps less of hold either way, because the lookup inputs
-branch to the lane heads just behind their buffers and could not meet a
-wider window (section 4.3). The differences are small against the terms'
-own spread between the four placements, and the flat timing of the whole
-die at SS and FF, which has none of these terms, is the check that they
-hold. Hold inside the partition is repaired to a margin of 6 ps, for the
-few ps by which flat timing reads a block's hold worse than the block
-alone.
+The partition's setup budgets lie between the two sums, so they hold as
+built and nearly hold with a port buffer. Its hold budgets of -20 ps do not
+reach the sums, because the lookup inputs branch to the lane heads just
+behind their buffers and could not meet a wider window (section 4.3). Of the
+9 ps of hold that the partition leaves to the top as built, the top has no
+cell to add on the straight wire: two lookup inputs of ``u_tp3`` miss hold
+by up to 2 ps at the top (run route-4), which stands as an open item. Hold
+inside the partition is repaired to a margin of 6 ps, for the few ps by
+which flat timing reads a block's hold worse than the block alone. The flat
+timing of the whole die at SS and FF, which has none of these terms, is the
+check that the budgets hold.
 
 The core reset comes from the top's reset pipeline, whose last register
 stands beside the partition. Its budget is 200 ps, so the partition keeps
@@ -291,7 +301,7 @@ The resulting budgets are listed below. They are also the partition's
      - 3000
 
 Every input is driven by a ``BUFx2_ASAP7_75t_L``. Outputs toward the die edge
-drive 5 fF, the top's port buffer and a short wire. Outputs toward the spine
+drive 5 fF, the die pin and a short wire. Outputs toward the spine
 drive 6 fF: 30 um of wire at the platform's estimate of 0.173 fF/um and one
 flip-flop input.
 

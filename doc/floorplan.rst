@@ -110,9 +110,7 @@ middle bank columns, and was stopped.
 The spine is therefore widened at the same 3:2 outline and channel by making
 the partition nearly square, at the same core area. The partition is
 171.720 x 169.560 um (63.8% at synthesis), and the die 526.392 x 351.000 um
-with a spine of 181.224 um, 18.973 um of corridor and 3.626 um of gap (3.434 um
-since the partitions moved 0.192 um in from the north and south edges for the
-TP port buffers, section 4.5). The
+with a spine of 181.224 um, 18.973 um of corridor and 3.626 um of gap. The
 spine's rows are 83% full after placement, and the top starts at 48.2% by
 the definition of section 2.1. The floorplan check lists this figure as a
 miss of the specification's starting 64%. At 64% the top's own area would
@@ -135,13 +133,10 @@ The sizes that follow from these rules are listed below.
                                                        (section 2.3)
    Partition margin m             0.864 um             room for the top's pin and a straight
                                                        wire to the partition's pin
-   Partition margin n, north and  1.056 um             two rows of TP port buffers and the
-   south                                               vias of the rail beside the partition
-                                                       (section 4.5)
-   Channel, west and east         9.768 um             H - 2 x 169.560 - 2n
+   Channel, west and east         10.152 um            H - 2 x 169.560 - 2m
    Spine width                    181.224 um           W - 2 x 171.720 - 2m
    Corridor to the keep-out       18.973 um            0.4 W - 19 - (m + 171.720)
-   Gap below the keep-out         3.434 um             0.55 H - 19 - (n + 169.560)
+   Gap below the keep-out         3.626 um             0.55 H - 19 - (m + 169.560)
    Top utilization at the start   48.2%                30,378 um2 over 63,080 um2 of core
                                                        less the partitions and the keep-out
    ============================== ==================== ======================================
@@ -228,14 +223,14 @@ um.
    ========== ============= ============== ============================
    Instance   Orientation   Corner         Lower left (um)
    ========== ============= ============== ============================
-   ``u_tp0``  N             northwest      0.864, 180.384
-   ``u_tp1``  FN            northeast      353.808, 180.384
-   ``u_tp2``  FS            southwest      0.864, 1.056
-   ``u_tp3``  S             southeast      353.808, 1.056
+   ``u_tp0``  N             northwest      0.864, 174.096
+   ``u_tp1``  FN            northeast      327.888, 174.096
+   ``u_tp2``  FS            southwest      0.864, 0.864
+   ``u_tp3``  S             southeast      327.888, 0.864
    ========== ============= ============== ============================
 
 The channels between ``u_tp0`` and ``u_tp2`` and between ``u_tp1`` and
-``u_tp3`` are plain and 9.768 um wide, within the limit of 12 um. The west
+``u_tp3`` are plain and 10.152 um wide, within the limit of 12 um. The west
 channel carries the L2 port alone and the east channel the ring and the
 clock, reset and test ports. Both carry a soft placement blockage, so the
 placer's bulk stays in the spine while port buffers and repeaters may stand
@@ -259,7 +254,7 @@ the latter.
 ----------------------
 
 The keep-out faces the channel's mouth above y = 174.050 um, so the L2
-wires leave the channel through the gap of 3.434 um below the keep-out or
+wires leave the channel through the gap of 3.626 um below the keep-out or
 turn in the corridor of 18.973 um beside it (section 2.3). The corridor
 also carries the ring hops into and out of ``u_tp0`` and the response pins
 of ``u_tp0`` that face the keep-out. The floorplan keeps these ways clear
@@ -368,19 +363,16 @@ The top's pins by edge are listed below.
    South   ``scan_in[39:32]``, ``scan_out[39:32]``        middle pin channel, M5
    ======= ============================================== =====================================
 
-Each TP port stands straight over its partition's pin and is buffered,
-as every port that switches must be. The top's rows reach to one row from
-the north and south die edges, and the two rows between the die edge and
-each partition's outer edge hold the TP ports' buffers. Each buffer is
-placed straight between its two pins, legalized and held there before the
-timing-driven placement. Left to the placer, the buffers spread along those
-rows up to 53 um from their pins, and repair strung repeaters to them
-through the spine (run trial-h). The partitions stand 1.056 um from the
-north and south edges, four M4 tracks further in than from the east and
-west edges, because at 0.864 um the rail between the outer row and the
-partition was too close to it for any via to the straps. Tapcell cuts those
-two rows away with the partition, so the floorplan puts them back with a
-tap at each end and every 12.5 um.
+Each TP port stands straight over its partition's pin, 0.864 um away, and
+the net between them has no buffer, because the margin holds no rows. The
+electrical check wants a buffer at every port that switches, so this is an
+open item: rows for the buffers between the die edge and the partitions made
+the top's global-route timing worse by about 130 ps and did not route (runs
+trial-h to route-4a, in the run record Port budgets, cross-level balance,
+supply and outline, section 5). The scan ports' buffers are kept, placed
+beside their pins and held there, since setup repair had taken the buffer of
+``scan_in[36]`` out and left its wire bare to the chain's first flop in the
+L2 port fence.
 
 The L2 ports alternate between M4 (four of seven) and M6 (three of seven),
 the share of the tracks that each layer has in the channel.

@@ -76,6 +76,37 @@ at FF, and the DRC count is the router's.
    flat-3                  both     flat timing   -36.8      -11,842      -12.6      n/a        n/a        route-3; skew 8 to 51 ps
    figures-3               both     figures       n/a        n/a          n/a        n/a        n/a        34 of 39 figures met
    latency-net-3           mau      netlist run   n/a        n/a          n/a        n/a        n/a        6 cycles, all 32 pairs
+   drc-4                   mau      deck          n/a        n/a          n/a        n/a        1,054      route-3; 382 of 1,908 windows
+   ir-4                    mau      IR check      n/a        n/a          n/a        n/a        n/a        route-3 fed at the bumps: 2.53%
+   budget-1                mau_tp   GDS           -31.4      -1,987       +0.5       0          0          budgets 365/-30; routed
+   budget-2                mau_tp   GDS           -9.1       -406         -48.8      0          0          stems kept from repair
+   budget-3                mau_tp   GDS           -0.1       -0.1         +6.1       0          0          budgets 360/-20; signoff-tp-4a
+                                                                                                           -2.3 ps on fch_ready
+   budget-4                mau_tp   GDS           +1.4       0            +6.9       0          0          port buffers at pins;
+                                                                                                           signoff-tp-4b +4.6/+6.2
+   trial-h                 mau      route         +35.9      0            n/a        88         575        TP port buffers in two rows
+                                                  (placed)                                                 (route-3 partition)
+   trial-i                 mau      route,        n/a        n/a          n/a        5,799      13,980     partitions 0.192 um further in
+                                    stopped
+   route-4a                mau      route,        GR -299    GR -4,412    n/a        5,865      110,326    band and M8/M9 at 5.4 um
+                                    stopped
+   route-4b                mau      ECO, stopped  -135.9     -4,899       +1.6       n/a        0          scan_in[36] port buffer gone
+   route-4c                mau      route         n/a        n/a          n/a        n/a        7,224      every port net kept; ECO
+                                                                                                           refused the shorts
+   trial-j, trial-k        mau      placement     GR -54.7,  n/a          n/a        n/a        n/a        grid and band apart
+                                                  GR -187.9
+   trial-l, trial-m        mau      route         n/a        n/a          n/a        5,536;     n/a; 0     port nets kept or free
+                                                                                     n/a
+   trial-n, trial-o        mau      ECO; route    +0.4; n/a  0; n/a       -2.0; n/a  n/a        0; 0       scan or other ports held
+   route-4                 mau      GDS           +0.4       0            -2.0       n/a        0          trial-n through make, 7 threads
+   signoff-top-4a          mau      sign-off      met        0            -0.9       n/a        n/a        macros, grid, routing, slack
+                                    (part)
+   flat-4                  both     flat timing   -2.3       n/a          +4.1       n/a        n/a        route-4; skew 14 to 20 ps
+   figures-4               both     figures       n/a        n/a          n/a        n/a        n/a        37 of 39 figures met
+   latency-net-4,          mau      netlist runs  n/a        n/a          n/a        n/a        n/a        6 cycles, all 32 pairs;
+   sustained-net-4                                                                                         4.000 and 4.000 per clock
+   outline-a1 to a3        mau      placement     GR -69.7   n/a          n/a        7,555;     n/a        dies of 170,2xx um2; none
+                                                  to -382.7                          608; 390              routes
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -105,6 +136,15 @@ and an ideal clock. The records of the runs are listed below.
    latency-net-3,
    signoff-tp-3,
    top-checks-3
+   drc-4, ir-4,            Port budgets, cross-level balance, supply and outline (its own
+   budget-1 to budget-4,   record)
+   trial-h to trial-o,
+   route-4a to route-4,
+   signoff-top-4a, flat-4,
+   figures-4,
+   latency-net-4,
+   sustained-net-4,
+   outline-a1 to a3
    ======================= ================================================================
 
 2 Partition first pass
