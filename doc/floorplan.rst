@@ -223,10 +223,10 @@ um.
    ========== ============= ============== ============================
    Instance   Orientation   Corner         Lower left (um)
    ========== ============= ============== ============================
-   ``u_tp0``  N             northwest      0.864, 174.096
-   ``u_tp1``  FN            northeast      327.888, 174.096
+   ``u_tp0``  N             northwest      0.864, 180.576
+   ``u_tp1``  FN            northeast      353.808, 180.576
    ``u_tp2``  FS            southwest      0.864, 0.864
-   ``u_tp3``  S             southeast      327.888, 0.864
+   ``u_tp3``  S             southeast      353.808, 0.864
    ========== ============= ============== ============================
 
 The channels between ``u_tp0`` and ``u_tp2`` and between ``u_tp1`` and
@@ -425,11 +425,15 @@ keep-out.
 ---------
 
 Each rail's pads stand on a square grid of 50 um with 16 um pads, the VSS
-grid offset by half a pitch in both directions. A pad feeds the M9 straps of
-its net under it, at three points along each. The M9 pitch of 10.8 um puts
-at least one strap of each net under every pad. The floorplan writes the
-feed points as ``build/mau/bumps.toml`` (91 VDD and 78 VSS straps under
-pads), in the form of the IR analysis' sources.
+grid offset by half a pitch in both directions, wherever the whole pad lies
+on the die (70 VDD and 60 VSS pads). A pad feeds the M9 straps of its net
+under it, at three points along each. The M9 pitch of 10.8 um puts at least
+one strap of each net under every pad. The floorplan writes the feed points
+(91 VDD and 78 VSS straps under pads) in the form of the IR analysis'
+sources, and a copy of them is committed as the sign-off configuration's
+supply sources, which make bumps-check holds to the floorplan's. Until run
+ir-4 the IR analysis had not been given them and fed each rail only at its
+M9 strap ends on the north and south die edges.
 
 5.3 IR drop
 -----------
@@ -459,6 +463,15 @@ corner. The results are listed below.
    ``mau``    M5 at 1.35 um, M7 at 5.4 um       550 mW   2.25%    3.36%
               (as built)
    ========== ================================= ======== ======== ========
+
+Fed at the bumps, route-3's layout dropped 2.53% on VDD (17.7 mV) with
+each partition counted at 0 W (run ir-4). The drop is local, 15 to 18 mV at
+the tag memories of each bank row: each memory's 6 mA at the workload's
+power leaves it on M5 straps 2.7 um long to the nearest M6 strap of its net
+and on M7 straps up to 5.4 um long to the nearest M8 strap. M8 and M9 at
+5.4 um per net would halve the M7 share, but that grid made the top's
+global-route timing worse by 110 ps (runs route-4a and trial-k) and was
+not kept.
 
 The M5 straps set the partition's drop. With the memories by Liberty, M5 at
 2.7 um gave 1.07% and at 1.35 um 0.68%, while M6 at 2.7 um as well changed

@@ -21,9 +21,8 @@ M9 mesh. The thermal sensor's keep-out lies inside the outline, west of the
 spine.
 
 Unless a table names another run, the figures below come from the current
-top layout, run route-3 of the run table, with the partition of run route-2,
-which route-3 uses unchanged. The design is not signed off, and its open
-items are listed in section 10.
+layout, the top of run route-4 with the partition of run budget-4. The
+design is not signed off, and its open items are listed in section 10.
 
 2 Outline and pins
 ==================
@@ -31,7 +30,7 @@ items are listed in section 10.
 2.1 Outline
 -----------
 
-The outline of run route-3 is listed below, from the top's layout settings
+The outline of run route-4 is listed below, from the top's layout settings
 and its routed DEF.
 
 .. table:: Outline
@@ -48,8 +47,9 @@ and its routed DEF.
    Supply layers above signals  M8 and M9 mesh, bumps above M9
    ============================ ================================================
 
-The partitions are placed as listed below. Lower-left corners are those of
-the placed instances in the routed DEF of run route-3.
+The die is larger than the die-area goal of 170,256 um2 (section 10). The
+partitions are placed as listed below. Lower-left corners are those of the
+placed instances in the routed DEF of run route-4.
 
 .. table:: Partition placement
 
@@ -68,10 +68,11 @@ the placed instances in the routed DEF of run route-3.
 The signal pins by edge are listed below. Positions run along the edge, in
 x on the north and south edges and in y on the west and east edges, and give
 the first and last pin centre of each group. The table is the output of
-``python3 checks/pin_map.py build/mau/final.def`` on the layout of run
-route-3, and the same command regenerates it for a new layout.
+``checks/pin_map.py`` on the routed DEF of run route-4, and
+``python3 checks/pin_map.py build/mau/final.def`` regenerates it for a new
+layout.
 
-.. table:: Signal pins by edge (run route-3)
+.. table:: Signal pins by edge (run route-4)
 
    ======= ================================== ====== ======== ===================
    Edge    Ports                              Pins   Layer    Position (um)
@@ -99,16 +100,21 @@ fetch port (``fch_valid``, ``fch_data``, ``fch_ready``) for four lanes. The
 west and east pins stand in the mouths of the channels, whose span in y is
 170.424 to 180.576 um.
 
-In run route-3 each TP pin stands on the die edge straight over its
-partition's pin, and the net between them has no buffer (Floorplan document,
-section 4.5). The chip's driver therefore sees the partition's input pin,
-and its receiver is driven from the partition's output pin. The ring pins run straight to
-``u_tp1`` and from ``u_tp3`` in the same way.
+In run route-4 each TP pin stands on the die edge straight over its
+partition's pin, and the 1,800 nets between them have no buffer (Floorplan
+document, section 4.5). The chip's driver therefore sees the partition's
+input pin, and its receiver is driven from the partition's output pin.
+Inside the partition of run budget-4 every port buffer is placed beside its
+pin. Every other signal pin of the die is joined to a cell of the top in
+route-4, so the ring pins no longer run straight to ``u_tp1`` and from
+``u_tp3``. The buffers of the scan inputs and outputs are placed beside
+their pins and held there, and the cells at the other ports are placed with
+the rest of the top's cells.
 
 The supply pins are the ends of the M7, M8 and M9 straps at the die's
-edges. VDD has 97 M7 and 48 M9 strap ends on each of the north and south
-edges and 32 M8 ends on each of the west and east edges. VSS has the same
-but 49 M9 ends on each edge.
+edges. In run route-4 VDD has 97 M7 and 48 M9 strap ends on each of the
+north and south edges and 32 M8 ends on each of the west and east edges.
+VSS has the same but 49 M9 ends on each edge.
 
 3 Port budgets
 ==============
@@ -186,10 +192,16 @@ drives the resets in step with the shift clock. Inputs are timed with a
 ``BUFx2_ASAP7_75t_L`` driver and outputs with a load of 5 fF. The
 constraint files are described in the Constraints document, section 3.
 
-With these budgets the layout still misses setup at SS on the TP lookup
-inputs (section 10). The top's 300 ps and the partition's 340 ps leave
-nothing for the derates on the clock tree, which these paths span from the
-die's clock pin to the partition's registers.
+Behind the TP pins the partition keeps 360 ps in and 325 ps out, with a
+minimum of -20 ps each way. The Constraints document, section 4.1, derives
+them from the top's budgets, the wire and a port buffer between the die's
+pin and the partition's pin, the derates on the top's share of the clock
+tree (41 ps at SS and -26 ps at FF) and the 4 ps allowed for the balance
+between the levels. As built, with no port buffer, these terms come to
+347 ps in, 314 ps out and -29 ps of hold. The top of run signoff-top-4a
+meets setup at SS by 5.6 ps and misses hold at FF by 0.9 ps on
+``tp3_lkp_valid[1]``, because the straight wire has no cell to delay and the
+partition keeps 20 ps of the 29 ps (section 10).
 
 4 Clocks
 ========
@@ -213,48 +225,64 @@ listed below.
 Both clocks carry 20 ps of setup and 8 ps of hold uncertainty. Setup is
 timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% derates. At the
 top, the core tree feeds the top's registers, the banks and the four
-partitions' clock pins, and it is balanced against the clock latency of the
-partition's timing view. The ring tree reaches each partition's ring node.
-Within a partition each clock has a tree from the partition's pin.
+partitions' clock pins. Once it is built, each partition's clock pin is
+delayed until the mean arrival at the partition's registers (the pin's
+arrival plus the partition's mean latency from its timing views) lies
+within 4 ps of the mean arrival at the top's registers at SS (Floorplan
+document, section 4.6). In run route-4 the four copies stood 27.0, 21.6,
+18.1 and 12.9 ps ahead before this step and 2.6, -0.8, 0.4 and -3.0 ps ahead
+after it, with one buffer in front of each pin. The ring tree reaches each
+partition's ring node and is not balanced in this way. Within a partition
+each clock has a tree from the partition's pin.
 
 4.2 Insertion delay
 -------------------
 
-The clock arrivals measured so far are listed below, in ps from the pin in
-the second column. Each figure is the mean over the registers named, and at
-the die's pins it is the arrival that the budgets of section 3 count from.
-The shift mode gave the same figures as func in both sign-off runs.
+The clock arrivals of the current layout are listed below, in ps from the
+pin in the second column. The rows of run flat-4 give the late arrival at
+the registers on each partition's boundary paths, on both sides of the
+boundary. Each is a mean over one partition's registers, and the table gives
+the range of these means over the four partitions. The rows of run budget-4
+give the partition's own mean latency over all its registers, midway between
+early and late, from its timing views.
 
 .. table:: Clock arrival by corner (ps)
 
    ============ ============= =========================== ============== ============ ============== ===============
    Clock        From          Registers                   SS             TT           FF             Run
    ============ ============= =========================== ============== ============ ============== ===============
-   ``core_clk`` die pin       top's port registers (319)  645.3          485.1        393.2          top-checks-3
-   ``ring_clk`` die pin       top's port registers (2)    343.7          261.2        212.3          top-checks-3
-   ``core_clk`` die pin       each partition's registers  640.0 to 668.4 not yet      386.7 to 407.8 figures-3
-                              on its boundary paths                      measured
-   ``ring_clk`` die pin       each partition's registers  347.9 to 348.3 not yet      213.6 to 215.6 figures-3
-                              on its boundary paths                      measured
-   ``core_clk`` partition pin partition's port registers  275.1          206.0          166.1          signoff-tp-3
-                              (4,638)
-   ``ring_clk`` partition pin partition's port registers  106.8          78.7           62.4           signoff-tp-3
-                              (136)
+   ``core_clk`` die pin       outside each partition, on  608.3 to 612.8 not          364.5 to 368.8 flat-4
+                              its boundary paths (329)                   measured
+   ``core_clk`` die pin       inside each partition, on   612.8 to 619.8 not          370.1 to 377.6 flat-4
+                              its boundary paths (3,749)                 measured
+   ``ring_clk`` die pin       outside each partition, on  410.5 to 412.5 not          252.6 to 253.0 flat-4
+                              its ring paths (50 to 186)                 measured
+   ``ring_clk`` die pin       inside each partition, on   409.6 to 411.4 not          252.3 to 253.0 flat-4
+                              its ring paths (136)                       measured
+   ``core_clk`` partition pin all the partition's         266.1          198.0          159.0          budget-4
+                              registers
+   ``ring_clk`` partition pin all the partition's         155.1          116.5          94.4           budget-4
+                              registers
    ============ ============= =========================== ============== ============ ============== ===============
 
-Each clock's budgets count from one mean arrival a corner, that of the
-top's port registers in the first two rows. The chip's registers on the
-TP, L2 and ring paths must see the clock at that arrival, or the difference
-is taken from the budgets. Behind the TP and ring pins, which have no
-register at the top, the partitions' registers see the core clock from 5 ps
-before to 23 ps after that mean at SS, and the ring clock about 4 ps after
-it. The flat timing session measures only SS and FF, so the
-partitions' registers have no TT figure yet.
+Each clock's budgets count from one mean arrival a corner, that of the top's
+port registers. The chip's registers on the TP, L2 and ring paths must see
+the clock at that arrival, or the difference is taken from the budgets. In
+the ECO stage's timing report of run route-4 the input ports' external
+delays start at 611.7 ps on the core clock and 418.7 ps on the ring clock at
+SS, and at 325.0 ps on the core clock at FF. Behind the TP and ring pins,
+which have no register at the top, the partitions' registers see the core
+clock at 612.8 to 619.8 ps and the ring clock at 409.6 to 411.4 ps at SS
+(run flat-4). The flat timing session measures only SS and FF, so these
+registers have no TT figure.
 
-The top's tree was measured in run top-checks-3 with 34.4 ps of skew,
-16.4 ps among the core port registers at SS against 33.3 ps allowed, and a
-clock pin slew of 59.5 ps at TT against 60 ps. Across the levels, the core
-clock pairs at ``u_tp0`` and ``u_tp1`` still exceed 30 ps (section 10).
+The sign-off clock check has not been run on route-4 (run signoff-top-4a
+ran the macro, grid, routing and slack checks only), so the top's own tree
+skew and clock pin slew have no figure on this layout. Across the levels,
+the worst register pair at a partition's boundary differs by 16.8 to
+20.0 ps on the core clock and 9.5 to 10.9 ps on the ring clock at SS, and by
+13.8 to 19.8 ps and 2.4 to 2.6 ps at FF, within the 30 ps allowed (run
+figures-4).
 
 4.3 Ring clock and ring
 -----------------------
@@ -263,18 +291,18 @@ The register ring at the die's pins is summarized below.
 
 .. table:: Register ring at the die's pins
 
-   ============================ ===================================================
+   ============================ ============================================================================
    Item                         Value
-   ============================ ===================================================
+   ============================ ============================================================================
    Clock                        ``ring_clk``, 250 MHz, asynchronous to ``core_clk``
    Word                         48 bits with a valid, no ready
-   Entry                        ``ring_in_*``, straight to ``u_tp1``
-   Exit                         ``ring_out_*``, from ``u_tp3``'s output register
+   Entry                        ``ring_in_*``, through the top's buffers to ``u_tp1``
+   Exit                         ``ring_out_*``, from ``u_tp3``'s output register through the top's buffers
    Node order                   TP1, TP0, TP2, TP3
    Delay, pin to pin            4 ring cycles, one a node
    Budget at the die's pins     2000 ps each way
    Partition's ring budget      2200 ps each way, 200 ps left for the wire
-   ============================ ===================================================
+   ============================ ============================================================================
 
 A word that enters in ring cycle *t* leaves in cycle *t* + 4, a bubble
 included. The hop field of a request counts the nodes that it still has to
@@ -350,8 +378,9 @@ lookups that miss in L0 complete later than usual.
 The top testbench's runs ``resets`` and ``core_reset_l2`` apply each reset
 alone and together, in mid-traffic and at its minimum length, with an access
 in the first cycle after. Both passed on the RTL (Top verification,
-section 6). No gate-level run has been made on the routed top of run
-route-3.
+section 6). On the routed netlists of run route-4 only the latency and
+sustained workload runs have been made (latency-net-4 and sustained-net-4),
+so the reset runs have no gate-level result on this layout.
 
 6 Test mode
 ===========
@@ -366,8 +395,9 @@ then have 3000 ps each way (section 3).
 
 The 40 chains are listed below. The lengths and parities come from tracing
 the routed netlists of run route-3 with the trace step of ``make
-scan-shift-mau``. "Same" means that ``scan_out`` returns ``scan_in``, and
-"inverted" its complement, since the scan path inverts at every flop.
+scan-shift-mau``, and the trace has not been repeated on route-4. "Same"
+means that ``scan_out`` returns ``scan_in``, and "inverted" its complement,
+since the scan path inverts at every flop.
 
 .. table:: Scan chains at the die's pins
 
@@ -384,16 +414,16 @@ scan-shift-mau``. "Same" means that ``scan_out`` returns ``scan_in``, and
    39               top        ``ring_clk`` 14        same      as above
    ================ ========== ============ ========= ========= ===============================
 
-The die holds 62,879 scan flip-flops, 13,444 in each partition and 9,103 in
-the top. The longest chain has 1,891 flops, so one load takes
-18.91 us at 100 MHz.
+The die of run route-3 holds 62,879 scan flip-flops, 13,444 in each
+partition and 9,103 in the top. The longest chain has 1,891 flops, so one
+load takes 18.91 us at 100 MHz.
 
 The shift simulation through all chains and its fault test are described
 in the Scan document, section 5. Its recorded results are on the routed
 netlists of run route-1, and the simulation was not repeated on those of
-run route-3 for these tables. Capture and test patterns are not
-simulated. The partition's shift-mode timing passed in its whole run
-(signoff-tp-3), and the top's has not been judged by sign-off on route-3.
+route-3 or route-4. Capture and test patterns are not simulated. In run
+signoff-top-4a the top's shift mode met setup at every corner and missed
+hold by 0.9 ps at FF on ``tp3_lkp_valid[1]``, the same path as in func.
 
 7 Power
 =======
@@ -415,25 +445,25 @@ straps cross every partition and take vias to its M6 supply pins.
    ======= ============ ======= ======= =========================================
 
 Each rail's pads stand on a square grid of 50 um with 16 um pads, the VSS
-grid offset by half a pitch in both directions. A pad feeds each M9 strap of
-its net that lies wholly under it, at three points 3.2 um apart along the
-strap. The floorplan writes these feed points to ``build/mau/bumps.toml`` in
-the form of the IR analysis' sources. Those of run route-3 are listed below.
+grid offset by half a pitch in both directions, and a pad is placed only
+where it lies wholly on the die. A pad feeds each M9 strap of its net under
+it, at three points 3.2 um apart along the strap. The floorplan writes these
+feed points in the form of the IR analysis' sources, and they are committed
+as ``signoff/mau_bumps.toml``, which ``make bumps-check`` compares with the
+floorplan's. Those of run route-4 are listed below.
 
-.. table:: Bump feed points (run route-3)
+.. table:: Bump feed points (run route-4)
 
-   ====== ================================= ============== ============= ===========
-   Rail   Pad centres (um)                  Pads with feed M9 straps fed Feed points
-   ====== ================================= ============== ============= ===========
-   VDD    x = 25 + 50i, y = 25 + 50j        70 (10 x 7)    91            273
-   VSS    x = 50 + 50i, y = 50 + 50j        70 (10 x 7)    91            273
-   ====== ================================= ============== ============= ===========
+   ====== ========================================== ============ ============= ===========
+   Rail   Pad centres (um)                           Pads         M9 straps fed Feed points
+   ====== ========================================== ============ ============= ===========
+   VDD    x = 25 + 50i, y = 25 + 50j, i < 10, j < 7  70 (10 x 7)  91            273
+   VSS    x = 50 + 50i, y = 50 + 50j, i < 10, j < 6  60 (10 x 6)  78            234
+   ====== ========================================== ============ ============= ===========
 
-The VDD column at x = 525 um has no strap wholly under its pads and gets no
-feed. The top row of VSS pads is centred at y = 350 um, 1 um inside the
-north edge, so those pads overhang the die by 7 um, and 13 of their feed
-points (y = 353.2 um) lie outside the die and off the straps. This row is
-not yet listed in ``signoff/pending``.
+Every pad feeds at least one strap. The VDD column at x = 525 um and the
+VSS row at y = 350 um are not placed, because their pads would overhang the
+die's east and north edges.
 
 7.2 Current and IR drop
 -----------------------
@@ -444,11 +474,12 @@ current from the bumps, and the partition 0.5% (Block specification,
 section 6.3). At the IR analysis' supply of 0.70 V these are 17.5 mV and
 3.5 mV, 21.0 mV in all.
 
-The latest figures are listed below. Power is the sign-off command's, on
-the testbench's ``workload`` run at TT, with the memories' power from their
-Liberty models, so power and IR drop are estimates. The current a rail is
-the power over 0.70 V. These figures are being measured again, and each row
-names the run that made it.
+The figures measured so far are listed below, each row with the run that
+made it. Power is the sign-off command's, on the testbench's ``workload``
+run at TT, with the memories' power from their Liberty models, so power and
+IR drop are estimates. The current a rail is the power over 0.70 V. The
+power and IR drop of the current layout (budget-4 and route-4) are not yet
+measured, so every row below is on an earlier layout.
 
 .. table:: Power, current and IR drop
 
@@ -463,18 +494,27 @@ names the run that made it.
                                                                                              at 96 VDD and 98 VSS M9
                                                                                              strap ends on the north
                                                                                              and south edges
+   ``mau``              not        not          2.53%     not       2.5%     ir-4            route-3's layout, top
+                        recorded   recorded     (17.7 mV) measured                           cells and memories,
+                                                                                             partitions at 0 W, fed
+                                                                                             at the VDD bump feed
+                                                                                             points
    Die, sum             578.0      826          not       not       3%       top-checks-3,   sum of the top and four
                                                 measured  measured           signoff-tp-3    partitions
    ==================== ========== ============ ========= ========= ======== =============== ==========================
 
-The top's run fed each rail only at the strap ends on the north and south
-edges, and its power report gives each partition 0 mW, so the partitions'
-current is missing from its drop. It took each tag way (``fakeram7_64x28``)
-at 4.16 mW from its Liberty model, against the specification's 0.4 mW for
-IR analysis, and the worst drop lies at the tag ways of banks 3 and 4. The
-top's figure therefore does not yet describe the supply as the chip will
-feed it. The grid was sized on the placement estimates of the Floorplan
-document, section 5.3.
+Run top-checks-3 fed each rail only at the strap ends on the north and
+south edges, and its power report gives each partition 0 mW, so the
+partitions' current is missing from its drop. It took each tag way
+(``fakeram7_64x28``) at 4.16 mW from its Liberty model, against the
+specification's 0.4 mW for IR analysis, and the worst drop lies at the tag
+ways of banks 3 and 4. Run ir-4 fed the same layout at the bumps instead.
+Its drop on VDD is local, worst at the tag way of ``gen_bank[2]``, and
+stands 0.2 mV over the top's share before the partitions' current is added.
+Its VSS analysis stopped on 13 feed points of the former VSS row at
+y = 350 um, which lay off the die, so VSS has no figure there. Neither top
+figure therefore describes the supply as the chip will feed it. The grid was
+sized on the placement estimates of the Floorplan document, section 5.3.
 
 The block's 3% counts from the bump feed points, which the analysis holds at
 the nominal supply. The chip must provide every pad of both grids and hold
@@ -503,7 +543,7 @@ and its analog lead. Its position on this die is listed below.
                                 pad at 225, 175 um
    ============================ ===============================================
 
-The floorplan check of run figures-3 found 0 instances, 0 pins and 0 routed
+The floorplan check of run figures-4 found 0 instances, 0 pins and 0 routed
 shapes inside it, with the blockages in place. The block reserves no way on
 M1 to M7 for the sensor's lead outside the keep-out. The west pair of
 partitions ends at x = 172.584 um, 18.973 um west of the keep-out, and that
@@ -513,8 +553,9 @@ corridor carries the L2 port's wires round it.
 ================
 
 ``make handoff`` writes the views of both levels into
-``build/handoff/LEVEL`` with their checksums. The current views are those of
-run route-3 and are listed below.
+``build/handoff/LEVEL`` with their checksums. The views there were last
+written from run route-3, and ``make handoff`` has not yet been run on
+budget-4 and route-4. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -546,33 +587,48 @@ Each of them keeps the design from sign-off.
 
 .. table:: Open items
 
-   ==================== ================================================================ ===============
-   Item                 Figure                                                           Run
-   ==================== ================================================================ ===============
-   ``mau:slack``        setup misses by 39.9 ps at SS (TNS -6,333 ps) on the TP lookup   route-3
-                        inputs that run from the die's pins straight into the            (ECO stage's
-                        partitions, and hold is met                                      extraction)
-   ``flat_timing``      flat timing of the whole die misses setup by 36.8 ps at SS       flat-3
-                        (``tp0_lkp_valid[2]`` into ``u_tp0``) and hold by 12.6 ps at FF
-   ``figures``          the core clock skew across the levels exceeds 30 ps at           figures-3
-                        ``u_tp0`` (50.8 ps SS, 36.4 ps FF) and ``u_tp1`` (32.4 ps SS)
-   ``mau:ir``           static drop of 8.66% on VDD and 8.46% on VSS against 2.5%,       route-3
-                        worst at the tag ways of banks 3 and 4 (about x 282 um,          (top-checks-3)
-                        y 128 um), where the cells' rails stand 55 mV down as well
-   ``mau:electrical``   8 pins over the slew limit at SS (worst 0.345 ns against         route-3
-                        0.32 ns), and 1,800 TP ports that join the partitions' pins      (top-checks-3)
-                        with no buffer, by the floorplan's choice
-   ``mau:drc``          1,020 M4.S.2 and 60 M4.W.5 markers at the middle bank column's   signoff-top-1
-                        pins. The router has reported 0 violations since run route-2,
-                        and the deck has not been run again.
-   ``mau:levels``       the partition's whole run passed (SIGNOFF PASS) but in a folder  signoff-tp-3
-                        of its own, which the top's levels check does not read
-   ``floorplan_check``  the top starts at 47.3% utilization against the                  route-2
-                        specification's 64%, since at 64% the spine's rows overfilled    (floorplan
-                        and the top did not route                                        check)
-   ==================== ================================================================ ===============
+   ========================== ================================================================ ===============
+   Item                       Figure                                                           Run
+   ========================== ================================================================ ===============
+   ``mau:electrical``         the 1,800 TP ports join the partitions' pins with no buffer.     trial-h to
+                              Two rows for the buffers between the die edge and the            route-4a,
+                              partitions made the top's global-route timing about 130 ps       top-checks-3
+                              worse and did not route. Route-3's 8 slew pins on the scan
+                              enable tree (worst 0.345 ns against 0.32 ns at SS) are now in
+                              the ECO's limit repair and not yet judged on route-4.
+   ``mau:ir``                 fed at the bumps, route-3's layout drops 2.53% on VDD at the     ir-4
+                              tag memories of the bank rows, against 8.66% fed at two die
+                              edges, without the partitions' current, which the top's run
+                              counted as 0 W. Not yet judged on route-4 with the partitions
+                              in.
+   ``mau:levels``             the top's whole run on route-4 has not yet been made against     not run
+                              the partition's passing run in the default folder
+   ``floorplan_check``        the top starts at 47.3% utilization at the floorplan against     route-2
+                              the specification's 64%. At 64% the spine's rows overfilled      (floorplan
+                              and the top did not route (Floorplan document, section 2.3).     check)
+   ``mau:goals:die_area_um2`` the die is 184,764 um2 against the goal of 170,256 um2. Three    outline-a1 to
+                              outlines at the goal overflowed at global route at the west      outline-a3
+                              channel's mouth, and a 3:2 die of that area is too short for
+                              two partitions and the channel.
+   ``mau:slack``              hold misses by 0.9 ps at FF on ``tp3_lkp_valid[1]``, a lookup    signoff-top-4a
+                              input that runs straight into the partition with no top cell
+                              to delay it. The partition keeps 20 ps of hold against a
+                              derived need of 29 ps. Setup is met by 5.6 ps at SS.
+   ``mau:drc``                the deck found 990 M4.S.2 and 64 M4.W.5 markers at the pin       drc-4
+                              edges of the middle and east bank columns' memories, where the   (route-3)
+                              router's pin access ends in short M4 stubs. Not yet run on
+                              route-4.
+   ``flat_timing``            flat timing of the whole die misses setup by 2.3 ps at SS        flat-4
+                              (TNS -4.2 ps) on the L2 output ``l2_req_addr[17]``, whose path
+                              carries two hold buffers. Hold is met by 4.1 ps at FF.
+   ``figures``                flat setup -2.3 ps (run flat-4), and one partition memory,       figures-4
+                              ``g_lane[0].u_park.u_buffer.u_regfile``, has 232 of its cells
+                              behind it against 158 in front. Port skew across the levels is
+                              13.8 to 20.0 ps, within 30 ps.
+   ========================== ================================================================ ===============
 
-No whole sign-off run of the top has been made on run route-3, so its design
-rule deck, LVS, gate-level runs and equivalence have not been judged on that
-layout. Equivalence with the RTL is proved for the synthesized netlists
-only, because the proof on the routed netlists ended inconclusive.
+The top's whole sign-off run has not been made on route-4. Run
+signoff-top-4a judged its macros, supply grid and routing, which passed, and
+its slack, which stays open for the hold miss above. Its power, IR drop,
+clocks, electrical limits, crossings, design rules, LVS, gate-level runs and
+equivalence have not been judged by sign-off on this layout.

@@ -284,6 +284,14 @@ memories (``g_lane[0].u_park.u_buffer.u_regfile``) with more of its logic
 behind it than in front (232 against 158 cells), since the port buffers
 now stand at the pins.
 
+The partition's whole sign-off run on budget-4 (signoff-tp-4, recorded in
+runs/signoff.csv) ended SIGNOFF PASS with 28 checks, setup +4.6 ps and hold
++6.2 ps, 95.0 mW. A clean clone's CI at commit 07ecfa1 rebuilt both levels
+to the same figures (flat -2.3 ps and +4.1 ps, top ECO +0.36 ps and
+-1.98 ps) in 47.6 minutes. Its one failing step was the west channel's
+trial route at the floorplan, with one marker in the gcell row that
+straddles ``u_tp2``'s north edge, now listed.
+
 9 Not run
 =========
 

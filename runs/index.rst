@@ -107,6 +107,8 @@ at FF, and the DRC count is the router's.
    sustained-net-4                                                                                         4.000 and 4.000 per clock
    outline-a1 to a3        mau      placement     GR -69.7   n/a          n/a        7,555;     n/a        dies of 170,2xx um2; none
                                                   to -382.7                          608; 390              routes
+   signoff-tp-4            mau_tp   sign-off      +4.6       0            +6.2       n/a        0          budget-4; SIGNOFF PASS, 28
+                                                                                                           checks
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -140,6 +142,7 @@ and an ideal clock. The records of the runs are listed below.
    budget-1 to budget-4,   record)
    trial-h to trial-o,
    route-4a to route-4,
+   signoff-tp-4,
    signoff-top-4a, flat-4,
    figures-4,
    latency-net-4,

@@ -19,16 +19,16 @@ mau_tp,bench_cycles,4371
 mau_tp,bench_lookups_per_clock,4
 mau_tp,bench_miss_lookups_per_clock,4
 mau_tp,bench_miss_requests_per_clock,1
-mau_tp,cell_area_um2,12778.4
+mau_tp,cell_area_um2,12786.5
 mau_tp,core_area_um2,27661.2
 mau_tp,die_area_um2,29116.8
 mau_tp,excepted_endpoints,7432
 mau_tp,exceptions,12
-mau_tp,hold_slack_ns,0.008421
+mau_tp,hold_slack_ns,0.006221
 mau_tp,max_delays_ns,0.6667
 mau_tp,period_ns,0.6667
-mau_tp,power_mw,94.8079
-mau_tp,setup_slack_ns,0.004085
-mau_tp,synth_cells,76687
-mau_tp,timed_endpoints,57136
-mau_tp,wire_length_um,627687
+mau_tp,power_mw,95.0155
+mau_tp,setup_slack_ns,0.004616
+mau_tp,synth_cells,76433
+mau_tp,timed_endpoints,57134
+mau_tp,wire_length_um,639447
