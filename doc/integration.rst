@@ -478,8 +478,8 @@ The figures measured so far are listed below, each row with the run that
 made it. Power is the sign-off command's, on the testbench's ``workload``
 run at TT, with the memories' power from their Liberty models, so power and
 IR drop are estimates. The current a rail is the power over 0.70 V. The
-power and IR drop of the current layout (budget-4 and route-4) are not yet
-measured, so every row below is on an earlier layout.
+rows of signoff-tp-4 and signoff-top-4 are on the current layout (budget-4
+and route-4), and the others on earlier layouts.
 
 .. table:: Power, current and IR drop
 
@@ -487,6 +487,14 @@ measured, so every row below is on an earlier layout.
    Level                Power (mW) Current a    Drop VDD  Drop VSS  Limit    Run             Feed and conditions
                                    rail (mA)
    ==================== ========== ============ ========= ========= ======== =============== ==========================
+   ``mau_tp``, each     95.0       136          within    within    0.5%     signoff-tp-4    its 31 M6 supply pins a
+                                                0.5%      0.5%                               net
+   ``mau``, with the    579.2      827          3.98%     4.62%     2.5%     signoff-top-4   the whole die, the
+   partitions                                   (27.9 mV) (32.3 mV)                          partitions at their own
+                                                                                             runs' power, fed at the
+                                                                                             bump feed points; worst
+                                                                                             at ``u_tp2``'s supply
+                                                                                             pins
    ``mau_tp``, each     94.8       135          0.495%    0.461%    0.5%     signoff-tp-3    its 31 M6 supply pins a
                                                                                              net
    ``mau``              198.8      284          8.66%     8.46%     2.5%     top-checks-3    top cells and memories,
@@ -515,6 +523,9 @@ Its VSS analysis stopped on 13 feed points of the former VSS row at
 y = 350 um, which lay off the die, so VSS has no figure there. Neither top
 figure therefore describes the supply as the chip will feed it. The grid was
 sized on the placement estimates of the Floorplan document, section 5.3.
+With the partitions' current in (signoff-top-4), the worst drop moves from
+the tag ways to the supply pins of ``u_tp2``, which the top's M7 straps
+join to M8 straps of their net only every 10.8 um.
 
 The block's 3% counts from the bump feed points, which the analysis holds at
 the nominal supply. The chip must provide every pad of both grids and hold
@@ -554,8 +565,9 @@ corridor carries the L2 port's wires round it.
 
 ``make handoff`` writes the views of both levels into
 ``build/handoff/LEVEL`` with their checksums. The views there were last
-written from run route-3, and ``make handoff`` has not yet been run on
-budget-4 and route-4. The views are listed below.
+written from run route-3 in the default build folder. CI's ``handoff`` step
+built them from budget-4 and route-4 in a clean clone, and they were not
+kept. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -590,45 +602,42 @@ Each of them keeps the design from sign-off.
    ========================== ================================================================ ===============
    Item                       Figure                                                           Run
    ========================== ================================================================ ===============
-   ``mau:electrical``         the 1,800 TP ports join the partitions' pins with no buffer.     trial-h to
-                              Two rows for the buffers between the die edge and the            route-4a,
-                              partitions made the top's global-route timing about 130 ps       top-checks-3
-                              worse and did not route. Route-3's 8 slew pins on the scan
-                              enable tree (worst 0.345 ns against 0.32 ns at SS) are now in
-                              the ECO's limit repair and not yet judged on route-4.
-   ``mau:ir``                 fed at the bumps, route-3's layout drops 2.53% on VDD at the     ir-4
-                              tag memories of the bank rows, against 8.66% fed at two die
-                              edges, without the partitions' current, which the top's run
-                              counted as 0 W. Not yet judged on route-4 with the partitions
-                              in.
-   ``mau:levels``             the top's whole run on route-4 has not yet been made against     not run
-                              the partition's passing run in the default folder
-   ``floorplan_check``        the top starts at 47.3% utilization at the floorplan against     route-2
-                              the specification's 64%. At 64% the spine's rows overfilled      (floorplan
-                              and the top did not route (Floorplan document, section 2.3).     check)
+   ``mau:electrical``         the 1,800 TP ports join the partitions' pins with no buffer. Two trial-h to
+                              rows for the buffers between the die edge and the partitions     route-4a,
+                              made the top's global-route timing about 130 ps worse and did    signoff-top-4
+                              not route. 23 pins of the scan enable tree miss the slew limit
+                              at SS (worst 0.387 ns against 0.32 ns).
+   ``mau:ir``                 static drop of 3.98% on VDD and 4.62% on VSS against 2.5%, worst signoff-top-4
+                              at u_tp2's supply pins, with the partitions' current in and the
+                              rails fed at the bumps.
+   ``floorplan_check``        the top starts at 47.3% utilization at the floorplan against the route-2
+                              specification's 64%. At 64% the spine's rows overfilled and the  (floorplan
+                              top did not route (Floorplan document, section 2.3).             check)
    ``mau:goals:die_area_um2`` the die is 184,764 um2 against the goal of 170,256 um2. Three    outline-a1 to
                               outlines at the goal overflowed at global route at the west      outline-a3
-                              channel's mouth, and a 3:2 die of that area is too short for
-                              two partitions and the channel.
-   ``mau:slack``              hold misses by 0.9 ps at FF on ``tp3_lkp_valid[1]``, a lookup    signoff-top-4a
-                              input that runs straight into the partition with no top cell
-                              to delay it. The partition keeps 20 ps of hold against a
-                              derived need of 29 ps. Setup is met by 5.6 ps at SS.
-   ``mau:drc``                the deck found 990 M4.S.2 and 64 M4.W.5 markers at the pin       drc-4
-                              edges of the middle and east bank columns' memories, where the   (route-3)
-                              router's pin access ends in short M4 stubs. Not yet run on
-                              route-4.
-   ``flat_timing``            flat timing of the whole die misses setup by 2.3 ps at SS        flat-4
-                              (TNS -4.2 ps) on the L2 output ``l2_req_addr[17]``, whose path
+                              channel's mouth, and a 3:2 die of that area is too short for two
+                              partitions and the channel.
+   ``mau:slack``              hold misses by 0.9 ps at FF on ``tp3_lkp_valid[1]``, a lookup    signoff-top-4
+                              input that runs straight into the partition with no top cell to
+                              delay it. The partition keeps 20 ps of hold against a derived
+                              need of 29 ps. Setup is met by 5.6 ps at SS.
+   ``mau:drc``                the deck finds 1,020 M4.S.2 and 60 M4.W.5 markers at the pin     signoff-top-4
+                              edges of the middle and east bank columns' memories, where the
+                              router's pin access ends in short M4 stubs, on 382 of the die's
+                              1,908 windows.
+   ``flat_timing``            flat timing of the whole die misses setup by 2.3 ps at SS (TNS   flat-4
+                              -4.2 ps) on the L2 output ``l2_req_addr[17]``, whose path
                               carries two hold buffers. Hold is met by 4.1 ps at FF.
-   ``figures``                flat setup -2.3 ps (run flat-4), and one partition memory,       figures-4
+   ``figures``                flat setup -2.3 ps, and one partition memory,                    figures-4
                               ``g_lane[0].u_park.u_buffer.u_regfile``, has 232 of its cells
                               behind it against 158 in front. Port skew across the levels is
                               13.8 to 20.0 ps, within 30 ps.
+   ``channel``                the floorplan's trial route leaves one capacity-0 marker in the  route-4
+                              gcell row that straddles ``u_tp2``'s north edge, 6 nm into the   (floorplan)
+                              west channel. The routed top has no router marker there.
    ========================== ================================================================ ===============
 
-The top's whole sign-off run has not been made on route-4. Run
-signoff-top-4a judged its macros, supply grid and routing, which passed, and
-its slack, which stays open for the hold miss above. Its power, IR drop,
-clocks, electrical limits, crossings, design rules, LVS, gate-level runs and
-equivalence have not been judged by sign-off on this layout.
+The top's whole sign-off run on route-4 (signoff-top-4) passed 23 checks,
+levels, clocks, crossings, lvs, gatesim, equiv, power and mutants among them,
+and is open on the items above. The partition's run on budget-4
+(signoff-tp-4) ended SIGNOFF PASS.

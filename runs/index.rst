@@ -109,6 +109,9 @@ at FF, and the DRC count is the router's.
                                                   to -382.7                          608; 390              routes
    signoff-tp-4            mau_tp   sign-off      +4.6       0            +6.2       n/a        0          budget-4; SIGNOFF PASS, 28
                                                                                                            checks
+   signoff-top-4           mau      sign-off      +5.6       0            -0.9       n/a        1,080      route-4; 23 checks pass, open:
+                                                                                                           ir, drc, slack, electrical,
+                                                                                                           goals
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -143,6 +146,7 @@ and an ideal clock. The records of the runs are listed below.
    trial-h to trial-o,
    route-4a to route-4,
    signoff-tp-4,
+   signoff-top-4,
    signoff-top-4a, flat-4,
    figures-4,
    latency-net-4,

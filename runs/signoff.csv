@@ -2,19 +2,19 @@ name,figure,value
 mau,bench_bank_hit_latency_cycles,6
 mau,bench_bank_requests_per_clock,4
 mau,bench_partition_lookups_per_clock,4
-mau,cell_area_um2,9674.79
+mau,cell_area_um2,10302
 mau,core_area_um2,180992
 mau,die_area_um2,184764
-mau,excepted_endpoints,12
+mau,excepted_endpoints,52
 mau,exceptions,6
-mau,hold_slack_ns,-0.047491
+mau,hold_slack_ns,-0.000915
 mau,max_delays_ns,0.6667
 mau,period_ns,0.6667
-mau,power_mw,198.731
-mau,setup_slack_ns,0.002905
-mau,synth_cells,34164
-mau,timed_endpoints,49356
-mau,wire_length_um,1.22512e+06
+mau,power_mw,579.204
+mau,setup_slack_ns,0.00563
+mau,synth_cells,35613
+mau,timed_endpoints,49446
+mau,wire_length_um,1.23445e+06
 mau_tp,bench_cycles,4371
 mau_tp,bench_lookups_per_clock,4
 mau_tp,bench_miss_lookups_per_clock,4
