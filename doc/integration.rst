@@ -610,7 +610,7 @@ Each of them keeps the design from sign-off.
    ``mau:ir``                 static drop of 3.98% on VDD and 4.62% on VSS against 2.5%, worst signoff-top-4
                               at u_tp2's supply pins, with the partitions' current in and the
                               rails fed at the bumps.
-   ``floorplan_check``        the top starts at 47.3% utilization at the floorplan against the route-2
+   ``floorplan_check``        the top starts at 47.3% utilization at the floorplan against the ci-4   
                               specification's 64%. At 64% the spine's rows overfilled and the  (floorplan
                               top did not route (Floorplan document, section 2.3).             check)
    ``mau:goals:die_area_um2`` the die is 184,764 um2 against the goal of 170,256 um2. Three    outline-a1 to

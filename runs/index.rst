@@ -107,11 +107,18 @@ at FF, and the DRC count is the router's.
    sustained-net-4                                                                                         4.000 and 4.000 per clock
    outline-a1 to a3        mau      placement     GR -69.7   n/a          n/a        7,555;     n/a        dies of 170,2xx um2; none
                                                   to -382.7                          608; 390              routes
+   signoff-tp-4a           mau_tp   sign-off      -2.3       -7.0         met        n/a        n/a        budget-3; slack, electrical;
+                                    (part)                                                                 fch_ready port wire bare
+   signoff-tp-4b           mau_tp   sign-off      +4.6       0            +6.2       n/a        n/a        budget-4; slack, electrical,
+                                    (part)                                                                 clocks, sdc pass
    signoff-tp-4            mau_tp   sign-off      +4.6       0            +6.2       n/a        0          budget-4; SIGNOFF PASS, 28
                                                                                                            checks
    signoff-top-4           mau      sign-off      +5.6       0            -0.9       n/a        1,080      route-4; 23 checks pass, open:
                                                                                                            ir, drc, slack, electrical,
                                                                                                            goals
+   ci-4                    both     CI, clean     +0.36 top  0            -1.98 top  n/a        0          commit 07ecfa1, 47.6 min; same
+                                                                                                           figures as route-4; channel
+                                                                                                           1 marker
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -145,8 +152,10 @@ and an ideal clock. The records of the runs are listed below.
    budget-1 to budget-4,   record)
    trial-h to trial-o,
    route-4a to route-4,
+   signoff-tp-4a,
+   signoff-tp-4b,
    signoff-tp-4,
-   signoff-top-4,
+   signoff-top-4, ci-4,
    signoff-top-4a, flat-4,
    figures-4,
    latency-net-4,
