@@ -81,14 +81,9 @@ Specification or the partition's rules before the RTL was written.
    ==== ====================================================== ============== ===================================================== ===============================================
 
 Every testbench run named in the tables passes on the current RTL, in the
-partition and top benches' signoff runs of the function group. R9 and R10 pass
-the floorplan check. R12 stays open: on the second outline the west channel's
-trial global route at the floorplan leaves two markers of capacity 0 in the
-corridor at the keep-out's west edge, while the routed top (run route-1) has
-no router violation in the channel or its mouth. R11 is open at the top: the
-sign-off IR analysis of the partition's routed layout stayed within its 0.5%
-share (run route-tp-0), and the top's read 8.69% against 2.5% (run
-signoff-top-1).
+partition and top benches' sign-off runs of the function group (runs
+signoff-tp-4 and signoff-top-4). The state of each finding on the current
+layout is given in section 4.
 
 The flush of case S5 adds the ``miss_flush`` port, the DONE response and the
 ring status field to the plan, and is reviewed with the rest of those ports.
@@ -132,3 +127,50 @@ open (the fields of a flush request and its response, when a bank's flush
 record ends, a FLUSH across a core reset, the count of a lookup that hits on
 its repeated tag lookup, the credit of a discarded fill). Each is now stated in
 the Interface Specification.
+
+4 State of the findings
+=======================
+
+The state of every finding on the layouts of runs budget-4 (partition) and
+route-4 (top) is listed below. "Closed" means that the covering test or run
+named passes; "open" names the figure that misses and the row of
+``signoff/pending`` that holds it. The protocol models (``make model``)
+run outside CI and do not read the RTL; the state rests on the bench runs
+and layout runs named.
+
+.. table:: State of the findings
+
+   ============ ======== ========================================================================
+   ID           State    Run and figure
+   ============ ======== ========================================================================
+   R1, R2       closed   partition bench runs ``r1`` and ``merge`` (signoff-tp-4, bench group)
+   R3 to R7     closed   top bench runs ``wait_notify``, ``flood``, ``fill_race``,
+                         ``reset_first_access`` and ``core_reset_l2`` (signoff-top-4, bench
+                         group); four-state runs of both levels (ci-4)
+   R8           closed   4.000 lookups per clock in the partition (signoff-tp-4), 4.000 bank
+                         requests and 4.000 lookups per clock of the lowest partition on the RTL
+                         (signoff-top-4) and on the routed netlists (sustained-net-4)
+   R9           closed   each bank's tag ways stand as a 2 x 2 block in its column (Floorplan
+                         document, section 4.4); the floorplan check's items pass (figures-4)
+   R10          changed  the partitions are 171.720 x 169.560 um and the channels 10.152 um
+                         (Floorplan document, section 2.3); the channel and partition width
+                         items pass (figures-4)
+   R11          open     static drop 3.98% on VDD and 4.62% on VSS at the top against 2.5%
+                         (signoff-top-4), within 0.5% in the partition (signoff-tp-4); rows
+                         ``mau:ir``
+   R12          open     the routed top has no router violation in the west channel (route-4),
+                         but the trial route at the floorplan leaves one marker at ``u_tp2``'s
+                         north edge (ci-4); row ``channel``
+   S1 to S5     closed   partition bench runs ``retry_wait_notify``, ``victim_same_cycle``,
+                         ``ring``, ``park_full`` and ``flush`` (signoff-tp-4); top bench runs
+                         ``ring`` and ``flush`` (signoff-top-4)
+   A1 to A7     closed   the bench runs of the third table (signoff-tp-4 and signoff-top-4)
+   ============ ======== ========================================================================
+
+The floorplan's topology has not changed since these reviews. The three
+outlines tried at the die-area goal (runs outline-a1 to outline-a3) kept
+what stands where, narrowing the west channel, the spine or the margins, and
+none was kept, since each overflowed at global route; so no review of a
+changed plan was held. The port buffers, the partitions' clock balance and
+the bump feed points of the current layout change no unit or interface.
+

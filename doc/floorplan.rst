@@ -324,7 +324,8 @@ their obstructions reach their edges on M1 to M4, and the 4 nm gap of the
 first placement left 64 spacing violations between them (run route-1). All macros
 stand on a 2.16 um pitch in y, so their M4 pins land on tracks.
 
-The bank positions are listed below. Positions are lower-left corners of the
+The bank positions are listed below, as the routed top of run route-4
+places them (read from its DEF). Positions are lower-left corners of the
 line array in um.
 
 .. table:: Bank placement
@@ -332,14 +333,14 @@ line array in um.
    ====== ============ ================= ============== ===================
    Bank   Row          Line array (x, y) Orientation    Tag block
    ====== ============ ================= ============== ===================
-   0      south        189.810, 2.160    MY (east)      above
-   1      south        244.620, 2.160    R0 (west)      above
-   2      south        278.370, 2.160    MY (east)      above
-   3      middle       244.620, 131.760  R0 (west)      below
-   4      middle       278.370, 131.760  MY (east)      below
-   5      north        189.810, 250.560  MY (east)      below
-   6      north        244.620, 250.560  R0 (west)      below
-   7      north        278.370, 250.560  MY (east)      below
+   0      south        190.566, 2.160    MY (east)      above
+   1      south        259.740, 2.160    R0 (west)      above
+   2      south        293.490, 2.160    MY (east)      above
+   3      middle       259.740, 138.240  R0 (west)      below
+   4      middle       293.490, 138.240  MY (east)      below
+   5      north        190.566, 263.520  MY (east)      below
+   6      north        259.740, 263.520  R0 (west)      below
+   7      north        293.490, 263.520  MY (east)      below
    ====== ============ ================= ============== ===================
 
 4.5 Pins
@@ -522,28 +523,32 @@ clock tree is built. Ports are buffered at both levels, but for the TP ports
 of the top (section 4.5). After placement a global route reports the
 congestion.
 
-The placed results are listed below. They come from
-``make THREADS=8 mau_tp-gds mau_tp-views mau-gds`` on the outlines of
-section 2.4 (run route-1 of the runs table). The figures are those of
-``build/LEVEL/place_timing.rpt`` (placement parasitics) and
-``place_timing_routed.rpt`` (parasitics of the global routes), and the
-overflow of the global route.
+The placed results are listed below, from the layouts that the flow of
+commit af3568f builds (partition run budget-4, top run route-4; make
+targets ``mau_tp-gds``, ``mau_tp-views`` and ``mau-gds``). The figures are
+those of ``build/LEVEL/place_timing.rpt`` (placement parasitics) and
+``place_timing_routed.rpt`` (parasitics of the global routes), the last
+overflow of the placement stage's global route, and the utilization that the
+timer reports for the whole core, memories and, at the top, partitions
+included.
 
-.. table:: Placement results
+.. table:: Placement results (budget-4, route-4)
 
-   ========== =================== =================== ========= =========== =====
-   Level      WNS, TNS (ps)       WNS, TNS (ps),      Overflow  Utilization SLVT
-              placed              global routes       (tracks)  placed
-   ========== =================== =================== ========= =========== =====
-   ``mau_tp`` +31.5, 0            +10.3, 0            1         70.2%       20.4%
-   ``mau``    +30.9, 0            +16.5, 0            1         53.7%       16.1%
-   ========== =================== =================== ========= =========== =====
+   ========== =================== =================== ========= ===========
+   Level      WNS, TNS (ps),      WNS, TNS (ps),      Overflow  Core
+              placed              global routes       (tracks)  utilization
+   ========== =================== =================== ========= ===========
+   ``mau_tp`` +16.3, 0            -19.7, -126.3       0         70%
+   ``mau``    +36.5, 0            -17.1, -35.2        0         84%
+   ========== =================== =================== ========= ===========
 
-Both levels meet the period at placement and on the global routes. On the
-first outline the top missed by 382 ps on the global routes, mostly on the
-L2 fill line round the keep-out, and its spine's rows were 89% full. The
-clock tree, routing and their results are described in the record of run
-route-1.
+Both levels meet the period at placement and miss it by under 20 ps on the
+global routes; the tree stage's repair and the ECO stage on the extracted
+layout close it (run record Port budgets, cross-level balance, supply and
+outline, section 8). On the first outline the top missed by 382 ps on the
+global routes, mostly on the L2 fill line round the keep-out, and its
+spine's rows were 89% full. The clock tree, routing and their results are
+described in the run records.
 
 8 Make targets
 ==============
@@ -708,54 +713,60 @@ or clock without a pair fails.
 10.2 Results
 ------------
 
-The floorplan figures of run figures-3, on the layouts of run route-3, are
-listed below.
+The floorplan figures of run figures-4, on the layouts of runs budget-4
+(partition) and route-4 (top), are listed below.
 
-.. table:: Routed floorplan figures (run figures-3)
+.. table:: Routed floorplan figures (run figures-4)
 
    ================================ ============ ================ ================
    Figure                           ``mau_tp``   ``mau``          Limit
    ================================ ============ ================ ================
-   Utilization, routed              72.5%        54.8%            80%
-   SLVT share                       18.6%        16.2%            25%
+   Utilization, routed              72.5%        55.0%            80%
+   SLVT share                       19.6%        15.4%            25%
    Channels, west and east          n/a          10.152 um, plain 12.0 um, plain
-   Keep-out instances, pins, shapes n/a          0, 0, 0          0
-   Keep-out blockages               n/a          hard, M1 to M7   hard, M1 to M7
+   Partition width                  n/a          172.584 um       below 191.557 um
+   Keep-out instances, pins, wires  n/a          0, 0, 0          0
+   Keep-out blockages               n/a          hard, 0 open     hard, 0 open
    Pins off their edge              0            0                0
-   Memories not facing their logic  0 of 8       0 of 40          0
+   Memories not facing their logic  1 of 8       0 of 40          0
    Top signal layer, nets above it  M6, 0        M7, 0            M6 and M7
+   Supply nets above the top layer  0            0                0
    Other items of section 9.1       11 of 11     16 of 16         all pass
+   Flat setup slack at SS           n/a          -2.3 ps          0
+   Flat hold slack at FF            n/a          +4.1 ps          0
    ================================ ============ ================ ================
+
+Two of the 39 figures miss. The partition memory
+``g_lane[0].u_park.u_buffer.u_regfile`` has 232 of its cells behind it and
+158 in front, since the port buffers now stand at the partition's pins
+(run record Port budgets, cross-level balance, supply and outline,
+section 8); the flat setup miss is on the L2 output ``l2_req_addr[17]``,
+whose path carries two hold buffers.
 
 The port skew of the same run is listed below, in ps. "Inside" and
 "outside" are the mean arrivals of the copy's own registers and of those at
 the other end of its paths.
 
-.. table:: Port skew (run figures-3)
+.. table:: Port skew (run figures-4)
 
    ========= ========= ======== ========= ========== ======== ========= ==========
    Copy      Clock     SS       SS        SS worst   FF       FF        FF worst
                        inside   outside   pair       inside   outside   pair
    ========= ========= ======== ========= ========== ======== ========= ==========
-   ``u_tp0`` core_clk  640.0    676.8     50.8       386.7    409.3     36.4
-   ``u_tp1`` core_clk  661.1    683.7     32.4       401.1    416.0     24.4
-   ``u_tp2`` core_clk  664.7    675.1     21.9       407.8    407.7     7.9
-   ``u_tp3`` core_clk  668.4    679.3     25.0       407.0    411.2     17.7
-   ``u_tp0`` ring_clk  348.2    348.1     6.2        213.8    214.0     3.2
-   ``u_tp1`` ring_clk  348.3    348.2     6.4        215.6    213.8     3.2
-   ``u_tp2`` ring_clk  348.0    348.0     6.1        213.6    214.6     3.3
-   ``u_tp3`` ring_clk  347.9    348.1     6.9        215.0    213.3     3.3
+   ``u_tp0`` core_clk  612.8    608.3     19.0       371.9    364.5     15.9
+   ``u_tp1`` core_clk  612.8    609.6     16.8       370.1    366.8     13.8
+   ``u_tp2`` core_clk  616.4    608.7     18.1       374.5    365.3     16.4
+   ``u_tp3`` core_clk  619.8    612.8     20.0       377.6    368.8     19.8
+   ``u_tp0`` ring_clk  411.4    411.5     9.5        252.9    252.8     2.4
+   ``u_tp1`` ring_clk  411.2    411.5     9.5        253.0    252.9     2.6
+   ``u_tp2`` ring_clk  411.1    410.5     9.8        252.6    252.6     2.4
+   ``u_tp3`` ring_clk  409.6    412.5     10.9       252.3    253.0     2.4
    ========= ========= ======== ========= ========== ======== ========= ==========
 
-Every floorplan figure meets its limit. The core clock misses the 30 ps at
-``u_tp0`` at both corners and at ``u_tp1`` at SS, where the partition's
-registers see the clock 23 to 37 ps before the top's registers at the
-other end of their paths; the ring clock pairs meet it. Before the timing
-views were timed on the written parasitics (run figures-2, on route-2),
-every core clock pair missed by 70 to 110 ps (runs/route_2.rst,
-sections 5 and 6). The same sessions give a worst setup slack of -36.8 ps
-at SS, on a TP lookup input into ``u_tp0``, and a worst hold slack of
--12.6 ps at FF.
+Every port pair meets the 30 ps. On route-3 (run figures-3) the core clock
+missed it at ``u_tp0`` (50.8 ps at SS) and ``u_tp1`` (32.4 ps), where the
+tree builder had left ``u_tp0``'s clock pin one buffer level short; the
+balance of section 4.6 brought every copy within 20 ps.
 
 10.3 Fault tests
 ----------------

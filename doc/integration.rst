@@ -276,13 +276,16 @@ clock at 612.8 to 619.8 ps and the ring clock at 409.6 to 411.4 ps at SS
 (run flat-4). The flat timing session measures only SS and FF, so these
 registers have no TT figure.
 
-The sign-off clock check has not been run on route-4 (run signoff-top-4a
-ran the macro, grid, routing and slack checks only), so the top's own tree
-skew and clock pin slew have no figure on this layout. Across the levels,
-the worst register pair at a partition's boundary differs by 16.8 to
-20.0 ps on the core clock and 9.5 to 10.9 ps on the ring clock at SS, and by
-13.8 to 19.8 ps and 2.4 to 2.6 ps at FF, within the 30 ps allowed (run
-figures-4).
+The sign-off clock check on route-4 (run signoff-top-4) passed on all
+9,151 clock pins of the top. Its mean arrival at the top's port registers is
+581.3 ps on the core clock and 401.6 ps on the ring clock at SS, 437.6 and
+303.3 ps at TT, and 354.4 and 244.8 ps at FF; the worst port register lies
+11.7 ps (SS), 13.9 ps (TT) and 14.9 ps (FF) from the core clock's mean,
+against 33.3 ps, and the worst clock pin slew is 58.6 ps at TT against
+60 ps. The check's clock skew figure is 40.1 ps. Across the levels, the
+worst register pair at a partition's boundary differs by 16.8 to 20.0 ps on
+the core clock and 9.5 to 10.9 ps on the ring clock at SS, and by 13.8 to
+19.8 ps and 2.4 to 2.6 ps at FF, within the 30 ps allowed (run figures-4).
 
 4.3 Ring clock and ring
 -----------------------
@@ -621,10 +624,13 @@ Each of them keeps the design from sign-off.
                               input that runs straight into the partition with no top cell to
                               delay it. The partition keeps 20 ps of hold against a derived
                               need of 29 ps. Setup is met by 5.6 ps at SS.
-   ``mau:drc``                the deck finds 1,020 M4.S.2 and 60 M4.W.5 markers at the pin     signoff-top-4
-                              edges of the middle and east bank columns' memories, where the
-                              router's pin access ends in short M4 stubs, on 382 of the die's
-                              1,908 windows.
+   ``mau:drc``                the deck finds 1,020 M4.S.2 markers at the pin edges of all      signoff-top-4
+                              three bank columns' line arrays, where each 24 nm M4 pin of
+                              ``fakeram7_256x256`` stands 24 nm from the M4 shape that the
+                              memory's LEF draws beside it, and 60 M4.W.5 markers at 36 nm
+                              tag way pins and 24 nm register file pins, on 382 of the die's
+                              1,908 windows. The memories have no layout and are drawn from
+                              their LEF.
    ``flat_timing``            flat timing of the whole die misses setup by 2.3 ps at SS (TNS   flat-4
                               -4.2 ps) on the L2 output ``l2_req_addr[17]``, whose path
                               carries two hold buffers. Hold is met by 4.1 ps at FF.
