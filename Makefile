@@ -29,9 +29,14 @@ all: synth
 
 SYNTH_RESETS := core_rst_n ring_rst_n
 
-# The partition is a black box at the top until its layout gives a timing view.
+# The top is synthesized with the partition as a black box that its routed
+# timing view describes, so the partition is laid out first. The view's
+# presence once decided whether it was read: a single make from a clean
+# checkout then synthesized the top without it, and its layout differed from
+# the one that two makes in turn gave.
 BLACKBOX_mau   := mau_tp
-BLOCK_LIBS_mau := $(wildcard $(BUILD)/mau_tp/views/mau_tp_slow.lib)
+BLOCK_LIBS_mau := $(BUILD)/mau_tp/views/mau_tp_slow.lib
+$(BUILD)/mau/synth.hash: $(BLOCK_LIBS_mau)
 
 # The layout's repairs and clock tree also take SLVT flops and clock gates,
 # which synthesis is not offered, so the routed netlist needs their library.
