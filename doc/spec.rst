@@ -195,7 +195,17 @@ the register tree rather than on a separate macro tree. The top's core tree
 feeds the relays, banks, return network and L2 interface, and the four
 partitions' clock pins. The ring clock is a small tree at the top that
 reaches each partition's ring node. The top balances its tree against the
-clock latency of the placed partition's timing view.
+mean clock latency at the routed partition's registers, which the
+partition's timing views give for each corner (Floorplan document,
+section 4.6).
+
+As built (partition run budget-4, top run route-4), the mean clock arrival
+at the top's port registers is 581.3 ps on the core clock and 401.6 ps on
+the ring clock at SS, 437.6 and 303.3 ps at TT, and 354.4 and 244.8 ps at
+FF (run signoff-top-4, clock check). The partition's own mean latency at
+its registers is 266.1 ps (core) and 155.1 ps (ring) at SS. Register pairs
+across a partition's boundary differ by 13.8 to 20.0 ps on the core clock
+and 2.4 to 10.9 ps on the ring clock at SS and FF (run figures-4).
 
 Resets are described in the Interface Specification, section 3. Both are
 synchronized at the top and reach every unit of their domain through equal
@@ -243,7 +253,22 @@ west channel carries only the L2 port. The east channel brings the ring. The
 partition's width must stay below 0.4 W less 19 um (170 um for W = 474 um), so
 that the keep-out stays clear of TP0's and TP2's partitions.
 
-6.3 Layers and power
+6.3 Outline as built
+--------------------
+
+The outline as built is larger than this plan. Synthesis measured 76,433
+cells in the partition and 35,613 in the top at RTL freeze, and at 64% the
+spine's rows overfilled and the top did not route (Floorplan document,
+section 2.3). The partition is 171.720 x 169.560 um (29,117 um2) and starts
+at 64.4% at its floorplan; the die is 526.392 x 351.000 um (184,764 um2),
+with channels of 10.152 um and partitions 172.584 um wide, and the top
+starts at 47.3% (runs release-1 and ci-4, floorplan check). Three outlines
+at the die-area goal of 170,256 um2 overflowed at global route (runs
+outline-a1 to outline-a3). The partitions stand in the corners as planned,
+and the banks' rows and columns are those of section 6.2 at the positions
+that the Floorplan document, section 4.4, lists.
+
+6.4 Layers and power
 --------------------
 
 Partitions route signals on M1 to M6, with M1 and M2 rails and M5 and M6
