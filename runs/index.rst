@@ -119,6 +119,21 @@ at FF, and the DRC count is the router's.
    ci-4                    both     CI, clean     +0.36 top  0            -1.98 top  n/a        0          commit 07ecfa1, 47.6 min; same
                                                                                                            figures as route-4; channel
                                                                                                            1 marker
+   release-1               both     make signoff, +0.8 top   0            -0.7 top   n/a        1,044      commit 3edcb50, 117.6 min;
+                                    clean clone                                                            partition PASS as
+                                                                                                           signoff-tp-4; top FAIL
+                                                                                                           (clocks), synthesized
+                                                                                                           without the partition view
+   release-tp-1            mau_tp   sign-off,     +4.6       0            +6.2       n/a        0          budget-4; SIGNOFF PASS, 29
+                                    release bars                                                           checks
+   release-top-1           mau      sign-off,     +5.6       0            -0.9       n/a        1,080      route-4; SIGNOFF FAIL, 25
+                                    release bars                                                           pass; ir, drc, slack,
+                                                                                                           electrical, goals fail
+   drc-5                   mau      reading       n/a        n/a          n/a        n/a        1,080      signoff-top-4's markers at
+                                                                                                           the memories' LEF shapes
+   ci-5                    both     CI, clean     +0.36 top  0            -1.98 top  n/a        0          commit 2fea31b, 50.1 min; top
+                                    clone                                                                  DEF as route-4's; channel
+                                                                                                           1 marker; CI PASS
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -161,6 +176,10 @@ and an ideal clock. The records of the runs are listed below.
    latency-net-4,
    sustained-net-4,
    outline-a1 to a3
+   release-1,              Release 1.0 (its own record)
+   release-tp-1,
+   release-top-1, drc-5,
+   ci-5
    ======================= ================================================================
 
 2 Partition first pass
