@@ -134,6 +134,14 @@ at FF, and the DRC count is the router's.
    ci-5                    both     CI, clean     +0.36 top  0            -1.98 top  n/a        0          commit 2fea31b, 50.1 min; top
                                     clone                                                                  DEF as route-4's; channel
                                                                                                            1 marker; CI PASS
+   slew-a                  mau      ECO           +6.04      0            -2.37      n/a        0          route-4 with 20 % slew margin;
+                                                                                                           28 pins past the slew limit
+   slew-b                  mau      ECO           +1.22      0            -1.98      n/a        0          route-4 with 10 ECO rounds;
+                                                                                                           25 pins past the slew limit
+   hold-a                  both     ECO           -4.45 tp,  -16.0 tp     +6.76 tp,  n/a        0 top      partition hold budget -25 on
+                                                  +0.92 top               +10.04 top                       lkp_* and fch_ready
+   hold-b                  both     ECO           -2.83 tp,  -3.6 tp,     +7.01 tp,  n/a        0, 0       -25 on lkp_* only; partition
+                                                  -34.72 top -2,171 top   -12.41 top                       tree 35 ps longer
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -176,6 +184,8 @@ and an ideal clock. The records of the runs are listed below.
    latency-net-4,
    sustained-net-4,
    outline-a1 to a3
+   slew-a, slew-b,         Trials on the top's hold miss and scan enable slew (its own
+   hold-a, hold-b          record)
    release-1,              Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
