@@ -23,8 +23,11 @@ ebccb0d (release-2) builds route-4's layout again.
    ========== =========================================== ============== ============== ===============
    route-4    none (the committed flow)                   +1.4 / +6.9    +0.36 / -1.98  27
    slew-a     top limit repair keeps 20 % of the slew     as route-4     +6.04 / -2.37  28
-              limit in hand (``-slew_margin 20``)
+              limit in hand
    slew-b     top ECO rounds 6 to 10                      as route-4     +1.22 / -1.98  25
+   slew-c     top placement's limit repair with a longest as route-4     not timed      not read
+              wire of 100 um                                             (did not
+                                                                         route)
    hold-a     partition hold budget -25 ps on             -4.45 / +6.76  +0.92 / +10.04 19
               ``lkp_valid``, ``lkp_data``, ``fch_ready``
    hold-b     partition hold budget -25 ps on             -2.83 / +7.01  -34.72 /       63
@@ -62,9 +65,9 @@ One buffer drives 19 scan enable pins and the next buffer of the tree, from
 x 244 to 330 um and y 157 to 227 um. The loads stand on both sides of the
 line memories of banks 3 and 4, which fill x 259.740 to 326.740 um and
 y 138.240 to 222.240 um side by side, so the wire runs round or over them
-where no buffer can stand. The ECO's limit repair names
-the pin among those it leaves (``RCX-0952``: 27 pins past their limit, 28
-when the repair began, the worst by 17 %).
+where no buffer can stand. The ECO's log names the pin as the worst of
+those that its limit repair leaves: 27 pins past their limit, 28 when the
+repair began, the worst by 17 %.
 
 - slew-a asked the limit repair for 20 % of each slew limit in hand. It
   changed nothing at the cause: 28 pins stayed past their limit, and the
@@ -75,9 +78,19 @@ when the repair began, the worst by 17 %).
   pins at or over a limit from 1,977 to 1,015, but 25 pins stayed past it
   and the worst pin still reads 355.8 ps.
 
-Neither repair splits a branch whose loads lie on both sides of a pair of
-memories. The fix at the cause is a scan enable tree whose branches stop at
-the memories' edges, one branch for each side; it has not been tried.
+- slew-c went to the placement, where the scan enable tree is built: the
+  limit repair that gives the case-analysis ports their trees was given a
+  longest wire of 100 um. It found 7,826 long wires at the top, not the
+  37 of route-4, and put 10,545 buffers in 6,895 nets (60 in 22 in
+  route-4). The route stage's global route then left an overflow of 6,269
+  against 197, detailed routing stopped at 10,504 violations after three
+  calls, and the ECO stage's extraction refused the layout (2,388 faults).
+  A limit on wire length for every net is too broad a cure.
+
+None of the three splits a branch whose loads lie on both sides of a pair
+of memories. The fix at the cause is a scan enable tree whose branches stop
+at the memories' edges, one branch for each side, built for the scan enable
+nets alone; it has not been tried.
 
 2 Hold at the TP lookup inputs (hold-a, hold-b)
 ===============================================
@@ -106,5 +119,6 @@ attempts on this item. The miss stays open at 0.9 ps.
 3 Not run
 =========
 
-Sign-off runs on any of these trials, and detailed reading of hold-b's
-clock tree.
+Sign-off runs on any of these trials, detailed reading of hold-b's clock
+tree, and slew-c's ECO stage, which stopped at the extraction. Slew-c ran
+on three cores with the pinned thread counts.

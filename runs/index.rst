@@ -138,6 +138,8 @@ at FF, and the DRC count is the router's.
                                                                                                            28 pins past the slew limit
    slew-b                  mau      ECO           +1.22      0            -1.98      n/a        0          route-4 with 10 ECO rounds;
                                                                                                            25 pins past the slew limit
+   slew-c                  mau      route,        +6.69      0            n/a        6,269      10,504     route-4 with a 100 um longest
+                                    stopped       (route)                                                  wire at placement; ECO refused
    hold-a                  both     ECO           -4.45 tp,  -16.0 tp     +6.76 tp,  n/a        0 top      partition hold budget -25 on
                                                   +0.92 top               +10.04 top                       lkp_* and fch_ready
    hold-b                  both     ECO           -2.83 tp,  -3.6 tp,     +7.01 tp,  n/a        0, 0       -25 on lkp_* only; partition
@@ -184,7 +186,7 @@ and an ideal clock. The records of the runs are listed below.
    latency-net-4,
    sustained-net-4,
    outline-a1 to a3
-   slew-a, slew-b,         Trials on the top's hold miss and scan enable slew (its own
+   slew-a to slew-c,       Trials on the top's hold miss and scan enable slew (its own
    hold-a, hold-b          record)
    release-1,              Release 1.0 (its own record)
    release-tp-1,
