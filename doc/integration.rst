@@ -643,7 +643,8 @@ Each of them keeps the design from sign-off.
                               west channel. The routed top has no router marker there.
    ========================== ================================================================ ===============
 
-The top's whole sign-off run on route-4 (signoff-top-4) passed 23 checks,
-levels, clocks, crossings, lvs, gatesim, equiv, power and mutants among them,
-and is open on the items above. The partition's run on budget-4
-(signoff-tp-4) ended SIGNOFF PASS.
+The top's whole sign-off run on route-4 in ``make signoff`` from a clean
+clone of the release commit (release-2) passed 24 checks, levels, clocks,
+crossings, lvs, gatesim, equiv, power and mutants among them, and is open on
+the items above. The partition's run on budget-4 in the same make ended
+SIGNOFF PASS, as signoff-tp-4 did.

@@ -28,6 +28,8 @@ ebccb0d (release-2) builds route-4's layout again.
    slew-c     top placement's limit repair with a longest as route-4     not timed      not read
               wire of 100 um                                             (did not
                                                                          route)
+   slew-d     the scan enable tree's branches split at    as route-4     -1.86 / +8.85  35
+              the blocks' edges after placement
    hold-a     partition hold budget -25 ps on             -4.45 / +6.76  +0.92 / +10.04 19
               ``lkp_valid``, ``lkp_data``, ``fch_ready``
    hold-b     partition hold budget -25 ps on             -2.83 / +7.01  -34.72 /       63
@@ -87,10 +89,24 @@ repair began, the worst by 17 %.
   calls, and the ECO stage's extraction refused the layout (2,388 faults).
   A limit on wire length for every net is too broad a cure.
 
-None of the three splits a branch whose loads lie on both sides of a pair
-of memories. The fix at the cause is a scan enable tree whose branches stop
-at the memories' edges, one branch for each side, built for the scan enable
-nets alone; it has not been tried.
+- slew-d made that fix for the scan enable nets alone. After the
+  placement's limit repair, a script walked the scan enable tree from its
+  port, and where a branch had loads on both sides of a memory or a
+  partition, the loads beyond the block's middle, seen from the branch's
+  driver, got a buffer of their own at the far load nearest their centre.
+  It split 23 branches, ``net1139`` among them (6 of its 20 loads). The
+  top routed with no marker in the first call, the branch at bank 4 met
+  its limit, and the ECO ended at setup -1.86 ps and hold +8.85 ps. But
+  35 pins stayed past their limit (34 when the ECO's repair began): the
+  router's timer on its final SPEF reads 424.6 ps at ``rebuffer7248/A``, a
+  two-pin net of a buffer chain that reads 341 ps in route-4, and 342 ps at
+  the scan enable pins of the L2 port's registers in their fence at the die
+  edge, which met the limit in route-4.
+
+The split cured the branch it was made for and moved the misses to the
+L2 port's fence, whose scan enable branch it did not split (no block lies
+between those loads). The flow keeps route-4's tree; the script is not
+committed.
 
 2 Hold at the TP lookup inputs (hold-a, hold-b)
 ===============================================
@@ -120,5 +136,5 @@ attempts on this item. The miss stays open at 0.9 ps.
 =========
 
 Sign-off runs on any of these trials, detailed reading of hold-b's clock
-tree, and slew-c's ECO stage, which stopped at the extraction. Slew-c ran
-on three cores with the pinned thread counts.
+tree, and slew-c's ECO stage, which stopped at the extraction. Slew-c and
+slew-d ran on three cores with the pinned thread counts.

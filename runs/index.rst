@@ -134,12 +134,19 @@ at FF, and the DRC count is the router's.
    ci-5                    both     CI, clean     +0.36 top  0            -1.98 top  n/a        0          commit 2fea31b, 50.1 min; top
                                     clone                                                                  DEF as route-4's; channel
                                                                                                            1 marker; CI PASS
+   release-2               both     make signoff, +5.6 top   0            -0.9 top   n/a        1,080      commit ebccb0d, 104.6 min;
+                                    clean clone                                                            partition PASS, top OPEN (24
+                                                                                                           pass; ir, drc, slack,
+                                                                                                           electrical, goals); DEFs as
+                                                                                                           budget-4 and route-4
    slew-a                  mau      ECO           +6.04      0            -2.37      n/a        0          route-4 with 20 % slew margin;
                                                                                                            28 pins past the slew limit
    slew-b                  mau      ECO           +1.22      0            -1.98      n/a        0          route-4 with 10 ECO rounds;
                                                                                                            25 pins past the slew limit
    slew-c                  mau      route,        +6.69      0            n/a        6,269      10,504     route-4 with a 100 um longest
                                     stopped       (route)                                                  wire at placement; ECO refused
+   slew-d                  mau      ECO           -1.86      -3.2         +8.85      n/a        0          scan enable branches split at
+                                                                                                           blocks; 35 pins past the limit
    hold-a                  both     ECO           -4.45 tp,  -16.0 tp     +6.76 tp,  n/a        0 top      partition hold budget -25 on
                                                   +0.92 top               +10.04 top                       lkp_* and fch_ready
    hold-b                  both     ECO           -2.83 tp,  -3.6 tp,     +7.01 tp,  n/a        0, 0       -25 on lkp_* only; partition
@@ -186,9 +193,9 @@ and an ideal clock. The records of the runs are listed below.
    latency-net-4,
    sustained-net-4,
    outline-a1 to a3
-   slew-a to slew-c,       Trials on the top's hold miss and scan enable slew (its own
+   slew-a to slew-d,       Trials on the top's hold miss and scan enable slew (its own
    hold-a, hold-b          record)
-   release-1,              Release 1.0 (its own record)
+   release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
    ci-5

@@ -8,7 +8,8 @@ Release 1.0
 #############
 
 The runs below are the release runs of the layouts of budget-4 (partition)
-and route-4 (top). Run release-1 is ``make signoff`` from a clean clone;
+and route-4 (top). Runs release-1 and release-2 are ``make signoff`` from a
+clean clone, release-2 on the release commit ebccb0d;
 runs release-tp-1 and release-top-1 are ``signoff run --release`` of each
 level on the layouts that the README quotes; run drc-5 is a reading of the
 top's design rule markers.
@@ -57,9 +58,8 @@ the partition and synthesized the top to the same netlist as route-4's
 then built the top's routed DEF to the same checksum as route-4's, with the
 same ECO figures (+0.36 ps setup, -1.98 ps hold) and flat timing (-2.30 ps,
 +4.10 ps), and ended CI PASS in 50.1 minutes, with the channel check open
-as listed. The whole ``make signoff`` has not been repeated on that commit,
-so the release's top verdict on the flow as committed rests on
-signoff-top-4 and release-top-1, which judge route-4's layout.
+as listed. Run release-2 (section 5) repeats the whole ``make signoff`` on
+commit ebccb0d, whose flow is that of 2fea31b.
 
 The figures of release-1's top were not written to ``runs/signoff.csv``,
 which keeps signoff-top-4's, since its top is not the layout that the flow
@@ -151,9 +151,78 @@ markers, 46 lie at the tag ways' 36 nm pins (against 44 nm) and 14 at the
 a share of the windows in both runs. No fix was tried: the shapes are the
 memories' abstract as drawn, and no memory layout is in the kit.
 
-5 Not run
+5 make signoff on the release commit (release-2)
+================================================
+
+A clean clone of commit ebccb0d, with an empty ``build/``, ran
+``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` in 104.6 minutes
+(wall clock). Commit ebccb0d differs from 2fea31b in documents only. The
+make synthesized the partition, laid it out, synthesized the top against
+the partition's routed slow view and laid it out, at the pinned thread
+counts, wrote the hand-off views of both levels (``handoff: mau_tp, 9
+views``; ``handoff: mau, 9 views``), ran both whole sign-off runs and then
+the project's checks. Its verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS mau_tp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mau (not signed off): 24 passed; open: ir, drc, slack, electrical, goals;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels came out as the records: the routed DEFs are those of budget-4
+(checksum c5600eb4ff8b) and route-4 (825e63078c30), and the top's netlist
+from synthesis is route-4's (9b21ae17ea76, 35,613 cells). The top's run
+passed the clocks and levels checks and failed only on the items that
+``signoff/pending`` lists, each with the figures of signoff-top-4:
+
+.. code-block:: text
+
+   fail slew/func/SS: 23 pins over; worst gen_bank[4].u_bank.s3_hit_way[0]$_DFF_P_/SE 0.3874 ns (at most 0.32)
+   fail port_buffers: 1800 ports meet logic with no buffer or pad between
+   fail hold/func/FF: -0.000915 ns (at least 0), tp3_lkp_valid[1] to u_tp3/lkp_valid[1]
+   fail drop/VDD: 3.981 % (at most 2.5), 27.9 mV at u_tp2 (86.724, 86.367)
+   fail drop/VSS: 4.6213 % (at most 2.5), 32.3 mV at u_tp2 (86.724, 86.751)
+   fail rule/M4.S.2: 1020 of 'Min. horizontal spacing between M4 : 40nm'
+   fail rule/M4.W.5: 60 of 'Min. horizontal width of M4 : 44nm'
+   fail die_area_um2: 1.8476e+05 (at most 1.7026e+05)
+
+The ``--record`` option wrote the same figures to ``runs/signoff.csv`` as
+the committed file holds (no line changed): 95.0 mW for the partition,
+579.2 mW for the whole die, 76,433 and 35,613 cells. Mutants: 28 of 30 and
+20 of 20 (partition), 27 of 30 and 19 of 20 (top).
+
+The project's checks, in one ``make -k`` after the two runs:
+
+.. table:: Project checks of release-2
+
+   ===================== ======== ====================================================
+   Check                 Result   Figure
+   ===================== ======== ====================================================
+   ``mau-channel``       fail     1 marker in the west channel (393 on the die)
+   ``four-state-mau_tp`` pass     outputs known for 400 core cycles after reset
+   ``four-state-mau``    pass     outputs known for 400 core cycles after reset
+   ``scan-shift-mau_tp`` pass     8 chains of 211 to 1,891 flops
+   ``scan-shift-mau``    pass     40 chains of 14 to 1,891 flops
+   ``flat-timing``       fail     setup -2.30 ps at SS, hold +4.10 ps at FF; port
+                                  pairs 13.8 to 20.0 ps (core) and 2.4 to 10.9 ps
+                                  (ring), within 30
+   ``latency-netlist``   pass     6 cycles at most, 32 of 32 pairs
+   ``sustained-netlist`` pass     4.000 bank requests and 4.000 lookups of the lowest
+                                  partition per clock, netlist and RTL
+   ``floorplan-check``   fail     top 47.3% at the floorplan against 64% (53.8%
+                                  placed); every other item passes
+   ``figures``           fail     37 of 39: partition memory orientation (1 of 8) and
+                                  flat setup
+   ``bumps-check``       pass     the committed feed points match the floorplan's
+   ``equiv``             pass     RTL to routed netlist at both levels
+   ===================== ======== ====================================================
+
+Each failing check has its row in ``signoff/pending``. The release bars of
+runs release-tp-1 and release-top-1 judged the same two layouts.
+
+6 Not run
 =========
 
-``make signoff`` from a clean clone of commit 2fea31b or later. The
-closure items of the top that stay open (``signoff/pending``) were not
-worked on in these runs.
+``signoff run --release`` on release-2's own build folder; release-tp-1
+and release-top-1 judged the same layouts (same DEF checksums). The
+closure trials of the same day are in their own record.
