@@ -139,6 +139,8 @@ at FF, and the DRC count is the router's.
                                                                                                            pass; ir, drc, slack,
                                                                                                            electrical, goals); DEFs as
                                                                                                            budget-4 and route-4
+   ci-6                    both     CI, clean     +0.36 top  0            -1.98 top  n/a        0          commit 59cf65f, 52.9 min; top
+                                    clone                                                                  DEF as route-4's; CI PASS
    slew-a                  mau      ECO           +6.04      0            -2.37      n/a        0          route-4 with 20 % slew margin;
                                                                                                            28 pins past the slew limit
    slew-b                  mau      ECO           +1.22      0            -1.98      n/a        0          route-4 with 10 ECO rounds;
@@ -198,7 +200,7 @@ and an ideal clock. The records of the runs are listed below.
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
-   ci-5
+   ci-5, ci-6
    ======================= ================================================================
 
 2 Partition first pass
