@@ -11,6 +11,16 @@ read_verilog $::env(PARTITION_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design -hier mau
 
+# The parasitics come first: the port budgets count from the register whose
+# clock arrives nearest the mean, which the constraints pick from the timing
+# at hand as they are read. Read before the parasitics, they picked it from
+# wires with no load: on route-4, a register whose clock arrives 2.7 ps
+# ahead at SS of the one that the extracted wires give.
+read_spef $::env(TOP_SPEF)
+foreach partition {u_tp0 u_tp1 u_tp2 u_tp3} {
+  read_spef -path $partition $::env(PARTITION_SPEF)
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -24,11 +34,6 @@ foreach line [split [read $constraints] \n] {
   }
 }
 close $constraints
-
-read_spef $::env(TOP_SPEF)
-foreach partition {u_tp0 u_tp1 u_tp2 u_tp3} {
-  read_spef -path $partition $::env(PARTITION_SPEF)
-}
 
 # ----------------------------------------------------------------------------
 # Reports
