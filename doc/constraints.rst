@@ -118,13 +118,11 @@ tree with a top register that launches or captures at a die pin. On the path
 from ``gen_bank[6].u_bank.rsp_data[58]`` to ``scan_out[36]`` the first gave
 35.2 ps of reconvergence credit and 8.9 ps of slack, the second 18.5 ps of
 credit and a miss of 16.5 ps (run park-b). The top's ECO therefore repairs
-its paths to the L2 outputs and the core scan outputs to budgets 25 ps
+its own paths at the L2 pins and the core scan outputs to budgets 25 ps
 tighter than those of the table, from a file that the flow alone reads
 (``flow/constraints/mau_func_margin.sdc``); its reports and the sign-off
-read the table's budgets. The same margin on the L2 inputs made the repair
-delay the clocks of their registers, and hold at FF then failed there (run
-park-c), so the inputs keep the table's budgets in the repair, as do the
-lookup and fetch ports, which have no top cell on them.
+read the table's budgets. The lookup and fetch ports have no top cell on
+them and keep the table's budgets in the repair too.
 
 4 Partition port budgets
 ========================

@@ -12,12 +12,10 @@
 # 35.2 ps of reconvergence credit, 8.9 ps of slack in all. Timed across
 # both levels, the register nearest the mean is one of a partition's, at
 # 534.8 ps with 18.5 ps of credit, and the path missed by 16.5 ps (run
-# park-b). The paths that end at the top's L2 and core scan outputs are
-# therefore repaired to this margin. The same margin on the L2 inputs made
-# the repair delay the clocks of the input registers, and 44 more of them
-# then missed hold at FF in the sign-off (run park-c). The lookup and fetch
-# ports join the partitions' pins with no top cell, and keep the budgets of
-# the constraints.
+# park-b). The paths that start or end in the top's own logic at the L2
+# and scan pins are therefore repaired to this margin; the lookup and fetch
+# ports join the partitions' pins with no top cell, and keep the budgets
+# of the constraints.
 set port_margin 25
 
 set core_side [at_mean_arrival core_clk]
@@ -28,6 +26,8 @@ for {set chain 0} {$chain < 40} {incr chain} {
     lappend core_scan_out "scan_out\[$chain\]"
   }
 }
+set_input_delay {*}$core_side -max [expr {366.7 + $port_margin}] \
+  [get_ports {l2_req_credit l2_fill_valid l2_fill_tag* l2_fill_data*}]
 set_output_delay {*}$core_side -max [expr {366.7 + $port_margin}] \
   [get_ports {l2_req_valid l2_req_addr* l2_req_tag* l2_fill_credit}]
 set_output_delay {*}$core_side -max [expr {267 + $port_margin}] [get_ports $core_scan_out]
