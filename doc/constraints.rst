@@ -111,19 +111,6 @@ The L2 budget is 55% of the core period. Scan ports 7, 15, 23, 31 and 39
 belong to ring-domain chains and are timed on ``ring_clk``. Every input is
 driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 
-The register nearest the mean arrival, from which the budgets count, is one
-of the top's when the top is timed alone and one of a partition's when the
-whole die is timed flat, and the two share different lengths of the clock
-tree with a top register that launches or captures at a die pin. On the path
-from ``gen_bank[6].u_bank.rsp_data[58]`` to ``scan_out[36]`` the first gave
-35.2 ps of reconvergence credit and 8.9 ps of slack, the second 18.5 ps of
-credit and a miss of 16.5 ps (run park-b). The top's ECO therefore repairs
-its own paths at the L2 pins and the core scan outputs to budgets 25 ps
-tighter than those of the table, from a file that the flow alone reads
-(``flow/constraints/mau_func_margin.sdc``); its reports and the sign-off
-read the table's budgets. The lookup and fetch ports have no top cell on
-them and keep the table's budgets in the repair too.
-
 4 Partition port budgets
 ========================
 

@@ -38,17 +38,7 @@ timing_report $results/route_timing.rpt
 # Estimates at global route set the clock's arrivals apart from what the
 # routed tree gives, so the last setup and hold misses are mended here on
 # the extracted layout, and only the nets that change are routed again.
-# A level may give the repair tighter budgets on some ports (its
-# repair_margin_sdc, read over its constraints); the reports after it read
-# the constraints alone again.
-if {[info exists repair_margin_sdc]} {
-  read_sdc $repair_margin_sdc
-}
 hook eco_repair
-if {[info exists repair_margin_sdc]} {
-  read_sdc $::env(SDC)
-  set_propagated_clock [all_clocks]
-}
 
 # ----------------------------------------------------------------------------
 # Fill and results

@@ -95,16 +95,7 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_max_skew     20
 set hold_margin        10
-
-# The ECO's rounds are bounded. With 6, the top built on the partition whose
-# lane 0 park buffer faces west ended short of its target at -3.03 ps of
-# setup, and with 10 at +0.95 ps (runs park-a, park-b).
-set eco_rounds         10
-
-# The ECO repairs the top's own die-port paths to the margin of this file
-# (Constraints document, section 3), which the flat timing of the whole
-# die takes from them.
-set repair_margin_sdc  $::env(FLOW_DIR)/constraints/mau_func_margin.sdc
+set eco_rounds         6
 
 # The partitions' clock pins are delayed until the mean arrival at their
 # registers lies within the tolerance (ps) of the top's, the budget's share
