@@ -46,17 +46,15 @@ foreach inst $l0_copies place $l0_places {
   place_macro -macro_name $inst -location [list $x $row_y] -orientation $orient
 }
 
-# Each park buffer stands on its lane's L0 copy at the pair's channel. That
-# of lane 3 faces the channel. Those of lanes 1 and 2 turn their backs to it
-# and face the open middle between the pairs, and that of lane 0 the open
-# strip at the west edge, which would else hold their logic behind them:
-# facing the channel, lane 0's had 232 cells of its nets behind it and 158
-# in front (run figures-4).
+# Each park buffer stands on its lane's L0 copy at the pair's channel. Those
+# of lanes 0 and 3 face the channel, and those of lanes 1 and 2 turn their
+# backs to it and face the open middle between the pairs, which would else
+# hold their logic behind them.
 set park_buffers [instances_of fakeregfile_64x64]
 set park_y [snap [expr {$row_y + $l0_height + 2 * $macro_halo}] 2.16]
 set flush_east [expr {$l0_width - $park_width}]
 set park_places [list \
-  [list [snap [expr {$x0 + $flush_east}] 0.054] R0] [list $x1 MY] \
+  [list [snap [expr {$x0 + $flush_east}] 0.054] MY] [list $x1 MY] \
   [list [snap [expr {$x2 + $flush_east}] 0.054] R0] [list $x3 R0]]
 foreach inst $park_buffers place $park_places {
   lassign $place x orient
