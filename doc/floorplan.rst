@@ -733,15 +733,26 @@ The floorplan figures of run figures-4, on the layouts of runs budget-4
    Supply nets above the top layer  0            0                0
    Other items of section 9.1       11 of 11     16 of 16         all pass
    Flat setup slack at SS           n/a          -2.3 ps          0
+                                                 (+0.36 ps,
+                                                 flat-4b)
    Flat hold slack at FF            n/a          +4.1 ps          0
+                                                 (+2.43 ps,
+                                                 flat-4b)
    ================================ ============ ================ ================
 
-Two of the 39 figures miss. The partition memory
+Two of the 39 figures missed in figures-4. The partition memory
 ``g_lane[0].u_park.u_buffer.u_regfile`` has 232 of its cells behind it and
 158 in front, since the port buffers now stand at the partition's pins
 (run record Port budgets, cross-level balance, supply and outline,
-section 8); the flat setup miss is on the L2 output ``l2_req_addr[17]``,
-whose path carries two hold buffers.
+section 8). The flat setup miss was on the L2 output ``l2_req_addr[17]``;
+the flat timing script then read the constraints before the parasitics, so
+the register from which the port budgets count was picked from wires with no
+load. Read in the right order on the same layout (run flat-4b), flat timing
+passes at +0.36 ps setup and +2.43 ps hold (run record Flat timing's
+reference, lane 0's park buffer and the top ECO, section 1). Turning the
+park buffer to face its logic cured the orientation figure, but the top
+built on that partition failed the sign-off's clock slew check (same
+record, section 6), and the flow keeps the orientation of figures-4.
 
 The port skew of the same run is listed below, in ps. "Inside" and
 "outside" are the mean arrivals of the copy's own registers and of those at

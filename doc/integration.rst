@@ -620,24 +620,23 @@ Each of them keeps the design from sign-off.
                               outlines at the goal overflowed at global route at the west      outline-a3
                               channel's mouth, and a 3:2 die of that area is too short for two
                               partitions and the channel.
-   ``mau:slack``              hold misses by 0.9 ps at FF on ``tp3_lkp_valid[1]``, a lookup    signoff-top-4
-                              input that runs straight into the partition with no top cell to
-                              delay it. The partition keeps 20 ps of hold against a derived
-                              need of 29 ps. Setup is met by 5.6 ps at SS.
-   ``mau:drc``                the deck finds 1,020 M4.S.2 markers at the pin edges of all      signoff-top-4
-                              three bank columns' line arrays, where each 24 nm M4 pin of
-                              ``fakeram7_256x256`` stands 24 nm from the M4 shape that the
-                              memory's LEF draws beside it, and 60 M4.W.5 markers at 36 nm
-                              tag way pins and 24 nm register file pins, on 382 of the die's
-                              1,908 windows. The memories have no layout and are drawn from
-                              their LEF.
-   ``flat_timing``            flat timing of the whole die misses setup by 2.3 ps at SS (TNS   flat-4
-                              -4.2 ps) on the L2 output ``l2_req_addr[17]``, whose path
-                              carries two hold buffers. Hold is met by 4.1 ps at FF.
-   ``figures``                flat setup -2.3 ps, and one partition memory,                    figures-4
-                              ``g_lane[0].u_park.u_buffer.u_regfile``, has 232 of its cells
-                              behind it against 158 in front. Port skew across the levels is
-                              13.8 to 20.0 ps, within 30 ps.
+   ``mau:slack``              hold misses by 0.9 ps at FF on ``tp3_lkp_valid[1]``, a lookup    signoff-top-4,
+                              input that runs straight into the partition with no top cell to  hold-a to
+                              delay it. The partition keeps 20 ps of hold against a derived    hold-d
+                              need of 29 ps. Setup is met by 5.6 ps at SS. Wider partition
+                              hold budgets missed the partition's own setup, and partitions
+                              balanced 5 ps ahead of the top did not route.
+   ``mau:drc``                the deck finds 1,020 M4.S.2 markers, each between a 24 nm signal signoff-top-4,
+                              pin of ``fakeram7_256x256`` and that memory's own M4 supply pin  drc-6
+                              24 nm beyond it, both drawn from the kit's abstract since the
+                              memory has no layout, and 60 M4.W.5 markers, of whose edges 66
+                              lie on M4 narrower than 44 nm in the layout's GDS (mostly memory
+                              pins 36 nm wide with no wire) and 418 where the GDS joins a via
+                              pad to a wire that the deck's window does not hold.
+   ``figures``                one partition memory, ``g_lane[0].u_park.u_buffer.u_regfile``,  figures-4,
+                              has 232 of its cells behind it against 158 in front. Turned to   release-3
+                              face them, it built a top that failed the clock slew check.
+                              Flat timing and port skew, its other rows, pass (flat-4b).
    ``channel``                the floorplan's trial route leaves one capacity-0 marker in the  route-4
                               gcell row that straddles ``u_tp2``'s north edge, 6 nm into the   (floorplan)
                               west channel. The routed top has no router marker there.

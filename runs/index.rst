@@ -153,6 +153,28 @@ at FF, and the DRC count is the router's.
                                                   +0.92 top               +10.04 top                       lkp_* and fch_ready
    hold-b                  both     ECO           -2.83 tp,  -3.6 tp,     +7.01 tp,  n/a        0, 0       -25 on lkp_* only; partition
                                                   -34.72 top -2,171 top   -12.41 top                       tree 35 ps longer
+   flat-4b                 both     flat timing   +0.36      0            +2.43      n/a        n/a        route-4; the SPEF read before
+                                                                                                           the SDC
+   hold-c                  mau      route,        n/a        n/a          n/a        7,557      48,069     partitions balanced 5 ps ahead;
+                                    stopped                                                                did not route
+   park-a                  both     ECO           +5.82 tp,  0 tp,        +6.46 tp,  n/a        0, 0       lane 0's park buffer faces west;
+                                                  -3.03 top  -9.7 top     +3.01 top                        top ECO 6 rounds
+   park-b                  mau      ECO           +0.95      0            +3.00      n/a        0          10 ECO rounds; sign-off +3.7,
+                                                                                                           -5.0; flat -16.5, +1.52
+   park-c                  mau      ECO           +2.96      0            -3.51      n/a        0          L2 pins and scan outputs 25 ps
+                                                                                                           tighter; sign-off hold misses
+                                                                                                           at 54 ends; flat +2.96, +1.55
+   park-d                  mau      ECO           +0.40      0            -3.53      n/a        0          margin on the outputs only;
+                                                                                                           sign-off +0.27, -5.2; flat
+                                                                                                           +0.39, +1.50; commit 618c74c
+   hold-d                  mau_tp   ECO           -18.75     -455.9       +6.36      n/a        not read   park-c with a partition hold
+                                                                                                           budget of -29 on lkp_*
+   drc-6                   mau      reading       n/a        n/a          n/a        n/a        1,080      release-2's markers against
+                                                                                                           the layout's GDS
+   release-3               both     make signoff, +0.27 top  0            -5.2 top   n/a        1,046      commit 618c74c (park-d),
+                                    clean clone                                                            106.4 min; partition PASS, top
+                                                                                                           FAIL (clocks: 72.0 ps at TT);
+                                                                                                           reverted
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -197,6 +219,10 @@ and an ideal clock. The records of the runs are listed below.
    outline-a1 to a3
    slew-a to slew-d,       Trials on the top's hold miss and scan enable slew (its own
    hold-a, hold-b          record)
+   flat-4b, hold-c,        Flat timing's reference, lane 0's park buffer, the top ECO (its
+   park-a to park-d,       own record)
+   hold-d, drc-6,
+   release-3, ci-7
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
