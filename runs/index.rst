@@ -175,6 +175,9 @@ at FF, and the DRC count is the router's.
                                     clean clone                                                            106.4 min; partition PASS, top
                                                                                                            FAIL (clocks: 72.0 ps at TT);
                                                                                                            reverted
+   ci-7                    both     CI, clean     +0.36 top  0            -1.98 top  n/a        0          commit 5d96a34, 53.5 min; DEFs
+                                    clone                                                                  as budget-4 and route-4; flat
+                                                                                                           +0.36, +2.43; CI PASS
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
