@@ -748,7 +748,8 @@ section 8). The flat setup miss was on the L2 output ``l2_req_addr[17]``;
 the flat timing script then read the constraints before the parasitics, so
 the register from which the port budgets count was picked from wires with no
 load. Read in the right order on the same layout (run flat-4b), flat timing
-passes at +0.36 ps setup and +2.43 ps hold (run record Flat timing's
+passes at +0.36 ps setup and +2.43 ps hold, and 38 of the 39 figures are
+met (run figures-4b; run record Flat timing's
 reference, lane 0's park buffer and the top ECO, section 1). Turning the
 park buffer to face its logic cured the orientation figure, but the top
 built on that partition failed the sign-off's clock slew check (same

@@ -633,10 +633,11 @@ Each of them keeps the design from sign-off.
                               lie on M4 narrower than 44 nm in the layout's GDS (mostly memory
                               pins 36 nm wide with no wire) and 418 where the GDS joins a via
                               pad to a wire that the deck's window does not hold.
-   ``figures``                one partition memory, ``g_lane[0].u_park.u_buffer.u_regfile``,  figures-4,
-                              has 232 of its cells behind it against 158 in front. Turned to   release-3
-                              face them, it built a top that failed the clock slew check.
-                              Flat timing and port skew, its other rows, pass (flat-4b).
+   ``figures``                one partition memory,                                            figures-4,
+                              ``g_lane[0].u_park.u_buffer.u_regfile``, has 232 of its cells    release-3,
+                              behind it against 158 in front. Turned to face them, it built a  figures-4b
+                              top that failed the clock slew check. The other 38 figures,
+                              flat timing and port skew among them, pass.
    ``channel``                the floorplan's trial route leaves one capacity-0 marker in the  route-4
                               gcell row that straddles ``u_tp2``'s north edge, 6 nm into the   (floorplan)
                               west channel. The routed top has no router marker there.

@@ -64,6 +64,18 @@ setup slack +0.36 ps and the worst hold slack +2.43 ps (``tp3_lkp_valid[1]``
 into ``u_tp3``), where flat-4 read +4.1 ps. Port skew across the levels is
 unchanged, 13.8 to 20.0 ps. The check now reads the parasitics first.
 
+The figures target with the committed script on the same layouts, rebuilt
+by make to budget-4's and route-4's DEFs (run figures-4b), misses one of
+its 39 figures, the partition memory of section 3:
+
+.. code-block:: text
+
+   mau_tp     macro orientation          1 of 8                         0                FAIL
+   mau        flat setup slack slow      0.4 ps                         0 ps             PASS
+   mau        flat hold slack fast       2.4 ps                         0 ps             PASS
+   mau/u_tp3  port skew core_clk slow    20.0 ps                        30 ps            PASS
+   39 figures, 1 missed
+
 The flow's own stages read the constraints before the parasitics too (clock
 tree, route and ECO). Read on route-4's top at FF with the SPEF first, the
 reference moves and the router's timer reads hold at ``tp3_lkp_valid[1]``

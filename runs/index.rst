@@ -155,6 +155,8 @@ at FF, and the DRC count is the router's.
                                                   -34.72 top -2,171 top   -12.41 top                       tree 35 ps longer
    flat-4b                 both     flat timing   +0.36      0            +2.43      n/a        n/a        route-4; the SPEF read before
                                                                                                            the SDC
+   figures-4b              both     figures       +0.4       n/a          +2.4       n/a        n/a        route-4; 38 of 39 figures met;
+                                                                                                           macro orientation 1 of 8
    hold-c                  mau      route,        n/a        n/a          n/a        7,557      48,069     partitions balanced 5 ps ahead;
                                     stopped                                                                did not route
    park-a                  both     ECO           +5.82 tp,  0 tp,        +6.46 tp,  n/a        0, 0       lane 0's park buffer faces west;
@@ -222,9 +224,9 @@ and an ideal clock. The records of the runs are listed below.
    outline-a1 to a3
    slew-a to slew-d,       Trials on the top's hold miss and scan enable slew (its own
    hold-a, hold-b          record)
-   flat-4b, hold-c,        Flat timing's reference, lane 0's park buffer, the top ECO (its
-   park-a to park-d,       own record)
-   hold-d, drc-6,
+   flat-4b, figures-4b,    Flat timing's reference, lane 0's park buffer, the top ECO (its
+   hold-c, park-a to       own record)
+   park-d, hold-d, drc-6,
    release-3, ci-7
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
