@@ -111,6 +111,21 @@ The L2 budget is 55% of the core period. Scan ports 7, 15, 23, 31 and 39
 belong to ring-domain chains and are timed on ``ring_clk``. Every input is
 driven by a ``BUFx2_ASAP7_75t_L`` and every output drives 5 fF.
 
+The register nearest the mean arrival, from which the budgets count, is one
+of the top's when the top is timed alone and one of a partition's when the
+whole die is timed flat, and the two share different lengths of the clock
+tree with a top register that launches or captures at a die pin. On the path
+from ``gen_bank[6].u_bank.rsp_data[58]`` to ``scan_out[36]`` the first gave
+35.2 ps of reconvergence credit and 8.9 ps of slack, the second 18.5 ps of
+credit and a miss of 16.5 ps (run park-b). The top's ECO therefore repairs
+its paths to the L2 outputs and the core scan outputs to budgets 25 ps
+tighter than those of the table, from a file that the flow alone reads
+(``flow/constraints/mau_func_margin.sdc``); its reports and the sign-off
+read the table's budgets. The same margin on the L2 inputs made the repair
+delay the clocks of their registers, and hold at FF then failed there (run
+park-c), so the inputs keep the table's budgets in the repair, as do the
+lookup and fetch ports, which have no top cell on them.
+
 4 Partition port budgets
 ========================
 
@@ -207,8 +222,14 @@ built and nearly hold with a port buffer. Its hold budgets of -20 ps do not
 reach the sums, because the lookup inputs branch to the lane heads just
 behind their buffers and could not meet a wider window (section 4.3). Of the
 9 ps of hold that the partition leaves to the top as built, the top has no
-cell to add on the straight wire: two lookup inputs of ``u_tp3`` miss hold
-by up to 2 ps at the top (run route-4), which stands as an open item. Hold
+cell to add on the straight wire: two lookup inputs of ``u_tp3`` missed hold
+by up to 2 ps at the top (run route-4). The balance term is therefore
+taken at the corner where it binds: on the routed top every copy is brought
+to reach its registers no later than the top's at FF, and may reach them
+early at SS by up to 17 ps, the headroom between the setup sum as built
+without the balance (343 ps) and the budget (360 ps) (Floorplan document,
+section 4.6). With that, hold at the lookup inputs is met at the top by
+3.3 ps at FF (run bal-b). Hold
 inside the partition is repaired to a margin of 6 ps, for the few ps by
 which flat timing reads a block's hold worse than the block alone. The flat
 timing of the whole die at SS and FF, which has none of these terms, is the

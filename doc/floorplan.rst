@@ -394,6 +394,21 @@ the smaller gap, until the gap is under the tolerance of 4 ps. The
 partition port budgets count this tolerance (Constraints document,
 section 4.1).
 
+On the extracted wires of the routed top, the branch to the partitions'
+pins slows less from FF to SS than the top's own tree, so copies balanced at
+SS on placement estimates reach their registers late at FF: on route-4
+``u_tp3`` by 6.7 ps and ``u_tp2`` by 3.8 ps, where the straight lookup
+inputs have no hold in hand. The ECO stage therefore balances again on the
+extracted wires, before its repair: a buffer of the branch that clocks
+partitions alone is swapped to its SLVT twin, which has the same footprint
+and pins, so no cell moves and no wire changes. Each step takes the swap
+that leaves the latest copy least late at FF, while no copy reaches its
+registers more than 17 ps before the top's at SS (Constraints document,
+section 4.1). On route-4 the one swap taken was ``clkbuf_4_1__f_core_clk``,
+the buffer that feeds ``u_tp2`` and ``u_tp3``; it left the four copies
+-0.8 to 3.0 ps late at FF and 4.5 to 13.5 ps early at SS, and a further swap
+for ``u_tp3`` alone would have put it 17.9 ps early at SS (run bal-a).
+
 5 Power grid
 ============
 

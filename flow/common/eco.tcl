@@ -29,6 +29,15 @@ proc timing_report {file} {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/route.spef
 read_spef $results/route.spef
+
+# At a level with partitions, the constraints are read again with the
+# extracted wires in, so that the budgets count from the register that the
+# sign-off picks, and the partitions' clock pins are balanced at FF.
+if {[llength $clock_blocks]} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  source $::env(FLOW_DIR)/common/balance_routed.tcl
+}
 timing_report $results/route_timing.rpt
 
 # ----------------------------------------------------------------------------
@@ -38,7 +47,17 @@ timing_report $results/route_timing.rpt
 # Estimates at global route set the clock's arrivals apart from what the
 # routed tree gives, so the last setup and hold misses are mended here on
 # the extracted layout, and only the nets that change are routed again.
+# A level may give the repair tighter budgets on some ports (its
+# repair_margin_sdc, read over its constraints); the reports after it read
+# the constraints alone again.
+if {[info exists repair_margin_sdc]} {
+  read_sdc $repair_margin_sdc
+}
 hook eco_repair
+if {[info exists repair_margin_sdc]} {
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # ----------------------------------------------------------------------------
 # Fill and results

@@ -97,6 +97,11 @@ set clock_max_skew     20
 set hold_margin        10
 set eco_rounds         6
 
+# The ECO repairs the top's own die-port paths to the margin of this file
+# (Constraints document, section 3), which the flat timing of the whole
+# die takes from them.
+set repair_margin_sdc  $::env(FLOW_DIR)/constraints/mau_func_margin.sdc
+
 # The partitions' clock pins are delayed until the mean arrival at their
 # registers lies within the tolerance (ps) of the top's, the budget's share
 # for the balance (Constraints document, section 4.1).
@@ -105,6 +110,14 @@ set balance_clocks     {core_clk}
 set balance_cells      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
                         BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set balance_tolerance  4
+
+# On the routed layout every copy is brought to arrive no later than the
+# top's registers at FF, where hold at the straight lookup inputs has
+# nothing in hand, and no earlier than 17 ps ahead of them at SS, the setup
+# headroom of the partition's input budget (Constraints document,
+# section 4.1).
+set balance_late_fast  0
+set balance_early_slow 17
 
 # ----------------------------------------------------------------------------
 # Fill
