@@ -795,6 +795,27 @@ missed it at ``u_tp0`` (50.8 ps at SS) and ``u_tp1`` (32.4 ps), where the
 tree builder had left ``u_tp0``'s clock pin one buffer level short; the
 balance of section 4.6 brought every copy within 20 ps.
 
+On the top of run bal-b, whose ECO stage balances the copies again at FF
+(section 4.6), the release run of the same figures (run release-4) met 38
+of the 39 again, with the same miss, the top's SLVT share at 15.7%, flat
+timing at +1.20 ps setup and +5.29 ps hold, and the port skew below.
+
+.. table:: Port skew (run release-4)
+
+   ========= ========= ======== ========= ========== ======== ========= ==========
+   Copy      Clock     SS       SS        SS worst   FF       FF        FF worst
+                       inside   outside   pair       inside   outside   pair
+   ========= ========= ======== ========= ========== ======== ========= ==========
+   ``u_tp0`` core_clk  612.6    607.6     19.3       371.8    364.0     16.1
+   ``u_tp1`` core_clk  612.6    609.2     17.0       370.0    366.5     13.9
+   ``u_tp2`` core_clk  605.1    608.0     17.6       370.6    364.8     13.0
+   ``u_tp3`` core_clk  608.5    612.4     14.8       373.5    368.5     16.0
+   ``u_tp0`` ring_clk  411.1    411.2     9.6        252.7    252.6     2.4
+   ``u_tp1`` ring_clk  411.0    411.2     9.5        252.9    252.7     2.6
+   ``u_tp2`` ring_clk  410.8    410.2     9.9        252.4    252.4     2.4
+   ``u_tp3`` ring_clk  409.4    412.2     10.8       252.2    252.8     2.3
+   ========= ========= ======== ========= ========== ======== ========= ==========
+
 10.3 Fault tests
 ----------------
 

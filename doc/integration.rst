@@ -21,7 +21,9 @@ M9 mesh. The thermal sensor's keep-out lies inside the outline, west of the
 spine.
 
 Unless a table names another run, the figures below come from the current
-layout, the top of run route-4 with the partition of run budget-4. The
+layout, the top of run bal-b with the partition of run budget-4; bal-b is
+route-4 with another ECO stage, so route-4's outline, pins, grid, tree and
+routing stand, and only the ECO's cells and their wires differ. The
 design is not signed off, and its open items are listed in section 10.
 
 2 Outline and pins
@@ -198,10 +200,11 @@ them from the top's budgets, the wire and a port buffer between the die's
 pin and the partition's pin, the derates on the top's share of the clock
 tree (41 ps at SS and -26 ps at FF) and the 4 ps allowed for the balance
 between the levels. As built, with no port buffer, these terms come to
-347 ps in, 314 ps out and -29 ps of hold. The top of run signoff-top-4a
-meets setup at SS by 5.6 ps and misses hold at FF by 0.9 ps on
-``tp3_lkp_valid[1]``, because the straight wire has no cell to delay and the
-partition keeps 20 ps of the 29 ps (section 10).
+347 ps in, 314 ps out and -29 ps of hold. The straight wire has no cell
+to delay and the partition keeps 20 ps of the 29 ps, so the top's ECO
+balances the partitions' clock pins at FF, where that hold binds (Floorplan
+document, section 4.6). The top of run release-4 meets setup at SS by
+12.1 ps and hold at FF by 3.3 ps, the latter on ``tp3_lkp_valid[1]``.
 
 4 Clocks
 ========
@@ -231,7 +234,12 @@ arrival plus the partition's mean latency from its timing views) lies
 within 4 ps of the mean arrival at the top's registers at SS (Floorplan
 document, section 4.6). In run route-4 the four copies stood 27.0, 21.6,
 18.1 and 12.9 ps ahead before this step and 2.6, -0.8, 0.4 and -3.0 ps ahead
-after it, with one buffer in front of each pin. The ring tree reaches each
+after it, with one buffer in front of each pin. On the extracted wires of
+the routed top the ECO stage balances the copies again at FF, where the
+straight lookup inputs' hold binds, by swapping buffers of the partitions'
+own branch to SLVT twins: in run bal-b the buffer that feeds ``u_tp2`` and
+``u_tp3`` was swapped, and the copies ended -0.8 to 3.0 ps late at FF and
+4.5 to 13.5 ps early at SS against the top's registers. The ring tree reaches each
 partition's ring node and is not balanced in this way. Within a partition
 each clock has a tree from the partition's pin.
 
@@ -276,16 +284,20 @@ clock at 612.8 to 619.8 ps and the ring clock at 409.6 to 411.4 ps at SS
 (run flat-4). The flat timing session measures only SS and FF, so these
 registers have no TT figure.
 
-The sign-off clock check on route-4 (run signoff-top-4) passed on all
-9,151 clock pins of the top. Its mean arrival at the top's port registers is
-581.3 ps on the core clock and 401.6 ps on the ring clock at SS, 437.6 and
-303.3 ps at TT, and 354.4 and 244.8 ps at FF; the worst port register lies
-11.7 ps (SS), 13.9 ps (TT) and 14.9 ps (FF) from the core clock's mean,
+The sign-off clock check on bal-b (run release-4) passed on all 9,151
+clock pins of the top. Its mean arrival at the top's port registers is
+581.6 ps on the core clock and 401.5 ps on the ring clock at SS, 437.9 and
+303.2 ps at TT, and 354.7 and 244.7 ps at FF; the worst port register lies
+11.8 ps (SS), 14.0 ps (TT) and 15.1 ps (FF) from the core clock's mean,
 against 33.3 ps, and the worst clock pin slew is 58.6 ps at TT against
-60 ps. The check's clock skew figure is 40.1 ps. Across the levels, the
-worst register pair at a partition's boundary differs by 16.8 to 20.0 ps on
-the core clock and 9.5 to 10.9 ps on the ring clock at SS, and by 13.8 to
-19.8 ps and 2.4 to 2.6 ps at FF, within the 30 ps allowed (run figures-4).
+60 ps. The check's clock skew figure is 40.4 ps. Across the levels, the
+worst register pair at a partition's boundary differs by 14.8 to 19.3 ps on
+the core clock and 9.5 to 10.8 ps on the ring clock at SS, and by 13.0 to
+16.1 ps and 2.3 to 2.6 ps at FF, within the 30 ps allowed (run release-4).
+On route-4 (runs signoff-top-4 and figures-4) these figures were within
+0.4 ps of the above at the top's registers and 13.8 to 20.0 ps across the
+levels; the ECO's balance moved the clocks of ``u_tp2`` and ``u_tp3``
+3.7 ps earlier at FF and 10.4 ps at SS (Floorplan document, section 4.6).
 
 4.3 Ring clock and ring
 -----------------------
@@ -425,8 +437,8 @@ The shift simulation through all chains and its fault test are described
 in the Scan document, section 5. Its recorded results are on the routed
 netlists of run route-1, and the simulation was not repeated on those of
 route-3 or route-4. Capture and test patterns are not simulated. In run
-signoff-top-4a the top's shift mode met setup at every corner and missed
-hold by 0.9 ps at FF on ``tp3_lkp_valid[1]``, the same path as in func.
+release-4 the top's shift mode met setup at every corner and hold by
+3.3 ps at FF on ``tp3_lkp_valid[1]``, the same path as in func.
 
 7 Power
 =======
@@ -481,8 +493,9 @@ The figures measured so far are listed below, each row with the run that
 made it. Power is the sign-off command's, on the testbench's ``workload``
 run at TT, with the memories' power from their Liberty models, so power and
 IR drop are estimates. The current a rail is the power over 0.70 V. The
-rows of signoff-tp-4 and signoff-top-4 are on the current layout (budget-4
-and route-4), and the others on earlier layouts.
+rows of signoff-tp-4 and release-4 are on the current layout (budget-4
+and bal-b; route-4's top, run signoff-top-4, gave the same figures to
+0.01 mW), and the others on earlier layouts.
 
 .. table:: Power, current and IR drop
 
@@ -492,7 +505,7 @@ and route-4), and the others on earlier layouts.
    ==================== ========== ============ ========= ========= ======== =============== ==========================
    ``mau_tp``, each     95.0       136          within    within    0.5%     signoff-tp-4    its 31 M6 supply pins a
                                                 0.5%      0.5%                               net
-   ``mau``, with the    579.2      827          3.98%     4.62%     2.5%     signoff-top-4   the whole die, the
+   ``mau``, with the    579.2      827          3.98%     4.62%     2.5%     release-4       the whole die, the
    partitions                                   (27.9 mV) (32.3 mV)                          partitions at their own
                                                                                              runs' power, fed at the
                                                                                              bump feed points; worst
@@ -569,8 +582,8 @@ corridor carries the L2 port's wires round it.
 ``make handoff`` writes the views of both levels into
 ``build/handoff/LEVEL`` with their checksums. The views there were last
 written from run route-3 in the default build folder. CI's ``handoff`` step
-built them from budget-4 and route-4 in a clean clone, and they were not
-kept. The views are listed below.
+built them from budget-4 and bal-b in a clean clone (run ci-8), and they
+were not kept. The views are listed below.
 
 .. table:: Hand-off views
 
@@ -607,10 +620,10 @@ Each of them keeps the design from sign-off.
    ========================== ================================================================ ===============
    ``mau:electrical``         the 1,800 TP ports join the partitions' pins with no buffer. Two trial-h to
                               rows for the buffers between the die edge and the partitions     route-4a,
-                              made the top's global-route timing about 130 ps worse and did    signoff-top-4
-                              not route. 23 pins of the scan enable tree miss the slew limit
-                              at SS (worst 0.387 ns against 0.32 ns).
-   ``mau:ir``                 static drop of 3.98% on VDD and 4.62% on VSS against 2.5%, worst signoff-top-4
+                              made the top's global-route timing about 130 ps worse and did    release-4
+                              not route. 24 pins of the scan enable tree miss the slew limit
+                              at SS (worst 0.386 ns against 0.32 ns).
+   ``mau:ir``                 static drop of 3.98% on VDD and 4.62% on VSS against 2.5%, worst release-4    
                               at u_tp2's supply pins, with the partitions' current in and the
                               rails fed at the bumps.
    ``floorplan_check``        the top starts at 47.3% utilization at the floorplan against the ci-4   
@@ -620,12 +633,6 @@ Each of them keeps the design from sign-off.
                               outlines at the goal overflowed at global route at the west      outline-a3
                               channel's mouth, and a 3:2 die of that area is too short for two
                               partitions and the channel.
-   ``mau:slack``              hold misses by 0.9 ps at FF on ``tp3_lkp_valid[1]``, a lookup    signoff-top-4,
-                              input that runs straight into the partition with no top cell to  hold-a to
-                              delay it. The partition keeps 20 ps of hold against a derived    hold-d
-                              need of 29 ps. Setup is met by 5.6 ps at SS. Wider partition
-                              hold budgets missed the partition's own setup, and partitions
-                              balanced 5 ps ahead of the top did not route.
    ``mau:drc``                the deck finds 1,020 M4.S.2 markers, each between a 24 nm signal signoff-top-4,
                               pin of ``fakeram7_256x256`` and that memory's own M4 supply pin  drc-6
                               24 nm beyond it, both drawn from the kit's abstract since the
@@ -643,8 +650,8 @@ Each of them keeps the design from sign-off.
                               west channel. The routed top has no router marker there.
    ========================== ================================================================ ===============
 
-The top's whole sign-off run on route-4 in ``make signoff`` from a clean
-clone of the release commit (release-2) passed 24 checks, levels, clocks,
-crossings, lvs, gatesim, equiv, power and mutants among them, and is open on
-the items above. The partition's run on budget-4 in the same make ended
-SIGNOFF PASS, as signoff-tp-4 did.
+The top's whole sign-off run on bal-b in ``make signoff`` from a clean
+clone of the release commit (release-4) passed 25 checks, slack, levels,
+clocks, crossings, lvs, gatesim, equiv, power and mutants among them, and is
+open on the items above. The partition's run on budget-4 in the same make
+ended SIGNOFF PASS, as signoff-tp-4 did.

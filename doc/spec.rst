@@ -199,13 +199,13 @@ mean clock latency at the routed partition's registers, which the
 partition's timing views give for each corner (Floorplan document,
 section 4.6).
 
-As built (partition run budget-4, top run route-4), the mean clock arrival
-at the top's port registers is 581.3 ps on the core clock and 401.6 ps on
-the ring clock at SS, 437.6 and 303.3 ps at TT, and 354.4 and 244.8 ps at
-FF (run signoff-top-4, clock check). The partition's own mean latency at
+As built (partition run budget-4, top run bal-b), the mean clock arrival
+at the top's port registers is 581.6 ps on the core clock and 401.5 ps on
+the ring clock at SS, 437.9 and 303.2 ps at TT, and 354.7 and 244.7 ps at
+FF (run release-4, clock check). The partition's own mean latency at
 its registers is 266.1 ps (core) and 155.1 ps (ring) at SS. Register pairs
-across a partition's boundary differ by 13.8 to 20.0 ps on the core clock
-and 2.4 to 10.9 ps on the ring clock at SS and FF (run figures-4).
+across a partition's boundary differ by 13.0 to 19.3 ps on the core clock
+and 2.3 to 10.8 ps on the ring clock at SS and FF (run release-4).
 
 Resets are described in the Interface Specification, section 3. Both are
 synchronized at the top and reach every unit of their domain through equal

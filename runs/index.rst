@@ -180,6 +180,17 @@ at FF, and the DRC count is the router's.
    ci-7                    both     CI, clean     +0.36 top  0            -1.98 top  n/a        0          commit 5d96a34, 53.5 min; DEFs
                                     clone                                                                  as budget-4 and route-4; flat
                                                                                                            +0.36, +2.43; CI PASS
+   bal-a                   mau      ECO           +0.38      0            +0.76      n/a        0          partitions balanced at FF by
+                                                                                                           SLVT swaps; sign-off +10.4,
+                                                                                                           +3.7; flat -4.06, +5.33
+   bal-b                   mau      ECO           +1.20      0            +0.83      n/a        0          bal-a with a 25 ps repair
+                                                                                                           margin on the top's outputs;
+                                                                                                           sign-off +12.1, +3.3; flat
+                                                                                                           +1.20, +5.29
+   release-4               both     make signoff, +12.1 top  0            +3.3 top   n/a        1,080      commit f384da7 (bal-b), 95.2
+                                    clean clone                                                            min; partition PASS, top OPEN
+                                                                                                           (25 pass; ir, drc,
+                                                                                                           electrical, goals)
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -228,6 +239,8 @@ and an ideal clock. The records of the runs are listed below.
    hold-c, park-a to       own record)
    park-d, hold-d, drc-6,
    release-3, ci-7
+   bal-a, bal-b,           The partitions' clock balance at FF and the top's output margin
+   release-4               (its own record)
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,

@@ -2,19 +2,19 @@ name,figure,value
 mau,bench_bank_hit_latency_cycles,6
 mau,bench_bank_requests_per_clock,4
 mau,bench_partition_lookups_per_clock,4
-mau,cell_area_um2,10302
+mau,cell_area_um2,10290.4
 mau,core_area_um2,180992
 mau,die_area_um2,184764
 mau,excepted_endpoints,52
 mau,exceptions,6
-mau,hold_slack_ns,-0.000915
+mau,hold_slack_ns,0.00328
 mau,max_delays_ns,0.6667
 mau,period_ns,0.6667
-mau,power_mw,579.204
-mau,setup_slack_ns,0.00563
+mau,power_mw,579.212
+mau,setup_slack_ns,0.012096
 mau,synth_cells,35613
 mau,timed_endpoints,49446
-mau,wire_length_um,1.23445e+06
+mau,wire_length_um,1.23381e+06
 mau_tp,bench_cycles,4371
 mau_tp,bench_lookups_per_clock,4
 mau_tp,bench_miss_lookups_per_clock,4
