@@ -164,7 +164,17 @@ starting utilization) and the figures (38 of 39, the partition memory's
 orientation) failed, each on its row. ``--record`` wrote the figures to
 the clone's run table, which the repository takes.
 
-5 Not run
+5 CI on the release commit (ci-8)
+=================================
+
+``bash .ci/run`` on a clean clone of commit f384da7, with an empty HOME,
+ended CI PASS in 43.3 minutes (2,597 s). It built the routed DEFs of
+budget-4 and bal-b again (c5600eb4, e2a6bbe6), passed flat timing at
++1.20 and +5.29 ps, and left the steps ``channel``, ``figures`` and
+``floorplan_check`` open on their rows of ``signoff/pending``; no step
+failed or stood stale.
+
+6 Not run
 =========
 
 A second swap for ``u_tp3`` beyond the bound, the balance at the clock

@@ -191,6 +191,9 @@ at FF, and the DRC count is the router's.
                                     clean clone                                                            min; partition PASS, top OPEN
                                                                                                            (25 pass; ir, drc,
                                                                                                            electrical, goals)
+   ci-8                    both     CI, clean     +1.20 top  0            +0.83 top   n/a        0          commit f384da7, 43.3 min; DEFs
+                                    clone                                                                  as budget-4 and bal-b; flat
+                                                                                                           +1.20, +5.29; CI PASS
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -240,7 +243,7 @@ and an ideal clock. The records of the runs are listed below.
    park-d, hold-d, drc-6,
    release-3, ci-7
    bal-a, bal-b,           The partitions' clock balance at FF and the top's output margin
-   release-4               (its own record)
+   release-4, ci-8         (its own record)
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
