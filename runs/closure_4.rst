@@ -174,7 +174,22 @@ budget-4 and bal-b again (c5600eb4, e2a6bbe6), passed flat timing at
 ``floorplan_check`` open on their rows of ``signoff/pending``; no step
 failed or stood stale.
 
-6 Not run
+6 Release bars on the top (release-top-2)
+=========================================
+
+``signoff run signoff/mau.toml --release -j 12`` on release-4's build
+folder took 28.1 minutes and ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL mau (not signed off): 26 passed; failed: ir, drc, electrical, goals
+
+Slack, clocks, levels and record passed (record: the run's figures within
+2% of the run table that release-4 wrote); the four failures are the open
+rows, with the figures of section 4. The partition's release bars were not
+run again: its routed DEF is the one that release-tp-1 judged.
+
+7 Not run
 =========
 
 A second swap for ``u_tp3`` beyond the bound, the balance at the clock
