@@ -191,7 +191,7 @@ at FF, and the DRC count is the router's.
                                     clean clone                                                            min; partition PASS, top OPEN
                                                                                                            (25 pass; ir, drc,
                                                                                                            electrical, goals)
-   ci-8                    both     CI, clean     +1.20 top  0            +0.83 top   n/a        0          commit f384da7, 43.3 min; DEFs
+   ci-8                    both     CI, clean     +1.20 top  0            +0.83 top  n/a        0          commit f384da7, 43.3 min; DEFs
                                     clone                                                                  as budget-4 and bal-b; flat
                                                                                                            +1.20, +5.29; CI PASS
    release-top-2           mau      signoff       +12.1      0            +3.3       n/a        1,080      --release on release-4's top;
