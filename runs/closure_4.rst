@@ -189,7 +189,24 @@ Slack, clocks, levels and record passed (record: the run's figures within
 rows, with the figures of section 4. The partition's release bars were not
 run again: its routed DEF is the one that release-tp-1 judged.
 
-7 Not run
+7 CI with the disk and verdict checks (ci-9)
+============================================
+
+The CI run of the last landing stopped on a full disk: six steps, among
+them ``layout_mau`` and ``bench_mau``, could not write their verdicts, and
+the run printed CI PASS beside them. Commit b01a6a0 makes CI fail when
+``build/`` has under 15 GB free and when any step leaves no verdict; both
+checks were seen to fail once, on a demand of 100,000 GB and on a copy of
+the script with all but two steps taken out (34 steps named without a
+verdict).
+
+``bash .ci/run`` on a clean clone of commit b01a6a0, with an empty HOME,
+ended CI PASS in 51.9 minutes (3,115 s). It built the routed DEFs of
+budget-4 and bal-b again (c5600eb4, e2a6bbe6), passed flat timing at
++1.20 and +5.29 ps, left ``channel``, ``figures`` and ``floorplan_check``
+open on their rows, and its ``build/`` held 9.3 GB at the end.
+
+8 Not run
 =========
 
 A second swap for ``u_tp3`` beyond the bound, the balance at the clock

@@ -197,6 +197,9 @@ at FF, and the DRC count is the router's.
    release-top-2           mau      signoff       +12.1      0            +3.3       n/a        1,080      --release on release-4's top;
                                     --release                                                              26 pass; ir, drc, electrical,
                                                                                                            goals fail
+   ci-9                    both     CI, clean     +1.20 top  0            +0.83 top  n/a        0          commit b01a6a0, 51.9 min; DEFs
+                                    clone                                                                  as budget-4 and bal-b; flat
+                                                                                                           +1.20, +5.29; CI PASS
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -247,7 +250,7 @@ and an ideal clock. The records of the runs are listed below.
    release-3, ci-7
    bal-a, bal-b,           The partitions' clock balance at FF and the top's output margin
    release-4, ci-8,        (its own record)
-   release-top-2
+   release-top-2, ci-9
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
