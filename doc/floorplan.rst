@@ -489,6 +489,17 @@ and on M7 straps up to 5.4 um long to the nearest M8 strap. M8 and M9 at
 global-route timing worse by 110 ps (runs route-4a and trial-k) and was
 not kept.
 
+With the partitions' current counted (run release-4), the worst drop of
+each rail lies on the partitions' centre lines (27.9 mV on VDD and 32.3 mV
+on VSS), reached along the partitions' own M6 supply straps, and the top's
+own cells drop at most 19.0 mV on VSS, mostly in the single M9 and M8
+straps within 10 um of each feed point. Signals stop at M7, so M8 and M9
+take no signal track. Built again with M8 and M9 at 5.4 um (run ir-5), the
+top placed differently from a change in the placer's routing estimate in
+its third decimal, and the route stage's repair then added 17,242 buffers
+and overflowed, as in route-4a. An upper mesh built after routing, and
+wider M6 supply straps in the partition, are the remaining fixes.
+
 The M5 straps set the partition's drop. With the memories by Liberty, M5 at
 2.7 um gave 1.07% and at 1.35 um 0.68%, while M6 at 2.7 um as well changed
 it by under 0.1 point. Both

@@ -206,7 +206,58 @@ budget-4 and bal-b again (c5600eb4, e2a6bbe6), passed flat timing at
 +1.20 and +5.29 ps, left ``channel``, ``figures`` and ``floorplan_check``
 open on their rows, and its ``build/`` held 9.3 GB at the end.
 
-8 Not run
+8 The supply grid's drop by segment, and M8 and M9 at 5.4 um (ir-5)
+===================================================================
+
+The sign-off's current per segment of release-4 (``ir/VDD.current.csv`` and
+``ir/VSS.current.csv``) was read with each wire's resistance taken from its
+layer's sheet resistance in the same run and the strap widths of the
+floorplan. The segments with the largest drop are:
+
+.. code-block:: text
+
+   12.92 mV M6 (440.56,48.95)-(445.96,48.95)  1.81 mA  u_tp3 supply strap
+   11.61 mV M9 (447.47,37.19)-(447.47,46.62)  4.91 mA  beside a VSS pad
+   11.21 mV M6 (86.72,253.45)-(89.56,253.45)  3.00 mA  u_tp0 supply strap
+   10.65 mV M8 (440.79,47.83)-(445.73,47.83)  8.61 mA  beside a VSS pad
+
+Two paths carry most of the drop. Each partition's current runs along its
+own M6 supply straps (0.288 um wide) to the straps' middle, on the
+partition's centre line (x = 86.72 and 439.67 um), where the analysis
+takes it, and the worst figure of each rail is at that line (27.9 and
+32.3 mV). The top's own cells, at most 19.0 mV on VSS (2.71%, near
+(83.5, 175.5) um), are fed through single M9 and M8 straps for the first
+10 um from each feed point. Signals stop at M7, so M8 and M9 are free for
+power.
+
+Ir-5 built the top of release-4 again with M8 and M9 at 5.4 um per net
+(1.7 um wide, 1.0 um apart), which gives each pad about twice the straps
+and each M7 strap an M8 strap of its net every 5.4 um. The placer's routing
+estimate changed in the third decimal (top 1% at 1.480 of the target
+against 1.477), the placement moved, and the route stage's global-route
+timing read -72.4 ps against -59.9 ps. Its repair then inserted 17,242
+buffers, where release-4's inserted none, and global routing overflowed by
+5,863, about the 5,865 of route-4a. Detailed routing was stopped with
+60,000 shorts, and no drop figure was taken. The 110 ps that route-4a was
+charged with therefore comes from the flow's response to a small change in
+placement, not from tracks that the grid takes.
+
+.. table:: Top with M8 and M9 at 10.8 um and 5.4 um
+
+   ============ ============= ============= ============== ============ ============
+   Run          M8 and M9     Placed slack  GR slack       Route-stage  GR overflow
+                per net       (ps)          before repair  buffers      after repair
+   ============ ============= ============= ============== ============ ============
+   release-4    10.8 um       +36.45        -59.9          0            197
+   ir-5         5.4 um        +10.43        -72.4          17,242       5,863
+   ============ ============= ============= ============== ============ ============
+
+Two fixes follow from this and were not run: an upper mesh built after
+routing, whose vias land on the M7 straps alone, so that placement and
+routing stay as they are, and wider M6 supply straps in the partition,
+which would rebuild every level.
+
+9 Not run
 =========
 
 A second swap for ``u_tp3`` beyond the bound, the balance at the clock
