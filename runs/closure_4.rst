@@ -189,8 +189,8 @@ Slack, clocks, levels and record passed (record: the run's figures within
 rows, with the figures of section 4. The partition's release bars were not
 run again: its routed DEF is the one that release-tp-1 judged.
 
-7 CI with the disk and verdict checks (ci-9)
-============================================
+7 CI with the disk and verdict checks (ci-9, ci-10)
+===================================================
 
 The CI run of the last landing stopped on a full disk: six steps, among
 them ``layout_mau`` and ``bench_mau``, could not write their verdicts, and
@@ -205,6 +205,25 @@ ended CI PASS in 51.9 minutes (3,115 s). It built the routed DEFs of
 budget-4 and bal-b again (c5600eb4, e2a6bbe6), passed flat timing at
 +1.20 and +5.29 ps, left ``channel``, ``figures`` and ``floorplan_check``
 open on their rows, and its ``build/`` held 9.3 GB at the end.
+
+Its longest path was the routed and early sign-off checks of both levels,
+run one after the other beside the netlist checks (2,319 s of its
+3,115 s). Commit d51292c runs each level's pair beside the other level's.
+On a clean clone of that commit (run ci-10) CI passed in 41.4 minutes
+(2,482 s), with the same DEFs and flat timing figures, and the machine's
+memory in use peaked at 37.1 GB of 48 with the load at 14.9 on 15 cores,
+sampled every 20 s while the layout's checks and the top's mutants ran
+together.
+
+.. table:: CI's time on the same layouts
+
+   ========= ========= ========================================== ==========
+   Run       Commit    Routed and early checks                    CI time
+   ========= ========= ========================================== ==========
+   ci-9      b01a6a0   one after the other (2,319 s)              51.9 min
+   ci-10     d51292c   each level's pair beside the other's       41.4 min
+                       (1,512 s and 1,400 s)
+   ========= ========= ========================================== ==========
 
 8 The supply grid's drop by segment, and M8 and M9 at 5.4 um (ir-5)
 ===================================================================

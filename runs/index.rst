@@ -200,6 +200,9 @@ at FF, and the DRC count is the router's.
    ci-9                    both     CI, clean     +1.20 top  0            +0.83 top  n/a        0          commit b01a6a0, 51.9 min; DEFs
                                     clone                                                                  as budget-4 and bal-b; flat
                                                                                                            +1.20, +5.29; CI PASS
+   ci-10                   both     CI, clean     +1.20 top  0            +0.83 top  n/a        0          commit d51292c, 41.4 min; routed
+                                    clone                                                                  checks of both levels side by
+                                                                                                           side; DEFs and flat as ci-9
    ir-5                    mau      detailed      +10.43     n/a          not run    5,863      about      M8 and M9 at 5.4 um per net;
                                     route,        GR -72.4                                      60,000     route-stage repair added 17,242
                                     stopped                                                                buffers; stopped
@@ -254,7 +257,7 @@ and an ideal clock. The records of the runs are listed below.
    bal-a, bal-b,           The partitions' clock balance at FF and the top's output margin
    release-4, ci-8,        (its own record)
    release-top-2, ci-9,
-   ir-5
+   ci-10, ir-5
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
