@@ -67,6 +67,13 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# A level's supply mesh above its signal layers is completed here, once the
+# routing is final (the top's, flow/mau/mesh.tcl).
+set mesh $::env(FLOW_DIR)/$::env(LEVEL)/mesh.tcl
+if {[file exists $mesh]} {
+  source $mesh
+}
+
 # Written before extraction, which would drop the router's patches.
 write_db $results/eco.odb
 write_def $results/final.def
