@@ -16,6 +16,7 @@ PNR_THREADS := $(THREADS)
 -include checks/latency.mk
 -include checks/sustained.mk
 -include checks/figures.mk
+-include checks/flat_ir.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -167,7 +168,7 @@ early-%: $(BUILD)/%/synth.v
 # partition first, and the project's own checks follow. Every one runs, and
 # the target fails at the end if any of them failed.
 PROJECT_CHECKS ?= mau-channel four-state-mau_tp four-state-mau scan-shift-mau_tp scan-shift-mau \
-  flat-timing latency-netlist sustained-netlist floorplan-check figures bumps-check equiv
+  flat-timing latency-netlist sustained-netlist floorplan-check figures bumps-check equiv flat-ir
 
 # SIGNOFF_FLAGS=--record records the figures of the runs that the README
 # quotes. Both runs write to the default folders, where the top's levels and
