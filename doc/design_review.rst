@@ -155,9 +155,12 @@ and layout runs named.
    R10          changed  the partitions are 171.720 x 169.560 um and the channels 10.152 um
                          (Floorplan document, section 2.3); the channel and partition width
                          items pass (figures-4)
-   R11          open     static drop 3.98% on VDD and 4.62% on VSS at the top against 2.5%
-                         (signoff-top-4), within 0.5% in the partition (signoff-tp-4); rows
-                         ``mau:ir``
+   R11          open     the top's own cells drop 1.88% on VDD and 1.90% on VSS against 2.5%
+                         after the twins of the M8 and M9 straps (signoff-top-5), and the flat
+                         die 1.87% and 1.90% against 3% (flat-ir-2, ``make flat-ir``); the
+                         sign-off's figure, 2.71% and 3.14%, lies at the one node that its
+                         analysis gives each partition, and stays open as a tool item; within
+                         0.5% in the partition (signoff-tp-4); row ``mau:ir``
    R12          open     the routed top has no router violation in the west channel (route-4),
                          but the trial route at the floorplan leaves one marker at ``u_tp2``'s
                          north edge (ci-4); row ``channel``

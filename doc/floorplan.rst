@@ -428,6 +428,8 @@ The grid of each level is listed below. Widths and pitches are in um.
    ``mau``   M7      straps           0.544   5.4     M6 to M7, cut pitch 0.078
    ``mau``   M8      mesh             1.6     10.8    M7 to M8
    ``mau``   M9      mesh, bumps      1.6     10.8    M8 to M9, cut pitch 0.114
+   ``mau``   M8, M9  twins, after     1.6     10.8    as the mesh
+                     routing
    ========= ======= ================ ======= ======= ===========================
 
 In the partition the grid's M6 straps are its supply pins. At the top the M7
@@ -436,6 +438,15 @@ the M5 straps take vias to the memories' M4 supply bars. The M6 to M7 and
 M8 to M9 vias are given the cut pitches above, because the default via
 arrays break the kit's spacing rules there. The M1 to M7 grid stops at the
 keep-out.
+
+Once the top is routed, its ECO stage gives every M8 and M9 strap a twin
+of its net 2.7 um beside it (``flow/mau/mesh.tcl``), in the 3.8 um gap
+before the other net's strap, which leaves 1.1 um on each side against the
+deck's 1 um for wide edges. The twins take the mesh's own via arrays to
+the M7 straps and across. Each net then has two 1.6 um straps every
+10.8 um on each layer; a single wider strap is barred by the deck's 2 um
+maximum width of M8 and M9. Signals stop at M7, so the twins move no wire
+and no cell (run mesh-1).
 
 5.2 Bumps
 ---------
@@ -497,8 +508,20 @@ straps within 10 um of each feed point. Signals stop at M7, so M8 and M9
 take no signal track. Built again with M8 and M9 at 5.4 um (run ir-5), the
 top placed differently from a change in the placer's routing estimate in
 its third decimal, and the route stage's repair then added 17,242 buffers
-and overflowed, as in route-4a. An upper mesh built after routing, and
-wider M6 supply straps in the partition, are the remaining fixes.
+and overflowed, as in route-4a.
+
+Those worst figures lie at one node a partition: the analysis draws a
+partition's power at the middle of each of its M6 supply pins, 171.7 um
+straps, so its current runs along the partition's straps to their middle,
+where no cell of the partition draws it. A flat analysis of the whole die
+with the same solver, each partition's cells and wires in place
+(``make flat-ir``), gave release-4 2.86% on VDD and 2.72% on VSS, with the
+top's own cells, the tag memories of banks 2 and 3, at 2.56% and 2.73%
+(run flat-ir-1). The twins of M8 and M9 built after routing took the top's
+cells to 1.88% and 1.90% in the sign-off's analysis (signoff-top-5), whose
+figure at the partitions' centre nodes is still 2.71% and 3.14%, and the
+flat die to 1.87% on VDD and 1.90% on VSS (run flat-ir-2). The run record The flat drop of
+the die and the upper mesh's twins gives the figures of each run.
 
 The M5 straps set the partition's drop. With the memories by Liberty, M5 at
 2.7 um gave 1.07% and at 1.35 um 0.68%, while M6 at 2.7 um as well changed
@@ -809,7 +832,10 @@ balance of section 4.6 brought every copy within 20 ps.
 On the top of run bal-b, whose ECO stage balances the copies again at FF
 (section 4.6), the release run of the same figures (run release-4) met 38
 of the 39 again, with the same miss, the top's SLVT share at 15.7%, flat
-timing at +1.20 ps setup and +5.29 ps hold, and the port skew below.
+timing at +1.20 ps setup and +5.29 ps hold, and the port skew below. The
+current top, with the twins of its M8 and M9 straps (run figures-5), gave
+the same 38 of 39, flat timing at +0.77 ps and +5.25 ps, and the same
+worst port skew of 19.3 ps.
 
 .. table:: Port skew (run release-4)
 

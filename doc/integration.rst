@@ -21,9 +21,10 @@ M9 mesh. The thermal sensor's keep-out lies inside the outline, west of the
 spine.
 
 Unless a table names another run, the figures below come from the current
-layout, the top of run bal-b with the partition of run budget-4; bal-b is
-route-4 with another ECO stage, so route-4's outline, pins, grid, tree and
-routing stand, and only the ECO's cells and their wires differ. The
+layout, the top of run mesh-1 with the partition of run budget-4; mesh-1 is
+bal-b with twins of its M8 and M9 supply straps, and bal-b is route-4 with
+another ECO stage, so route-4's outline, pins, grid, tree and routing
+stand, and only the ECO's cells and wires and the twins differ. The
 design is not signed off, and its open items are listed in section 10.
 
 2 Outline and pins
@@ -204,7 +205,9 @@ between the levels. As built, with no port buffer, these terms come to
 to delay and the partition keeps 20 ps of the 29 ps, so the top's ECO
 balances the partitions' clock pins at FF, where that hold binds (Floorplan
 document, section 4.6). The top of run release-4 meets setup at SS by
-12.1 ps and hold at FF by 3.3 ps, the latter on ``tp3_lkp_valid[1]``.
+12.1 ps and hold at FF by 3.3 ps, the latter on ``tp3_lkp_valid[1]``, and
+the current top, with the twins of its M8 and M9 straps above the M7 wires,
+by 11.8 ps and 2.5 ps (run signoff-top-5).
 
 4 Clocks
 ========
@@ -290,7 +293,9 @@ clock pins of the top. Its mean arrival at the top's port registers is
 303.2 ps at TT, and 354.7 and 244.7 ps at FF; the worst port register lies
 11.8 ps (SS), 14.0 ps (TT) and 15.1 ps (FF) from the core clock's mean,
 against 33.3 ps, and the worst clock pin slew is 58.6 ps at TT against
-60 ps. The check's clock skew figure is 40.4 ps. Across the levels, the
+60 ps. On the current top (run signoff-top-5) the core clock's mean is
+582.9 ps at SS, the worst port register 11.9 ps (SS), 14.1 ps (TT) and
+15.2 ps (FF) from it, and the worst clock pin slew 58.7 ps at TT. The check's clock skew figure is 40.4 ps. Across the levels, the
 worst register pair at a partition's boundary differs by 14.8 to 19.3 ps on
 the core clock and 9.5 to 10.8 ps on the ring clock at SS, and by 13.0 to
 16.1 ps and 2.3 to 2.6 ps at FF, within the 30 ps allowed (run release-4).
@@ -457,7 +462,16 @@ straps cross every partition and take vias to its M6 supply pins.
    M7      straps       0.544   5.4     97, vertical, stopped at the keep-out
    M8      mesh         1.6     10.8    32, horizontal, over the whole die
    M9      mesh, bumps  1.6     10.8    48 VDD and 49 VSS, vertical
+   M8      twins        1.6     10.8    32, each 2.7 um north of a mesh strap
+   M9      twins        1.6     10.8    48 VDD and 49 VSS, each 2.7 um east of a
+                                        mesh strap
    ======= ============ ======= ======= =========================================
+
+The twins are added after routing (run mesh-1): every strap of the mesh has
+one of its net beside it, 1.1 um from the other net's strap, joined by the
+mesh's via arrays to the M7 straps below and the straps across. Bumps feed
+only the mesh's straps in the IR analysis; a pad that also lands on a
+twin only adds to that feed.
 
 Each rail's pads stand on a square grid of 50 um with 16 um pads, the VSS
 grid offset by half a pitch in both directions, and a pad is placed only
@@ -505,6 +519,17 @@ and bal-b; route-4's top, run signoff-top-4, gave the same figures to
    ==================== ========== ============ ========= ========= ======== =============== ==========================
    ``mau_tp``, each     95.0       136          within    within    0.5%     signoff-tp-4    its 31 M6 supply pins a
                                                 0.5%      0.5%                               net
+   Die, flat            579.3      828          1.87%     1.90%     3%       flat-ir-2       mesh-1's layouts, every
+                                                (13.1 mV) (13.3 mV)                          cell in place, fed at the
+                                                                                             bump feed points
+   ``mau``'s own cells  579.2      827          1.88%     1.90%     2.5%     signoff-top-5   mesh-1's top in the
+   (top's share)                                (13.1 mV) (13.3 mV)                          sign-off's analysis; worst
+                                                                                             at the tag memories of
+                                                                                             banks 2 and 3
+   ``mau``, with the    579.2      827          2.71%     3.14%     2.5%     signoff-top-5   the sign-off's figure: each
+   partitions                                   (19.0 mV) (22.0 mV)                          partition at one node,
+                                                                                             joined to the middles of
+                                                                                             its M6 pins (section 7.3)
    ``mau``, with the    579.2      827          3.98%     4.62%     2.5%     release-4       the whole die, the
    partitions                                   (27.9 mV) (32.3 mV)                          partitions at their own
                                                                                              runs' power, fed at the
@@ -540,8 +565,24 @@ y = 350 um, which lay off the die, so VSS has no figure there. Neither top
 figure therefore describes the supply as the chip will feed it. The grid was
 sized on the placement estimates of the Floorplan document, section 5.3.
 With the partitions' current in (signoff-top-4), the worst drop moves from
-the tag ways to the supply pins of ``u_tp2``, which the top's M7 straps
-join to M8 straps of their net only every 10.8 um.
+the tag ways to the partitions' nodes, which section 7.3 explains. The
+twins of the M8 and M9 straps (run mesh-1) took the top's own cells from
+2.54% and 2.71% (release-4) to 1.88% and 1.90% (signoff-top-5).
+
+7.3 The partitions in the top's analysis
+----------------------------------------
+
+The top's sign-off analysis takes each partition as one instance and
+draws its power at one node, joined to the middle of each of its supply
+pins. Those pins are the partition's M6 straps, 171.7 um long, so the
+partition's current runs along its own straps to their middle, where no
+cell draws it, and the top's figure at the partitions counts that path.
+The project's own check, ``make flat-ir``, solves the die flat with the
+same solver: each partition's cells and supply wires in their four places,
+each cell at the power of its level's sign-off run. It judges the top's
+cells against the top's 2.5% and the partitions' cells against the die's
+3%. The chip's integration should take the flat figures for the die and
+the top's figures at its own cells for the top's share.
 
 The block's 3% counts from the bump feed points, which the analysis holds at
 the nominal supply. The chip must provide every pad of both grids and hold
@@ -622,10 +663,12 @@ Each of them keeps the design from sign-off.
                               rows for the buffers between the die edge and the partitions     route-4a,
                               made the top's global-route timing about 130 ps worse and did    release-4
                               not route. 24 pins of the scan enable tree miss the slew limit
-                              at SS (worst 0.386 ns against 0.32 ns).
-   ``mau:ir``                 static drop of 3.98% on VDD and 4.62% on VSS against 2.5%, worst release-4    
-                              at u_tp2's supply pins, with the partitions' current in and the
-                              rails fed at the bumps.
+                              at SS (worst 0.388 ns against 0.32 ns, signoff-top-5).
+   ``mau:ir``                 a tool item: the sign-off's figure, 2.71% on VDD and 3.14% on    signoff-top-5,
+                              VSS against 2.5%, lies at the partitions' single nodes (section  flat-ir-2
+                              7.3). The top's own cells drop 1.88% and 1.90%, and the flat
+                              die 1.87% and 1.90% against 3%
+                              (``make flat-ir``).
    ``floorplan_check``        the top starts at 47.3% utilization at the floorplan against the ci-4   
                               specification's 64%. At 64% the spine's rows overfilled and the  (floorplan
                               top did not route (Floorplan document, section 2.3).             check)
@@ -650,8 +693,9 @@ Each of them keeps the design from sign-off.
                               west channel. The routed top has no router marker there.
    ========================== ================================================================ ===============
 
-The top's whole sign-off run on bal-b in ``make signoff`` from a clean
-clone of the release commit (release-4) passed 25 checks, slack, levels,
-clocks, crossings, lvs, gatesim, equiv, power and mutants among them, and is
-open on the items above. The partition's run on budget-4 in the same make
-ended SIGNOFF PASS, as signoff-tp-4 did.
+The top's whole sign-off run on mesh-1 (signoff-top-5) passed 25 checks,
+slack, levels, clocks, crossings, lvs, gatesim, equiv, power and mutants
+among them, and is open on the items above. The
+partition's run on budget-4 in ``make signoff`` from a clean clone of the
+release commit (release-4) ended SIGNOFF PASS, as signoff-tp-4 did; the
+partition has not changed since.

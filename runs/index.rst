@@ -206,6 +206,24 @@ at FF, and the DRC count is the router's.
    ir-5                    mau      detailed      +10.43     n/a          not run    5,863      about      M8 and M9 at 5.4 um per net;
                                     route,        GR -72.4                                      60,000     route-stage repair added 17,242
                                     stopped                                                                buffers; stopped
+   ir-6                    mau      IR only       n/a        n/a          n/a        n/a        n/a        release-4's top, partitions as
+                                                                                                           one instance each: 3.94%,
+                                                                                                           4.62% (sign-off's 3.98%,
+                                                                                                           4.62%)
+   flat-ir-1               both     IR only       n/a        n/a          n/a        n/a        n/a        release-4 flat: 2.86% VDD,
+                                                                                                           2.72% VSS; top cells 2.56%,
+                                                                                                           2.73%
+   ir-7                    mau      IR only       n/a        n/a          n/a        n/a        n/a        M8 and M9 at 3.0 and 4.0 um,
+                                                                                                           read only; break the deck's
+                                                                                                           2 um width
+   mesh-1                  mau      ECO           +0.77      0            +0.29      n/a        0          bal-b with twins of the M8
+                                                                                                           and M9 straps; same netlist
+   signoff-top-5           mau      whole         +11.8      0            +2.5       n/a        1,080      mesh-1's top, --record; 25
+                                    sign-off                                                               pass; ir (tool item), drc,
+                                                                                                           electrical, goals open
+   flat-ir-2               both     IR only       n/a        n/a          n/a        n/a        n/a        make flat-ir on mesh-1: 1.87%
+                                                                                                           VDD, 1.90% VSS; PASS
+   figures-5               both     figures       +0.77 flat 0            +5.25 flat n/a        n/a        mesh-1; 38 of 39 figures
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -258,6 +276,9 @@ and an ideal clock. The records of the runs are listed below.
    release-4, ci-8,        (its own record)
    release-top-2, ci-9,
    ci-10, ir-5
+   ir-6, flat-ir-1, ir-7,  The flat drop of the die and the upper mesh's twins (its own
+   mesh-1, signoff-top-5,  record)
+   flat-ir-2, figures-5
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,

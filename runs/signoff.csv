@@ -7,11 +7,11 @@ mau,core_area_um2,180992
 mau,die_area_um2,184764
 mau,excepted_endpoints,52
 mau,exceptions,6
-mau,hold_slack_ns,0.00328
+mau,hold_slack_ns,0.002527
 mau,max_delays_ns,0.6667
 mau,period_ns,0.6667
-mau,power_mw,579.212
-mau,setup_slack_ns,0.012096
+mau,power_mw,579.237
+mau,setup_slack_ns,0.011827
 mau,synth_cells,35613
 mau,timed_endpoints,49446
 mau,wire_length_um,1.23381e+06
