@@ -3,10 +3,11 @@
 # ============================================================================
 
 # Run as: python3 gds_merge.py DEF GDS LEF... -- LAYOUT...
-# Cells with a layout among the LAYOUT files take it. The memories have
-# none, so each is drawn from its LEF (pins and obstructions) instead.
+# Cells with a layout among the LAYOUT files take it. The kit's memories
+# have none, and stay empty cells, as the stock flow leaves them.
 
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -34,25 +35,18 @@ options.lefdef_config = config
 layout = db.Layout()
 layout.read(def_file, options)
 
-# A memory has no layout, so it is drawn from its LEF (pins and
-# obstructions) into the cell that the DEF left empty.
-lef_options = technology.load_layout_options
-lef_config = lef_options.lefdef_config
-lef_config.lef_files = lef_files[:1]
-lef_config.read_lef_with_def = False
-lef_options.lefdef_config = lef_config
-ghosts = {cell.name: cell for cell in layout.each_cell() if cell.is_ghost_cell()}
-for lef in lef_files[1:]:
-    if not ghosts:
-        break
-    macros = db.Layout()
-    macros.read(lef, lef_options)
-    for source in macros.top_cells():
-        if source.name in ghosts:
-            target = ghosts.pop(source.name)
-            target.copy_tree(source)
-            target.ghost_cell = False
-            print(f"gds_merge: {source.name} drawn from {lef}")
+# A memory has no layout in the kit, so its cell stays empty, as the stock
+# flow leaves it, and the sign-off takes it as a black box at its LEF pins.
+# Drawn from its LEF instead, each fakeram7_256x256 pin stood 24 nm from
+# the same memory's M4 shape in the GDS, and the deck marked 1,020 such
+# gaps (M4.S.2) and the tag ways' 36 nm pins (M4.W.5), though neither shape
+# is layout (runs release-4 and drc-7). Only the kit's memories may stay
+# empty; any other cell with no layout stops the merge below.
+memory = re.compile(r"^fake(ram|regfile)")
+for cell in layout.each_cell():
+    if cell.is_ghost_cell() and memory.match(cell.name):
+        cell.ghost_cell = False
+        print(f"gds_merge: {cell.name} left empty, no layout")
 
 tops = layout.top_cells()
 if len(tops) != 1:
