@@ -623,8 +623,9 @@ corridor carries the L2 port's wires round it.
 ``make handoff`` writes the views of both levels into
 ``build/handoff/LEVEL`` with their checksums. The views there were last
 written from run route-3 in the default build folder. CI's ``handoff`` step
-built them from budget-4 and bal-b in a clean clone (run ci-8), and they
-were not kept. The views are listed below.
+built them from budget-4 and bal-b in a clean clone (run ci-8), and from
+budget-4 and mesh-1 (run ci-11), and they were not kept. The views are
+listed below.
 
 .. table:: Hand-off views
 
@@ -642,6 +643,13 @@ were not kept. The views are listed below.
    ``LEVEL_shift.sdc``     constraints of the scan shift mode
    ``SHA256SUMS``          checksums of the nine views
    ======================= =========================================================
+
+The kit has no layout for its memories, so both GDS files hold each memory
+(``fakeram7_256x256`` and ``fakeram7_64x28`` at the top,
+``fakeram7_64x256`` and ``fakeregfile_64x64`` in the partition) as an empty
+cell of its own name, as the stock flow does, and the sign-off takes each
+as a black box at its LEF pins (run drc-7). The chip's GDS assembly puts
+the memories' layouts into those cells.
 
 The SDC files source the sign-off command's ``sdc.tcl`` for the mean clock
 arrival, so that file must be present where they are read. The memories have
@@ -676,13 +684,6 @@ Each of them keeps the design from sign-off.
                               outlines at the goal overflowed at global route at the west      outline-a3
                               channel's mouth, and a 3:2 die of that area is too short for two
                               partitions and the channel.
-   ``mau:drc``                the deck finds 1,020 M4.S.2 markers, each between a 24 nm signal signoff-top-4,
-                              pin of ``fakeram7_256x256`` and that memory's own M4 supply pin  drc-6
-                              24 nm beyond it, both drawn from the kit's abstract since the
-                              memory has no layout, and 60 M4.W.5 markers, of whose edges 66
-                              lie on M4 narrower than 44 nm in the layout's GDS (mostly memory
-                              pins 36 nm wide with no wire) and 418 where the GDS joins a via
-                              pad to a wire that the deck's window does not hold.
    ``figures``                one partition memory,                                            figures-4,
                               ``g_lane[0].u_park.u_buffer.u_regfile``, has 232 of its cells    release-3,
                               behind it against 158 in front. Turned to face them, it built a  figures-4b
@@ -693,9 +694,8 @@ Each of them keeps the design from sign-off.
                               west channel. The routed top has no router marker there.
    ========================== ================================================================ ===============
 
-The top's whole sign-off run on mesh-1 (signoff-top-5) passed 25 checks,
-slack, levels, clocks, crossings, lvs, gatesim, equiv, power and mutants
-among them, and is open on the items above. The
-partition's run on budget-4 in ``make signoff`` from a clean clone of the
-release commit (release-4) ended SIGNOFF PASS, as signoff-tp-4 did; the
-partition has not changed since.
+``make signoff`` from a clean clone of commit 119b518 (run release-5)
+ended SIGNOFF PASS for the partition (28 checks) and SIGNOFF OPEN for the
+top: 26 checks pass, slack, levels, clocks, crossings, drc, lvs, gatesim,
+equiv, power and mutants among them, and the top is open on the items
+above.

@@ -1,7 +1,7 @@
 ..
    ===========================================================================
    closure_5.rst : the partitions' current in the top's IR analysis, the
-   flat drop of the die and the upper mesh's twins
+   flat drop of the die, the upper mesh's twins and the memories in the GDS
    ===========================================================================
 
 #####################################################################
@@ -9,9 +9,10 @@ The flat drop of the die and the upper mesh's twins
 #####################################################################
 
 The runs below start from commit f89e8e8, whose layouts are release-4's
-(partition budget-4, top bal-b). The partition is not changed. Only the
-top's ECO stage ran again, on release-4's routed top database, at the
-pinned 7 threads. IR figures are static drops at TT (0.70 V) with each
+(partition budget-4, top bal-b). The partition's layout is not changed.
+Only the top's ECO stage ran again, on release-4's routed top database, at
+the pinned 7 threads; from drc-7 on, both levels' GDS leave the kit's
+memories empty (section 5). IR figures are static drops at TT (0.70 V) with each
 cell's power from the sign-off's power check, fed at the committed bump
 feed points. "Solver" names the program that solved the grid: OpenROAD's
 ``analyze_power_grid``, which the sign-off command runs, or the router's
@@ -181,9 +182,65 @@ park buffers' register files. Its fault run (flat-ir-fault), the same die at thr
 every cell's power, failed all four figures (5.62% and 5.71% at the top's
 cells), as it must.
 
-5 Not run
+5 The memories left empty in the GDS (drc-7)
+============================================
+
+The deck's markers at the top, 1,020 M4.S.2 and 60 M4.W.5 in release-4
+and again in signoff-top-5, lay at the memories' pins: each
+``fakeram7_256x256`` pin, a 24 nm M4 square at the memory's edge, stood
+24 nm from the same memory's M4 shape, and the tag ways' pins are 36 nm
+wide against the rule's 44 nm (run record Release 1.0, section 4). The
+GDS merge drew both shapes from the kit's abstract, since the memories
+have no layout in the kit; the stock flow leaves such a cell empty, and
+the sign-off takes a macro with no layout as a black box at its LEF pins.
+
+Drc-7 merged both levels' GDS again from mesh-1's DEFs with the memories'
+cells left empty (``flow/common/gds_merge.py``), and ran the sign-off's
+``drc`` and ``lvs`` checks on them (``--only drc,lvs``):
+
+.. code-block:: text
+
+   mau_tp  PASS  lvs   7 of 7 items passed
+           PASS  drc   3 of 3 items passed     drc_violations 0
+   mau     PASS  lvs   7 of 7 items passed
+                       note: black boxes with no layout, taken as their LEF pins:
+                             fakeram7_256x256, fakeram7_64x28
+           FAIL  drc   3 of 4 items passed     drc_violations 0
+                       fail pending/*: nothing fails under the pending row mau:drc: remove the row
+
+Both decks ran on the same windows as before (382 of the top's 1,908).
+The merge now leaves the kit's memories empty, and any other cell with no
+layout still stops it; the row ``mau:drc`` is removed.
+
+6 make signoff on a clean clone (release-5)
+===========================================
+
+``make signoff SIGNOFF_CORES=12 SIGNOFF_FLAGS=--record`` ran on a clean
+clone of commit 119b518 in 105.1 minutes. It built the partition's routed
+DEF (md5 c5600eb4, budget-4's) and the top's (2bcaec36, mesh-1's, also
+CI's in ci-11) again, and the recorded figures equal those committed in
+``runs/signoff.csv``. Its verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS mau_tp: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN mau (not signed off): 26 passed; open: ir, electrical, goals;
+     not applicable: frozen, antenna, rebuilt, faults, record
+   mau  PASS  drc   3 of 3 items passed     (drc_violations 0)
+   mau  OPEN  ir    drop/VDD 2.7079 % at u_tp2, drop/VSS 3.141 % at u_tp0 (at most 2.5)
+
+The project's checks gave four-state PASS at both levels, scan shift PASS
+through all 8 and 40 chains, flat timing +0.77 ps at SS and +5.25 ps at FF,
+the latency table at 6 cycles for all 32 pairs, the sustained run at 4.000
+bank requests and 4.000 lookups per clock on the RTL and the routed
+netlists, equivalence proved at both levels, bumps-check PASS, and
+``make flat-ir`` PASS at 1.87% and 1.90%. ``channel``, ``floorplan-check``
+and ``figures`` (38 of 39) failed as their pending rows say.
+
+7 Not run
 =========
 
 Twins on the M8 and M9 straps under the bump pads also as feed points (the
 floorplan's feed points only were kept), M8 and M9 at 1.7 um, which the
-same gaps would take, and any change to the partition's M6 straps.
+same gaps would take, any change to the partition's M6 straps, and
+``signoff run --release`` on release-5's layouts.

@@ -224,6 +224,17 @@ at FF, and the DRC count is the router's.
    flat-ir-2               both     IR only       n/a        n/a          n/a        n/a        n/a        make flat-ir on mesh-1: 1.87%
                                                                                                            VDD, 1.90% VSS; PASS
    figures-5               both     figures       +0.77 flat 0            +5.25 flat n/a        n/a        mesh-1; 38 of 39 figures
+   drc-7                   both     drc, lvs      n/a        n/a          n/a        n/a        0          mesh-1's GDS of both levels with
+                                                                                                           the memories left empty; lvs
+                                                                                                           passes at both levels
+   ci-11                   both     CI, clean     +0.77 top  0            +0.29 top  n/a        0          commit 2756cec, 38.7 min; DEFs
+                                    clone                                                                  as budget-4 and mesh-1; flat
+                                                                                                           +0.77, +5.25; CI PASS
+   release-5               both     make signoff, +11.8 top  0            +2.5 top   n/a        0          commit 119b518, 105.1 min;
+                                    clean clone                                                            partition PASS (28), top OPEN
+                                                                                                           (26 pass; ir tool item,
+                                                                                                           electrical, goals); flat IR
+                                                                                                           1.87%, 1.90%
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
@@ -278,7 +289,9 @@ and an ideal clock. The records of the runs are listed below.
    ci-10, ir-5
    ir-6, flat-ir-1, ir-7,  The flat drop of the die and the upper mesh's twins (its own
    mesh-1, signoff-top-5,  record)
-   flat-ir-2, figures-5
+   flat-ir-2, figures-5,
+   drc-7, ci-11,
+   release-5
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
