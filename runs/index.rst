@@ -230,6 +230,8 @@ at FF, and the DRC count is the router's.
    ci-11                   both     CI, clean     +0.77 top  0            +0.29 top  n/a        0          commit 2756cec, 38.7 min; DEFs
                                     clone                                                                  as budget-4 and mesh-1; flat
                                                                                                            +0.77, +5.25; CI PASS
+   ci-12                   both     CI, clean     +0.77 top  0            +0.29 top  n/a        0          commit 3abba26, 36.1 min; DEFs
+                                    clone                                                                  as release-5; CI PASS
    release-5               both     make signoff, +11.8 top  0            +2.5 top   n/a        0          commit 119b518, 105.1 min;
                                     clean clone                                                            partition PASS (28), top OPEN
                                                                                                            (26 pass; ir tool item,
@@ -291,7 +293,7 @@ and an ideal clock. The records of the runs are listed below.
    mesh-1, signoff-top-5,  record)
    flat-ir-2, figures-5,
    drc-7, ci-11,
-   release-5
+   release-5, ci-12
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
