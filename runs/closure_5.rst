@@ -151,7 +151,8 @@ worst register rose 4.1 ps, and flat setup fell by 0.4 ps.
 ========================
 
 The whole sign-off run of mesh-1's top (signoff-top-5, ``--record``, 46
-minutes at 8 jobs) ended SIGNOFF OPEN: 25 checks passed, slack, clocks,
+minutes at 8 jobs; a first start without ``--record`` was stopped after
+two minutes and restarted with it) ended SIGNOFF OPEN: 25 checks passed, slack, clocks,
 power, lvs, routing, grid, macros, levels and mutants among them, and ir,
 drc, electrical and goals are open, as in release-4. Its excerpts:
 
@@ -175,8 +176,12 @@ partitions' single nodes (section 1); the top's own cells read 1.88% and
 1.90% in the same analysis. ``signoff/pending`` lists the IR item as a
 tool item, with ``make flat-ir`` standing in, and the README says so.
 
-``make flat-ir`` on mesh-1 with signoff-top-5's power (flat-ir-2) passed
-in 6.2 minutes: 1.87% on VDD and 1.90% on VSS, worst at the tag memories
+The first ``make flat-ir`` on mesh-1 (flat-ir-2a) solved VDD and stopped
+on VSS with "Cannot determine the supply voltage for VSS": each rail's
+session had set its own rail's voltage alone, and a ground net's drop
+counts against the supply's. The check now sets both rails' voltages in
+every session and solves the one named. ``make flat-ir`` on mesh-1 with
+signoff-top-5's power then (flat-ir-2) passed in 6.2 minutes: 1.87% on VDD and 1.90% on VSS, worst at the tag memories
 of banks 2 and 3, and the partitions' cells at 1.87% and 1.79% at their
 park buffers' register files. Its fault run (flat-ir-fault), the same die at three times
 every cell's power, failed all four figures (5.62% and 5.71% at the top's

@@ -221,8 +221,13 @@ at FF, and the DRC count is the router's.
    signoff-top-5           mau      whole         +11.8      0            +2.5       n/a        1,080      mesh-1's top, --record; 25
                                     sign-off                                                               pass; ir (tool item), drc,
                                                                                                            electrical, goals open
+   flat-ir-2a              both     IR only       n/a        n/a          n/a        n/a        n/a        make flat-ir on mesh-1; stopped
+                                                                                                           on VSS (no supply voltage set)
    flat-ir-2               both     IR only       n/a        n/a          n/a        n/a        n/a        make flat-ir on mesh-1: 1.87%
                                                                                                            VDD, 1.90% VSS; PASS
+   flat-ir-fault           both     IR only       n/a        n/a          n/a        n/a        n/a        flat-ir-2 at three times the
+                                                                                                           power: 5.62%, 5.71%; fails, as
+                                                                                                           it must
    figures-5               both     figures       +0.77 flat 0            +5.25 flat n/a        n/a        mesh-1; 38 of 39 figures
    drc-7                   both     drc, lvs      n/a        n/a          n/a        n/a        0          mesh-1's GDS of both levels with
                                                                                                            the memories left empty; lvs
@@ -293,7 +298,9 @@ and an ideal clock. The records of the runs are listed below.
    mesh-1, signoff-top-5,  record)
    flat-ir-2, figures-5,
    drc-7, ci-11,
-   release-5, ci-12
+   release-5, ci-12,
+   flat-ir-2a,
+   flat-ir-fault
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
