@@ -606,7 +606,7 @@ The winner is handled as below, and every other request gets RETRY.
    tag hit                                                     DATA with the line; if a live entry holds
                                                                the line and the partition is in its wait
                                                                mask, the partition leaves the mask
-   miss, a live entry holds the line and its fill is not      WAIT with the entry; the partition joins
+   miss, a live entry holds the line and its fill is not       WAIT with the entry; the partition joins
    granted yet                                                 the wait mask
    miss, a live entry holds the line and its fill was          RETRY
    granted at or before this request's tag compare

@@ -301,7 +301,7 @@ The mutant check was run with the command below. It builds the partition
 as Yosys reads it, with the clock gate as a latch model, and runs every run
 of the list against each drawn mutant.
 
-.. code-block:: none
+.. code-block:: text
 
    signoff run signoff/mau_tp.toml --only mutants -j 6 --out build/tp_mutants/run
 

@@ -152,7 +152,7 @@ partition's exceptions taken over, the worst paths are the top's own.
    ====== ========= ===================================================================
 
 6 Whole run of the partition on route-1 (signoff-tp-1)
-=====================================================
+======================================================
 
 The partition's whole run on the second outline (``--record``, 58 minutes,
 made while CI ran beside it) passed 26 checks, gatesim, crossings,
