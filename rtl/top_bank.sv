@@ -68,6 +68,7 @@ module top_bank
   // Stage 2, edge 2
   logic                               s2_valid;
   logic [PARTITIONS-1:0]              s2_lose;
+  logic [PARTITIONS-1:0]              s2_lose_new;
   logic                               s2_fill;
   logic [1:0]                         s2_part;
   logic                               s2_resend;
@@ -89,6 +90,7 @@ module top_bank
   // Stage 3, edge 3
   logic                               s3_valid;
   logic [PARTITIONS-1:0]              s3_lose;
+  logic [PARTITIONS-1:0]              s3_lose_new;
   logic                               s3_fill;
   logic [1:0]                         s3_part;
   logic                               s3_resend;
@@ -103,6 +105,8 @@ module top_bank
   logic [1:0]                         decide_kind;
   logic [1:0]                         decide_entry;
   logic                               decide_data;
+  logic                               claim_valid;
+  logic [1:0]                         claim_part;
 
   // Clock gate
   logic                               busy;
@@ -127,12 +131,14 @@ module top_bank
   // ==========================================================================
 
   top_bank_arbiter u_arbiter (
-    .core_clk   (core_clk),
-    .rst_n      (rst_n),
-    .req_valid  (req_valid),
-    .req_resend (req_resend),
-    .hold       (fill_valid),
-    .grant      (grant)
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .req_valid   (req_valid),
+    .req_resend  (req_resend),
+    .hold        (fill_valid),
+    .claim_valid (claim_valid),
+    .claim_part  (claim_part),
+    .grant       (grant)
   );
 
   assign grant_any = |grant;
@@ -191,12 +197,14 @@ module top_bank
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
-      s2_lose  <= '0;
-      s2_fill  <= 1'b0;
+      s2_lose     <= '0;
+      s2_lose_new <= '0;
+      s2_fill     <= 1'b0;
     end else begin
-      s2_valid <= grant_any;
-      s2_lose  <= req_valid & ~grant;
-      s2_fill  <= fill_take;
+      s2_valid    <= grant_any;
+      s2_lose     <= req_valid & ~grant;
+      s2_lose_new <= req_valid & ~req_resend & ~grant;
+      s2_fill     <= fill_take;
     end
   end
 
@@ -254,12 +262,14 @@ module top_bank
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       s3_valid <= 1'b0;
-      s3_lose  <= '0;
-      s3_fill  <= 1'b0;
+      s3_lose     <= '0;
+      s3_lose_new <= '0;
+      s3_fill     <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
-      s3_lose  <= s2_lose;
-      s3_fill  <= s2_fill;
+      s3_valid    <= s2_valid;
+      s3_lose     <= s2_lose;
+      s3_lose_new <= s2_lose_new;
+      s3_fill     <= s2_fill;
     end
   end
 
@@ -293,6 +303,7 @@ module top_bank
     .written_entry (s2_fill_entry),
     .s2_line       (s2_line[LINE_W-1:3]),
     .s3_valid      (s3_valid),
+    .s3_lose_new   (s3_lose_new),
     .s3_part       (s3_part),
     .s3_resend     (s3_resend),
     .s3_flush      (s3_flush),
@@ -303,6 +314,8 @@ module top_bank
     .decide_kind   (decide_kind),
     .decide_entry  (decide_entry),
     .decide_data   (decide_data),
+    .claim_valid   (claim_valid),
+    .claim_part    (claim_part),
     .offer_valid   (offer_valid),
     .offer_entry   (offer_entry),
     .offer_line    (offer_line),

@@ -1,5 +1,5 @@
 // ============================================================================
-// top_bank_arbiter.sv : bank request arbiter, resends first
+// top_bank_arbiter.sv : bank request arbiter, resends and claim first
 // ============================================================================
 
 module top_bank_arbiter
@@ -10,17 +10,31 @@ module top_bank_arbiter
   input  logic [PARTITIONS-1:0] req_valid,
   input  logic [PARTITIONS-1:0] req_resend,
   input  logic                  hold,
+  input  logic                  claim_valid,
+  input  logic [1:0]            claim_part,
   output logic [PARTITIONS-1:0] grant
 );
 
   logic [1:0]            pointer;
   logic [PARTITIONS-1:0] candidate;
+  logic [PARTITIONS-1:0] claim_bit;
   logic [PARTITIONS-1:0] pick;
   logic [1:0]            pick_index;
   logic                  pick_any;
 
-  // Resends before new requests. The relay sends a resend with its valid.
-  assign candidate = (|req_resend) ? req_resend : req_valid;
+  // Resends first, then the claim holder. The relay sends a resend with its
+  // valid.
+  always_comb begin
+    claim_bit = '0;
+    claim_bit[claim_part] = claim_valid;
+    if (|req_resend) begin
+      candidate = req_resend;
+    end else if (|(req_valid & claim_bit)) begin
+      candidate = claim_bit;
+    end else begin
+      candidate = req_valid;
+    end
+  end
 
   // Round robin from the pointer
   always_comb begin

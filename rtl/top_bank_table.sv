@@ -29,6 +29,7 @@ module top_bank_table
 
   // Request at the decision, cycle 3
   input  logic                  s3_valid,
+  input  logic [PARTITIONS-1:0] s3_lose_new,
   input  logic [1:0]            s3_part,
   input  logic                  s3_resend,
   input  logic                  s3_flush,
@@ -39,6 +40,10 @@ module top_bank_table
   output logic [1:0]            decide_kind,
   output logic [1:0]            decide_entry,
   output logic                  decide_data,
+
+  // Claim, to the arbiter
+  output logic                  claim_valid,
+  output logic [1:0]            claim_part,
 
   // Line request to the L2 link
   output logic                  offer_valid,
@@ -103,6 +108,14 @@ module top_bank_table
   logic                                            flush_done;
   logic                                            flush_late;
   logic                                            flush_record;
+
+  // Claim
+  logic                                            claim_other;
+  logic                                            claim_hard;
+  logic [PARTITIONS-1:0]                           owed;
+  logic [PARTITIONS-1:0]                           refused;
+  logic [PARTITIONS-1:0]                           served;
+  logic [1:0]                                      claim_next;
 
   // ==========================================================================
   // Fill check and tag write
@@ -224,6 +237,10 @@ module top_bank_table
   assign clear_now = s3_clearing | clearing;
   assign serve     = s3_valid & ~s3_flush & ~clear_now;
 
+  // Once the holder has been refused while it holds the claim, a request of
+  // another partition may not take an entry or start a drain.
+  assign claim_other = claim_valid & claim_hard & (claim_part != s3_part);
+
   // DATA from registers alone, for the return relays' take flags
   assign decide_data = serve & s3_hit;
 
@@ -244,7 +261,7 @@ module top_bank_table
         // It arrived during a clear that has ended since, so that clear
         // counts for it.
         flush_late = 1'b1;
-      end else begin
+      end else if (flush_state != FLUSH_IDLE || !claim_other) begin
         flush_record = ~recorded[s3_part];
       end
     end else if (serve && s3_hit) begin
@@ -256,10 +273,63 @@ module top_bank_table
         decide_entry = match_entry;
         join_entry   = 1'b1;
       end
-    end else if (serve && flush_state == FLUSH_IDLE && free_entry_any && (|free_way)) begin
+    end else if (serve && flush_state == FLUSH_IDLE && !claim_other && free_entry_any && (|free_way)) begin
       decide_kind  = RSP_WAIT;
       decide_entry = free_entry;
       allocate     = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Claim
+  // ==========================================================================
+
+  // A partition whose new request or flush request gets RETRY is owed until
+  // one of them is answered otherwise. The claim goes round the owed
+  // partitions and gives the holder the slot. Once the holder is refused
+  // again, no other partition takes an entry or starts a drain, so the live
+  // entries, their fills and their resends run out and the holder's next
+  // request is served.
+  always_comb begin
+    refused = s3_lose_new;
+    served  = '0;
+    if (s3_valid && !s3_resend) begin
+      if (decide_kind == RSP_RETRY) begin
+        refused = refused | part_bit;
+      end else begin
+        served = part_bit;
+      end
+    end
+  end
+
+  always_comb begin
+    claim_next = claim_part;
+    for (int step = PARTITIONS; step >= 1; step--) begin
+      if (owed[2'(claim_part + 2'(step))]) begin
+        claim_next = 2'(claim_part + 2'(step));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      owed        <= '0;
+      claim_valid <= 1'b0;
+      claim_hard  <= 1'b0;
+      claim_part  <= '0;
+    end else begin
+      owed <= (owed | refused) & ~served;
+      if (claim_valid) begin
+        if (!owed[claim_part] || served[claim_part]) begin
+          claim_valid <= 1'b0;
+          claim_hard  <= 1'b0;
+        end else if (refused[claim_part]) begin
+          claim_hard <= 1'b1;
+        end
+      end else if (|owed) begin
+        claim_valid <= 1'b1;
+        claim_part  <= claim_next;
+      end
     end
   end
 

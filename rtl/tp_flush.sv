@@ -35,6 +35,8 @@ module tp_flush
   logic [BANKS-1:0]  bank_done;
   logic [BANKS-1:0]  bank_pending;
   logic [BANKS-1:0]  bank_open;
+  logic [BANKS-1:0]  bank_recorded;
+  logic [BANKS-1:0]  bank_stale;
   logic              all_done;
 
   // --------------------------------------------------------------------------
@@ -107,12 +109,41 @@ module tp_flush
     end
   end
 
+  // A bank may hold a record of this partition from a flush request sent
+  // before a restart, and answer the next request DONE for a clear that began
+  // before the later FLUSH. Such a bank's first DONE after the restart only
+  // ends that record, and the request is sent again.
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!rst_n) begin
+        bank_recorded[bank] <= 1'b0;
+      end else if (request_valid && request_bank == bank[BANK_W-1:0]) begin
+        bank_recorded[bank] <= 1'b1;
+      end else if (response_valid && response_bank == bank[BANK_W-1:0] && response_kind == RSP_DONE) begin
+        bank_recorded[bank] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (!rst_n) begin
+        bank_stale[bank] <= 1'b0;
+      end else if (state == INVALIDATE) begin
+        bank_stale[bank] <= bank_recorded[bank];
+      end else if (state == SEND && response_valid && response_bank == bank[BANK_W-1:0]
+                   && response_kind == RSP_DONE) begin
+        bank_stale[bank] <= 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
       if (!rst_n || state == INVALIDATE) begin
         bank_done[bank] <= 1'b0;
       end else if (state == SEND && response_valid && response_bank == bank[BANK_W-1:0]) begin
-        bank_done[bank] <= response_kind == RSP_DONE;
+        bank_done[bank] <= response_kind == RSP_DONE && !bank_stale[bank];
       end
     end
   end

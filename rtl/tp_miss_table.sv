@@ -88,7 +88,6 @@ module tp_miss_table
   logic   [MISS_ENTRIES-1:0]              taken;
   logic   [MISS_ENTRIES-1:0]              spare_select;
   logic                                   again_found;
-  logic   [MISS_ENTRIES-1:0]              again_select_unused;
   logic   [MISS_ENTRIES-1:0]              resend_select_unused;
   logic                                   resend_found;
   logic   [MISS_ID_W-1:0]                 resend_id;
@@ -117,6 +116,17 @@ module tp_miss_table
   logic   [L0_SETS-1:0][1:0]              victim_pointer;
 
   logic   [MISS_ENTRIES-1:0]              notified;
+
+  logic   [MISS_ENTRIES-1:0]              refused;
+  logic   [BANKS-1:0]                     bank_blocked;
+  logic   [MISS_ENTRIES-1:0]              again_skip;
+  logic   [MISS_ENTRIES-1:0]              again_turn;
+  logic                                   turn_found;
+  logic   [MISS_ENTRIES-1:0]              turn_select_unused;
+  logic   [MISS_ID_W-1:0]                 turn_id;
+  logic                                   any_found;
+  logic   [MISS_ENTRIES-1:0]              any_select_unused;
+  logic   [MISS_ID_W-1:0]                 any_id;
 
   // --------------------------------------------------------------------------
   // Entry views
@@ -192,22 +202,75 @@ module tp_miss_table
     end
   end
 
+  // A bank that refused a new request of this partition gets no new line
+  // from it until every refused request to it has been answered otherwise.
+  // The bank's claim then serves the partition's refused requests, which a
+  // stream of its own new lines would otherwise overtake.
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (!rst_n || spare_select[entry]) begin
+        refused[entry] <= 1'b0;
+      end else if (entry_rsp_valid && rsp_id_q == entry[MISS_ID_W-1:0]) begin
+        refused[entry] <= rsp_kind_q == RSP_RETRY && !resend[entry];
+      end
+    end
+  end
+
+  always_comb begin
+    bank_blocked = '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      if (refused[entry]) begin
+        bank_blocked[entry_bank[entry]] = 1'b1;
+      end
+    end
+  end
+
   always_comb begin
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
       pick_again[entry] = state[entry] == SEND && !(pick_valid && pick_id == entry[MISS_ID_W-1:0]);
-      pick_new[entry]   = state[entry] == NEW && way_open[entry]
+      pick_new[entry]   = state[entry] == NEW && way_open[entry] && !bank_blocked[entry_bank[entry]]
                        && !(pick_valid && pick_id == entry[MISS_ID_W-1:0]);
     end
   end
+
+  // Repeats take turns: an entry picked in this round waits until every
+  // other entry waiting to repeat has been picked.
+  assign again_turn = pick_again & ~again_skip;
+
+  tp_first_set #(
+    .INDEX_W (MISS_ID_W)
+  ) u_pick_turn (
+    .bits   (again_turn),
+    .found  (turn_found),
+    .select (turn_select_unused),
+    .index  (turn_id)
+  );
 
   tp_first_set #(
     .INDEX_W (MISS_ID_W)
   ) u_pick_again (
     .bits   (pick_again),
-    .found  (again_found),
-    .select (again_select_unused),
-    .index  (again_id)
+    .found  (any_found),
+    .select (any_select_unused),
+    .index  (any_id)
   );
+
+  assign again_found = any_found;
+  assign again_id    = turn_found ? turn_id : any_id;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      again_skip <= '0;
+    end else if (again_found && !resend_found) begin
+      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+        if (again_id == entry[MISS_ID_W-1:0]) begin
+          again_skip[entry] <= 1'b1;
+        end else if (!turn_found) begin
+          again_skip[entry] <= 1'b0;
+        end
+      end
+    end
+  end
 
   tp_first_set #(
     .INDEX_W (MISS_ID_W)
@@ -281,7 +344,8 @@ module tp_miss_table
     end
   end
 
-  assign send_valid  = pick_valid && !flush_request_valid && (!pick_first || (|open_ways));
+  assign send_valid  = pick_valid && !flush_request_valid
+                    && (!pick_first || ((|open_ways) && !bank_blocked[pick_bank]));
   assign victim_take = send_valid && pick_first;
 
   always_ff @(posedge clk) begin
