@@ -594,8 +594,19 @@ partition in its wait mask has received DATA for its line.
 
 Each cycle, each bank arbitrates among the requests relayed to it and a fill
 (section 9). A fill wins over every request. Among requests, resends win
-over others, and a round-robin pointer over the four partitions breaks ties.
+over others. Among the rest, the partition that holds the bank's claim wins,
+and otherwise a round-robin pointer over the four partitions breaks ties.
 The winner is handled as below, and every other request gets RETRY.
+
+A partition whose request without ``miss_resend`` gets RETRY (a new request
+or a flush request) is owed by that bank until one of its requests without
+``miss_resend`` gets DATA, WAIT or DONE there. The bank gives its claim to
+one owed partition at a time, the first in round-robin order after the last
+holder, and the claim ends when that partition is no longer owed. The claim
+turns strict when its holder gets RETRY while it holds the claim. While
+another partition holds a strict claim, a request allocates no entry and
+starts no drain, so the bank's live entries, their fills and their resends
+run out and the holder's next request is served.
 
 .. table:: Bank responses
 
@@ -611,6 +622,7 @@ The winner is handled as below, and every other request gets RETRY.
    miss, a live entry holds the line and its fill was          RETRY
    granted at or before this request's tag compare
    miss, no entry, the bank is draining for a flush            RETRY
+   miss, no entry, another partition holds a strict claim      RETRY
    miss, no entry, no free entry                               RETRY
    miss, no entry, every way of the set held by live entries   RETRY
    miss, no entry, otherwise                                   WAIT with a new entry; its way is chosen,
@@ -635,9 +647,11 @@ and is sent again as a resend. The line stays in its way until every
 partition in the wait mask has received DATA.
 
 A partition that gets RETRY for a request without ``miss_resend`` sends it
-again later. A partition never holds more than one miss entry for one line,
-and each request that it sends for a line carries the same ``miss_id`` until
-the line is filled.
+again later. Its refused requests are repeated in turn, each once before
+any is repeated twice, and while one of them waits for a bank the partition
+sends that bank no new line. A partition never holds more than one miss
+entry for one line, and each request that it sends for a line carries the
+same ``miss_id`` until the line is filled.
 
 8.5 Outcomes where requests meet
 --------------------------------
@@ -660,7 +674,30 @@ entry.
    waiting for its fill                                    granted first, RETRY, and the repeated request hits
    A full miss table                                       RETRY to a new line; resends and hits are served
    All four ways of a set held by live entries             RETRY to a new line of that set
+   Partitions keep a bank busy while another's request     the refused partition gets the claim after at most
+   or flush request is refused                             three other holders, and its request is served
+                                                           within the bound below
    ======================================================= ======================================================
+
+The bound below holds at any fill latency. *L* is the fill latency, in
+cycles from a line request on the L2 link to its fill, with any wait for a
+request credit. *P* is a partition's repeat interval, in cycles from a RETRY
+decision to the next decision on the same request: 9, plus one for each
+request that the partition sends ahead of the repeat. Repeats take turns
+(section 8.4), so *P* is at most 24, plus one for each of the partition's
+resends that loses its slot meanwhile.
+
+- A claim turns strict at its holder's first decision, at most *P* after it
+  begins, unless that decision serves the holder. From then on, at most 20
+  decisions of the holder lose the slot, to the fills and resends of at most
+  4 live entries. The live entries are freed within 21 *P* + *L* + 42
+  cycles, and a tag clear under way takes 64 more. A claim therefore ends
+  within *C* = 45 *P* + *L* + 110 cycles.
+- A partition gets the claim back after at most three other claims, and each
+  of its claims serves one of its refused requests.
+- A partition with *k* requests refused at one bank (at most 16) has all of
+  them served within 4 *k* claims, that is within 4 *k* *C* cycles. With
+  *L* = 8 and *P* = 24, *C* is 1,198 cycles.
 
 9 L2 link
 =========
@@ -709,20 +746,26 @@ then does the following.
    and ``miss_id`` zero and ``miss_resend`` low. A bank answers DONE or RETRY,
    and the partition knows which request a response answers from its fixed
    latency. The partition repeats the request to each bank that answered
-   RETRY until every bank has answered DONE.
+   RETRY until every bank has answered DONE. After a restart, the first
+   DONE from a bank that had a flush request of the earlier FLUSH without
+   answering it DONE is not counted, because it can rest on a clear that
+   began before the later FLUSH. It ends that bank's record, and the
+   partition sends its flush request again.
 5. Clears STATUS bit 0, sets STATUS bit 1, and raises ``lkp_ready``.
 
 A flush request takes part in the bank's arbitration like a new request, and
 one that loses gets RETRY and is not recorded. A bank that serves a flush
 request from a partition that it has not yet flushed for answers RETRY,
 records the partition, and starts draining if it is not already draining or
-clearing. A request recorded during the tag clear that follows a core reset
+clearing. An idle bank whose strict claim another partition holds (section
+8.3) answers RETRY and records nothing. A request recorded during the tag clear that follows a core reset
 is flushed for when that clear ends. While draining, the bank answers RETRY to requests
 that would allocate an entry, and serves hits and resends as usual. When its
 miss table is empty, it clears its 64 tag sets in 64 cycles and answers
 RETRY to every request meanwhile. Then every partition recorded so far is
 flushed for, and its next flush request gets DONE, which also ends the
-record. A line that was in a bank
+record. A restarted flush therefore ends only on DONEs that answer flush
+requests sent after the latest FLUSH (step 4). A line that was in a bank
 when the flush request reached it is fetched from L2 again afterwards.
 
 A flush of one partition leaves other partitions' L0 lines in place. To

@@ -181,13 +181,23 @@ miss when it parks, and as a hit when it goes to its data read.
 ------------------------
 
 The choice takes two cycles. In the first, one entry is picked from
-registered state: an entry in SEND first, then a NEW entry whose set had an
-open way in the last cycle, then the entry that the miss check allocates in
-this cycle. The lowest index wins in each class, and the entry picked in the
-last cycle is passed over. In the second cycle the picked entry goes to the
-miss register. A NEW entry goes only if its set has an open way in that
-cycle, and otherwise stays in its entry and is picked again later, so
-entries that wait for a way never hold the miss register. A lane's hit
+registered state: an entry in SEND first, resends ahead of repeats, then a
+NEW entry whose set had an open way in the last cycle, then the entry that
+the miss check allocates in this cycle. Repeats take turns: an entry picked
+to repeat is passed over until every other entry in SEND has been picked
+since, and the lowest index wins among the rest. Resends and NEW entries go
+by lowest index, and the entry picked in the last cycle is passed over. In
+the second cycle the picked entry goes to the miss register. A NEW entry
+goes only if its set has an open way in that cycle, and otherwise stays in
+its entry and is picked again later, so entries that wait for a way never
+hold the miss register.
+
+An entry whose last response was RETRY to a request without
+``miss_resend`` is marked refused. No NEW entry of a bank with a refused
+entry is picked, nor one that the miss check allocates in that cycle. The
+bank's claim serves one of the partition's refused requests at a time
+(Interface Specification, section 8.3), so a stream of the partition's own
+new lines to that bank cannot overtake them. A lane's hit
 registered between the two cycles can take the last open way, and the miss
 register then stays empty for that cycle. A flush request takes the miss
 register ahead of every entry.
@@ -302,6 +312,14 @@ The flush sequence has four states, listed below.
 A FLUSH in any state other than IDLE restarts the sequence at DRAIN. A flush
 request carries ``miss_addr`` and ``miss_id`` zero and ``miss_resend`` low,
 and its response is matched by the request timing.
+
+Each bank has a recorded flag, set when a flush request goes to it and
+cleared by its DONE. INVALIDATE copies the flags into stale flags. A DONE
+from a stale bank clears its stale flag and does not count, so that bank
+gets its flush request again. After a restart, a bank that still held a
+record of the earlier FLUSH can answer DONE for a clear that began before
+the later FLUSH, and only the DONE to a request sent after the restart ends
+the flush.
 
 8 Clock gating and reset
 ========================

@@ -87,14 +87,25 @@ The order is given below.
 1. A fill takes the slot, and every request gets RETRY. A fill that the bank
    discards (section 5.2) also takes the slot.
 2. Among requests, resends win over new requests.
-3. Among requests of one kind, the winner is the first partition at or after
-   the round-robin pointer, and the pointer moves to the partition after the
-   winner.
+3. Among new requests, the claim holder's wins.
+4. Otherwise the winner is the first partition at or after the round-robin
+   pointer, and the pointer moves to the partition after the winner.
 
 Every request that does not win gets RETRY in its own slot, 5 cycles after
 its miss port cycle. A flush request arbitrates as a new request. While the
 bank clears its tags, the arbiter still grants, but the winner reads no tags
 and is marked as granted during the clear.
+
+The table keeps an owed flag per partition. It is set by RETRY to a request
+without ``miss_resend``, whether it lost the slot or was refused at the
+decision, and cleared by DATA, WAIT or DONE to such a request. When no claim
+is held, the claim goes to the first owed partition after the last holder,
+and it ends in the cycle after its holder's owed flag is cleared. A RETRY to
+the holder while it holds the claim makes the claim strict. While another
+partition holds a strict claim, the decision allocates no entry and starts
+no drain. Without new entries the table empties within its entries' fills
+and resends, so the holder's repeated request is served (Interface
+Specification, section 8.5, gives the bound).
 
 2.3 Tag word
 ------------
@@ -301,10 +312,14 @@ RETRY.
 
 A flush request from a partition that the bank has not flushed for gets
 RETRY and records the partition. An idle bank then starts to drain, in which
-it serves hits, resends and joins but allocates no entry. When no entry is
+it serves hits, resends and joins but allocates no entry. An idle bank whose
+strict claim another partition holds records nothing, and the request only
+sets the partition's owed flag (section 2.2). When no entry is
 live, the clear starts. At its last cycle every recorded partition, including
 one recorded in that cycle, is marked flushed for, and its next flush request
-gets DONE. A flush request granted during a clear that decides after the
+gets DONE. That request can come from a partition whose flush restarted after
+the clear had begun, and the partition then counts the DONE only if it sent
+the bank no flush request before the restart (Partition document, section 7). A flush request granted during a clear that decides after the
 clear has ended is marked flushed for by that clear.
 
 The flush states are listed below.
