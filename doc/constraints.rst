@@ -362,9 +362,9 @@ within one clock.
    * - ``set_false_path -hold`` between the clocks, both ways
      - ``mau_tp``, func
      - the clocks are asynchronous
-   * - ``set_max_delay -ignore_clock_latency`` of 10000 ps between the clocks, both ways
+   * - ``set_max_delay -ignore_clock_latency`` of 666.7 ps between the clocks, both ways
      - ``mau_tp``, shift
-     - the same crossings as in func, whose data inputs shift does not select, bounded to one shift period
+     - the same crossings as in func, whose data inputs shift does not select, with the same bound of one core period on the skew between bits
    * - ``set_false_path -hold`` between the clocks, both ways
      - ``mau_tp``, shift
      - the tester gives the two shift clocks no defined phase
@@ -383,8 +383,8 @@ tester drives them in step with the shift clock. In the partition's shift
 mode the paths between the clocks end on the same synchronizers and enabled
 registers as in func. Shift selects their scan inputs, so the data inputs
 take nothing, and the tester gives the two shift clocks no defined phase.
-They keep a bound of one shift period, which the core reset's 3000 ps input
-budget into the ring synchronizer also meets, and no hold check. With no
-exception there, the first whole sign-off run found hold misses of up to
-111 ps on these paths (run signoff-tp-1); a bound of one core period
-instead broke the core reset's shift budget by 2.6 ns.
+They keep the functional bound of 666.7 ps and no hold check. The core reset
+keeps its 200 ps input budget in shift (section 4.2), so its path into the
+ring synchronizer meets that bound as in func. With no exception there, the
+first whole sign-off run found hold misses of up to 111 ps on these paths
+(run signoff-tp-1).

@@ -99,10 +99,29 @@ clock after the pin changes, both when it is asserted and when it is released
 (3 cycles with ``test_mode`` high). Counting the first rising edge at which
 the synchronizer samples the pin's new level as edge 1, the logic is in or
 out of reset from edge 5 on, and the first edge at which it acts after a
-release is edge 6. The rules below are stated for the logic. At the pins they
-hold with this delay: a lookup accepted in the 5 cycles after ``core_rst_n``
-falls is dropped like any lookup in flight, and a ring word presented before
-edge 6 after ``ring_rst_n`` rises is ignored.
+release is edge 6. The rules below are stated for the logic. At the ports
+they hold with this delay, as the table below gives for ``test_mode`` low.
+Every port register takes its reset at edge 6.
+
+.. table:: Port cycles around a reset, counted from edge 1
+
+   ============== ============================================= ===========================================
+   Port           Reset asserted                                Reset released
+   ============== ============================================= ===========================================
+   lookup         ``lkp_ready`` can be high up to the cycle     ``lkp_ready`` is first high in the cycle
+                  that ends with edge 6, and a lookup           that ends with edge 7
+                  accepted then is dropped
+   fetch          ``fch_valid`` can be high up to the cycle     ``fch_valid`` stays low until a lookup
+                  that ends with edge 6, and a fetch that       accepted after the release forms its fetch
+                  transfers then is complete
+   L2             ``l2_req_valid`` and ``l2_fill_credit`` can   the first ``l2_fill_credit`` pulse is in
+                  be high up to the cycle that ends with edge   the cycle that ends with edge 7, and
+                  6                                             ``l2_req_credit`` counts from the cycle that
+                                                                ends with edge 6 (section 9)
+   ring           ``ring_out_valid`` can be high up to the      a word presented in the cycle that ends
+                  cycle that ends with edge 6                   with edge 6 or later is served, and an
+                                                                earlier one is ignored
+   ============== ============================================= ===========================================
 
 3.3 Core reset alone
 --------------------
@@ -277,9 +296,14 @@ lanes may transfer in one cycle.
 
 A fetch transfers in lane *i* in each cycle in which ``fch_valid[i]`` and
 ``fch_ready`` are high. Once ``fch_valid[i]`` is high, it stays high with the
-bundle stable until the fetch transfers. A low ``fch_ready`` stalls the
-partition, which then lowers ``lkp_ready`` within a few cycles. No lookup or
-fetch is lost or duplicated by any pattern of ``fch_ready``.
+bundle stable until the fetch transfers. A low ``fch_ready`` holds the
+lookups that hit in L0. While it stays low, each lane accepts at most 10 more
+lookups that hit (its input, skid, four address, tag, data, fetch and fetch
+skid registers), and ``lkp_ready`` then falls. With a lane's pipeline
+already full, ``lkp_ready`` is low from the second cycle after the first
+cycle in which ``fch_ready`` is low. Lookups that miss go on parking until a
+park buffer is full or every miss entry is in use. No lookup or fetch is lost
+or duplicated by any pattern of ``fch_ready``.
 
 5.3 Order and outcome
 ---------------------
@@ -463,8 +487,13 @@ A WRITE or FLUSH that is accepted with OK crosses to ``core_clk`` through one
 of two request slots, which are used in turn. Each slot has its own four-phase
 handshake, so one slot returns to zero while the other carries the next
 request. The request's data is held in the ring domain until its handshake
-ends. The core domain performs the write (or starts the flush) once, within
-2.0 ns of the ring edge that accepted it. A second WRITE or FLUSH that reaches
+ends. The core domain performs the write (or starts the flush) once, at the
+third core edge after the first core edge that samples the request. That is
+at most 2.0 ns plus the crossing's wire delay (at most 666.7 ps, bounded in
+the partition's constraints), the request flop's clock-to-output delay and
+the skew between the two clock trees after the ring edge that accepted it.
+The response returns 4 ring cycles later, so a request is always performed
+before its slot is used again. A second WRITE or FLUSH that reaches
 the node 1 or 2 ring cycles after an accepted one is REFUSED, one that
 reaches it 3 cycles after is accepted unless a synchronizer resolves late,
 and one that reaches it 4 or more cycles after is accepted. Writes to one
@@ -736,7 +765,8 @@ tags, so that metadata rewritten in memory is fetched again. The partition
 then does the following.
 
 1. Sets STATUS bit 0 (busy), clears STATUS bit 1 (done), and lowers
-   ``lkp_ready`` within 3 cycles. A FLUSH that arrives while one is busy
+   ``lkp_ready`` within 3 core cycles of the core edge at which the flush
+   starts (section 6.3). A FLUSH that arrives while one is busy
    restarts the sequence at step 2, so every bank is flushed after the later
    FLUSH as well.
 2. Waits until every lookup already accepted has formed its fetch and every

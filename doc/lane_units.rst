@@ -242,8 +242,12 @@ performs the write, or pulses ``flush_start``, at the edge at which it
 raises the acknowledge, and does so once for each rise of the request line.
 
 With the request accepted at ring edge *A*, the timing is as follows. The
-core side sees the request line after two core edges and performs the
-request at the third, within 2.0 ns of *A*. The acknowledge reaches the ring
+request line leaves its ring flop after the clock-to-output delay and the
+crossing's wire delay (at most 666.7 ps). The first core edge that samples it
+can come up to one core period after it arrives, and the core side performs
+the request at the third core edge after that one. That is at most 2.0 ns
+plus the clock-to-output delay, the wire delay and the skew between the two
+clock trees after *A*. The acknowledge reaches the ring
 side through its synchronizer at edge *A* + 2, and the slot is free for the
 word that arrives at *A* + 3. A second WRITE or FLUSH is therefore REFUSED at
 *A* + 1 and *A* + 2 and accepted from *A* + 3 on, one ring cycle later if a
