@@ -26,14 +26,23 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # The partition's exceptions between its clocks hold inside each copy, and
-# name clocks only, so they are taken over as they stand.
+# name clocks only, so they are taken over as they stand. Its memories'
+# derates name library cells, which only the copies hold, so they are taken
+# over too, or those memories would be timed at the top's 5%.
 set constraints [open $::env(PARTITION_SDC)]
+set memory_derates 0
 foreach line [split [read $constraints] \n] {
   if {[regexp {^set_(max_delay|false_path) .*-from \[get_clocks} $line]} {
     eval $line
+  } elseif {[regexp {^set_timing_derate .*\[get_lib_cells } $line]} {
+    eval $line
+    incr memory_derates
   }
 }
 close $constraints
+if {$memory_derates == 0} {
+  error "$::env(PARTITION_SDC) gave no memory derate"
+}
 
 # ----------------------------------------------------------------------------
 # Reports
