@@ -17,6 +17,7 @@ PNR_THREADS := $(THREADS)
 -include checks/sustained.mk
 -include checks/figures.mk
 -include checks/flat_ir.mk
+-include checks/items.mk
 
 .DELETE_ON_ERROR:
 .SECONDARY:
@@ -167,8 +168,8 @@ early-%: $(BUILD)/%/synth.v
 # Each level is built to GDS with its hand-off views, then judged whole,
 # partition first, and the project's own checks follow. Every one runs, and
 # the target fails at the end if any of them failed.
-PROJECT_CHECKS ?= mau-channel four-state-mau_tp four-state-mau scan-shift-mau_tp scan-shift-mau \
-  flat-timing latency-netlist sustained-netlist floorplan-check figures bumps-check equiv flat-ir
+PROJECT_CHECKS ?= channel-items four-state-mau_tp four-state-mau scan-shift-mau_tp scan-shift-mau \
+  flat-timing latency-netlist sustained-netlist floorplan-items figures bumps-check equiv flat-ir
 
 # SIGNOFF_FLAGS=--record records the figures of the runs that the README
 # quotes. Both runs write to the default folders, where the top's levels and

@@ -10,16 +10,6 @@ FIGURES_ROWS   = $(foreach name,floorplan_mau_tp floorplan_mau flat_slack_slow f
                    $(FIGURES_OUT)/$(name).tsv)
 FIGURES_FAULTS ?= $(FIGURES_OUT)/faults
 
-# $(call figures_table,ROW_FILES,TABLE): prints every row and fails on a
-# missed figure or on a row file that is missing or empty
-figures_table = set -o pipefail; \
-  for rows in $(1); do \
-    if [ -s $$rows ]; then cat $$rows; else printf -- "-\t%s\tno rows\t\tFAIL\n" $$(basename $$rows); fi; \
-  done | awk -F '\t' 'BEGIN { format = "%-10s %-26s %-30s %-16s %s\n"; \
-                              printf format, "level", "figure", "value", "limit", "verdict" } \
-    { printf format, $$1, $$2, $$3, $$4, $$5; if (NF != 5 || $$5 != "PASS") missed++ } \
-    END { printf "%d figures, %d missed\n", NR, missed; exit (missed > 0) }' | tee $(2)
-
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
@@ -47,20 +37,24 @@ figures: figures-floorplan-mau_tp figures-floorplan-mau figures-flat-slow figure
 	@rm -f $(FIGURES_OUT)/port_skew.tsv
 	@$(call port_skew,$(FIGURES_FLAT)/port_skew_slow.rpt $(FIGURES_FLAT)/port_skew_fast.rpt,$(FIGURES_OUT)/port_skew.tsv) \
 	  > $(FIGURES_OUT)/port_skew.log; echo "port skew: exit $$?"
-	@$(call figures_table,$(FIGURES_ROWS),$(FIGURES_OUT)/figures.txt)
+	@set -o pipefail; $(call judge_items,figures,$(FIGURES_ROWS)) | tee $(FIGURES_OUT)/figures.txt
 
 # ----------------------------------------------------------------------------
 # Fault tests
 # ----------------------------------------------------------------------------
 
 # Each check must fail on a damaged input: the routed partition with SLVT
-# buffers in place of its smallest inverters, the routed top with a wire
-# across the keep-out, skew reports with a pair over the limit and with an
-# empty group, and a table with a missed figure.
+# buffers in place of its smallest inverters and with a line memory turned
+# away from its logic, the routed top with a wire across the keep-out, skew
+# reports with a pair over the limit and with an empty group, and a table
+# with a missed figure that no pending row lists. The turned memory must
+# also fail the judge of signoff/pending, beside the listed memory.
 figures-faults: $(TP_DIR)/final.def $(TOP_DIR)/final.def
 	rm -rf $(FIGURES_FAULTS) && mkdir -p $(FIGURES_FAULTS)
 	CHECK_COMMAND="env $(floorplan_check_env) LEVEL=mau_tp STAGE=route $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) checks/floorplan_check.tcl" \
 	  FLOW_DIR=$(PNR_FLOW) tclsh tests/faults/routed_fault.tcl slvt $(TP_DIR)/final.def $(FIGURES_FAULTS)
+	CHECK_COMMAND="env $(floorplan_check_env) LEVEL=mau_tp STAGE=route $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) checks/floorplan_check.tcl" \
+	  FLOW_DIR=$(PNR_FLOW) tclsh tests/faults/routed_fault.tcl turned_memory $(TP_DIR)/final.def $(FIGURES_FAULTS)
 	CHECK_COMMAND="env $(floorplan_check_env) LEVEL=mau STAGE=route $(OPENROAD) -exit -no_init -threads $(PNR_THREADS) checks/floorplan_check.tcl" \
 	  FLOW_DIR=$(PNR_FLOW) tclsh tests/faults/routed_fault.tcl keepout_wire $(TOP_DIR)/final.def $(FIGURES_FAULTS)
 	@for case in port_skew_over port_skew_empty; do \
@@ -69,7 +63,13 @@ figures-faults: $(TP_DIR)/final.def $(TOP_DIR)/final.def
 	  if [ $$status -ne 1 ]; then echo "figures-faults: the skew judge gave exit $$status on $$case" >&2; exit 1; fi; \
 	  echo "figures-faults: the skew judge failed $$case, as it must"; \
 	done
-	@( $(call figures_table,tests/cases/figures_missed.tsv,$(FIGURES_FAULTS)/figures.txt) ); status=$$?; \
-	  if [ $$status -ne 1 ] || ! grep -q "^2 figures, 1 missed$$" $(FIGURES_FAULTS)/figures.txt; then \
-	    echo "figures-faults: the table gave exit $$status on a missed figure" >&2; exit 1; \
-	  fi; echo "figures-faults: the table failed the missed figure, as it must"
+	@$(call judge_items,figures,$(FIGURES_FAULTS)/turned_memory.tsv) > $(FIGURES_FAULTS)/turned_memory_items.log; \
+	  status=$$?; grep -E "^(FAIL|OPEN|STALE) " $(FIGURES_FAULTS)/turned_memory_items.log; \
+	  if [ $$status -ne 1 ] || ! grep -Eq "^FAIL +figures/mau_tp/macro_orientation_" $(FIGURES_FAULTS)/turned_memory_items.log; then \
+	    echo "figures-faults: the judge gave exit $$status on the turned memory" >&2; exit 1; \
+	  fi; echo "figures-faults: the judge failed the turned memory, as it must"
+	@$(call judge_items,figures,tests/cases/figures_missed.tsv) --pending /dev/null > $(FIGURES_FAULTS)/figures.txt; \
+	  status=$$?; grep "^FAIL" $(FIGURES_FAULTS)/figures.txt; \
+	  if [ $$status -ne 1 ] || ! grep -Eq "^FAIL +figures/mau/SLVT_share " $(FIGURES_FAULTS)/figures.txt; then \
+	    echo "figures-faults: the judge gave exit $$status on a missed figure" >&2; exit 1; \
+	  fi; echo "figures-faults: the judge failed the missed figure, as it must"

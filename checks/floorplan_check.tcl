@@ -14,11 +14,9 @@ set misses 0
 # Vt mix of the specification, in percent of a level's standard cells
 set max_slvt_share 25
 
-# An item with a value goes into the figures table (FIGURES) as a row of
-# its own, and the rest into one row of counts.
+# Every item is a row of its own in FIGURES, so that signoff/pending can
+# list each miss by itself. An item with no figure gives its detail.
 set figures {}
-set items 0
-set item_misses 0
 
 proc verdict {name ok detail {value ""} {limit ""}} {
   set result [expr {$ok ? "PASS" : "FAIL"}]
@@ -26,12 +24,10 @@ proc verdict {name ok detail {value ""} {limit ""}} {
   if {!$ok} {
     incr ::misses
   }
-  if {$value ne ""} {
-    lappend ::figures [list $name $value $limit $result]
-  } else {
-    incr ::items
-    incr ::item_misses [expr {!$ok}]
+  if {$value eq ""} {
+    set value $detail
   }
+  lappend ::figures [list $name $value $limit $result]
 }
 
 proc write_figures {rows} {
@@ -499,8 +495,7 @@ if {$stage ne "floorplan"} {
 # R180 face east. Of the cells on its signal nets beside it (within its
 # height), more must stand in front of the pin edge than in the open space
 # behind it, up to the next macro, and no other macro may stand within the
-# halo in front of it.
-set facing {}
+# halo in front of it. Each memory is an item of its own.
 set memories 0
 foreach inst $macros {
   set master [$inst getMaster]
@@ -557,14 +552,21 @@ foreach inst $macros {
       set blocked 1
     }
   }
-  if {$orient ni {R0 MX MY R180} || $behind > $front || $blocked
-      || $front_x0 < [$core xMin] || $front_x1 > [$core xMax]} {
-    lappend facing "[$inst getName] ($orient, $front in front, $behind behind)"
+  set outside [expr {$front_x0 < [$core xMin] || $front_x1 > [$core xMax]}]
+  set value "$orient, $front in front, $behind behind"
+  if {$blocked} {
+    append value ", macro in front"
   }
+  if {$outside} {
+    append value ", front outside the core"
+  }
+  verdict "macro orientation [string map {\\ {}} [$inst getName]]" \
+    [expr {$orient in {R0 MX MY R180} && $behind <= $front && !$blocked && !$outside}] \
+    "faces $side, $value" $value "faces its logic"
 }
-verdict "macro orientation" [expr {$memories > 0 && [llength $facing] == 0}] \
-  "$memories memories, [llength $facing] not facing their logic [lrange $facing 0 3]" \
-  "[llength $facing] of $memories" 0
+if {$memories == 0} {
+  verdict "macro orientation" 0 "no memories found"
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains
@@ -704,8 +706,6 @@ verdict "supply layers" [expr {[llength $high_supply] == 0}] \
   exit 2
 }
 
-lappend figures [list "other floorplan items" "[expr {$items - $item_misses}] of $items" all \
-  [expr {$item_misses ? "FAIL" : "PASS"}]]
 write_figures $figures
 puts "$misses misses"
 exit [expr {$misses ? 1 : 0}]

@@ -45,6 +45,21 @@ switch $fault {
     }
     set expected {FAIL\s+keep-out wires\s+[0-9]+ grid and 1 routed shapes}
   }
+  turned_memory {
+    # The first line memory is mirrored, so that its pins face away from
+    # the logic that it faced.
+    set name ""
+    while {[gets $input line] >= 0} {
+      if {!$changed && [regexp {^\s+- (\S+) fakeram7_64x256 .* (N|FN|S|FS) ;$} $line -> name orient]} {
+        set turned [dict get {N FN FN N S FS FS S} $orient]
+        regsub " $orient ;\$" $line " $turned ;" line
+        incr changed
+      }
+      puts $output $line
+    }
+    regsub -all {[\[\].]} [string map {\\ {}} $name] {\\&} quoted
+    set expected "FAIL\\s+macro orientation $quoted\\s"
+  }
   default {
     puts "FAIL  unknown fault $fault"
     exit 1
@@ -57,8 +72,10 @@ if {!$changed} {
   exit 1
 }
 
-# The check must fail, and on the damaged items.
+# The check must fail, and on the damaged items. Its rows are kept for the
+# judge of signoff/pending.
 set ::env(DEF) $faulty_def
+set ::env(FIGURES) $work_dir/$fault.tsv
 set status [catch {exec {*}$::env(CHECK_COMMAND) 2>@1} log]
 set code [expr {$status ? [lindex $::errorCode 2] : 0}]
 set log_file [open $work_dir/$fault.log w]
