@@ -21,8 +21,18 @@ hook route_start
 # A route with overflow goes on to detailed routing, whose checker then
 # reports what is left, so that every class of fault is seen.
 file delete -force $results/route_congestion.rpt
+
+# A level may keep a share of every signal layer's tracks back from global
+# routing for what detailed routing loses to vias and pins.
+if {[info exists route_layer_adjustment]} {
+  set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_layer_adjustment
+}
 global_route -allow_congestion -congestion_report_file $results/route_congestion.rpt
 estimate_parasitics -global_routing
+
+# The incremental route starts ahead of the repairs, so that it reroutes
+# every net that they change.
+global_route -start_incremental
 if {$route_repair_design} {
   repair_design
 }
@@ -31,7 +41,6 @@ repair_timing -hold -hold_margin $hold_margin
 join_fences
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
 global_route -end_incremental
 hook route_global
 

@@ -131,6 +131,12 @@ cut_rows_in $corridor
 # the corridor's wires turning south, so cells are kept out of it.
 cut_rows_in [list $spine_west [expr {$keepout_south - 20.0}] $middle_west $channel_low]
 
+# The wires that pass south of the keep-out and turn north along its east
+# side crowd its south-east corner, where the halo already takes tracks, so
+# cells are kept out of the corner too.
+cut_rows_in [list $keepout_east [expr {$keepout_south - $keepout_corner}] \
+  [expr {$keepout_east + $keepout_corner}] [expr {$keepout_south + $keepout_corner}]]
+
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------

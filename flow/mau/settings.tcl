@@ -42,6 +42,9 @@ set pin_sides {
 set l2_pin_layers     {M4 M6}
 set l2_fence_length   60.0
 
+# Half side of the cell-free square at the keep-out's south-east corner (um)
+set keepout_corner    10.0
+
 # Bands of the fill line's middle stage beside the keep-out: clearance
 # from the keep-out and the corridor, depth, and the bits that go north.
 set l2_middle_gap        6.0
@@ -133,6 +136,11 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # buffered 14,333 nets that run over the partitions for their edges alone
 # (25,343 buffers), which the spine's rows could not hold (5,755 sites short).
 set route_repair_design 0
+
+# A quarter of each signal layer's tracks is kept back from global routing.
+# With none, the routes that pass the keep-out's south-east corner left over
+# 2,000 violations after three detailed route calls (run route-6b).
+set route_layer_adjustment 0.25
 
 # Detailed route calls at most, each going on from the last one's wires
 set detailed_route_calls 3
