@@ -212,16 +212,24 @@ module mau_tp_tb;
   int unsigned     percent_notify_at_wait;
   int unsigned     entries_per_bank;
   int unsigned     clear_cycles;
-  int unsigned     flush_retry_cycles;
+  int unsigned     drain_cycles_max;
+  int unsigned     percent_flush_lose;
+  int unsigned     foreign_flush_rate;
+  logic [7:0]      drain_hold;
   logic            hold_notifies;
   logic            release_valid;
   logic [34:0]     release_line;
   logic            flush_allowed;
+  int unsigned     flush_orders;
+  longint          flush_take_ps;
   longint unsigned bank_requests;
   longint unsigned bank_first_requests;
   longint unsigned bank_resends;
   longint unsigned bank_flush_requests;
-  logic [7:0]      bank_flush_done;
+  logic [7:0]      bank_clearing;
+  logic            bank_flush_complete;
+  int unsigned     bank_discarded_dones;
+  int unsigned     bank_stale_dones;
   int unsigned     bank_pending_lines;
   int unsigned     bank_failures;
 
@@ -234,11 +242,16 @@ module mau_tp_tb;
     percent_notify_at_wait  = 0;
     entries_per_bank        = 4;
     clear_cycles            = 64;
-    flush_retry_cycles      = 20;
+    drain_cycles_max        = 20;
+    percent_flush_lose      = 0;
+    foreign_flush_rate      = 0;
+    drain_hold              = '0;
     hold_notifies           = 1'b0;
     release_valid           = 1'b0;
     release_line            = '0;
     flush_allowed           = 1'b0;
+    flush_orders            = 0;
+    flush_take_ps           = 0;
   end
 
   tp_bank_model banks (
@@ -258,6 +271,9 @@ module mau_tp_tb;
     .ntf_valid               (ntf_valid),
     .ntf_bank                (ntf_bank),
     .ntf_entry               (ntf_entry),
+    .lkp_ready               (lkp_ready),
+    .flush_orders            (flush_orders),
+    .flush_take_ps           (flush_take_ps),
     .generation              (generation),
     .percent_data            (percent_data),
     .percent_wait            (percent_wait),
@@ -267,7 +283,10 @@ module mau_tp_tb;
     .percent_notify_at_wait  (percent_notify_at_wait),
     .entries_per_bank        (entries_per_bank),
     .clear_cycles            (clear_cycles),
-    .flush_retry_cycles      (flush_retry_cycles),
+    .drain_cycles_max        (drain_cycles_max),
+    .percent_flush_lose      (percent_flush_lose),
+    .foreign_flush_rate      (foreign_flush_rate),
+    .drain_hold              (drain_hold),
     .hold_notifies           (hold_notifies),
     .release_valid           (release_valid),
     .release_line            (release_line),
@@ -276,7 +295,10 @@ module mau_tp_tb;
     .first_requests          (bank_first_requests),
     .resends                 (bank_resends),
     .flush_requests          (bank_flush_requests),
-    .flush_done              (bank_flush_done),
+    .clearing                (bank_clearing),
+    .flush_complete          (bank_flush_complete),
+    .discarded_dones         (bank_discarded_dones),
+    .stale_dones             (bank_stale_dones),
     .pending_lines           (bank_pending_lines),
     .failures                (bank_failures)
   );
@@ -306,7 +328,6 @@ module mau_tp_tb;
   logic            fetch_burst_ready;
   longint unsigned stall_from;
   longint unsigned stall_until;
-  logic            flush_window;
   longint unsigned last_fetched;
   longint unsigned last_progress_cycle;
   logic            progress_check;
@@ -323,7 +344,6 @@ module mau_tp_tb;
     fetch_burst_ready   = 1'b1;
     stall_from          = 0;
     stall_until         = 0;
-    flush_window        = 1'b0;
     last_fetched        = 0;
     last_progress_cycle = 0;
     progress_check      = 1'b1;
@@ -362,10 +382,6 @@ module mau_tp_tb;
     end
     fetch_burst_left = fetch_burst_left - 1;
     fch_ready <= fetch_burst_ready && !(core_cycle + 1 >= stall_from && core_cycle + 1 < stall_until);
-
-    // Flush keeps the lookup port closed
-    if (flush_window && core_rst_n && lkp_ready !== 1'b0)
-      fail("lkp_ready is high while flush requests are outstanding");
 
     // Progress of accepted lookups
     if (fetched != last_fetched || outstanding == 0 || !core_rst_n)
@@ -475,6 +491,10 @@ module mau_tp_tb;
         fail($sformatf("ring request %h accepted while it must be REFUSED", sent.word));
       if (op == OP_WRITE || op == OP_FLUSH)
         last_write_take = take;
+      if (op == OP_FLUSH) begin
+        flush_take_ps = longint'(($realtime - ring_period_ns) * 1000.0);
+        flush_orders++;
+      end
       if (op == OP_READ && address == REG_STATUS && out_word[31:2] != 0)
         fail($sformatf("STATUS reads %h, bits 31 to 2 must be zero", out_word[31:0]));
     end else begin
@@ -1284,8 +1304,11 @@ module mau_tp_tb;
     end while (status != 32'd2 && reads < 200);
     if (status != 32'd2)
       fail($sformatf("STATUS is %h long after FLUSH", status));
-    if (bank_flush_done != 8'hFF)
-      fail($sformatf("flush finished with DONE from banks %b only", bank_flush_done));
+
+    // The bank model judges the flush 8 ns behind the ports
+    wait_cycles(16);
+    if (!bank_flush_complete)
+      fail("STATUS reads done without a counted DONE from every bank");
   endtask
 
   // Flush during traffic, merged FLUSH, then new memory content
@@ -1296,7 +1319,6 @@ module mau_tp_tb;
     logic [31:0]     misses_before;
     logic [31:0]     hits_after;
     logic [31:0]     misses_after;
-    longint unsigned flush_requests_before;
     logic [34:0]     distinct [logic [34:0]];
 
     write_descriptor(0, plain_descriptor(35'h3_0000));
@@ -1317,41 +1339,35 @@ module mau_tp_tb;
     wait_quiet(5000);
     check_counters();
 
-    // Flush in the middle of traffic, with a second FLUSH merged into it
-    flush_retry_cycles = 160;
+    // Flush in the middle of traffic, with a second FLUSH merged into it.
+    // Other partitions' flushes and lost arbitration are drawn at the banks.
+    drain_cycles_max   = 160;
+    percent_flush_lose = 20;
+    foreign_flush_rate = 20;
     flush_allowed = 1'b1;
-    flush_requests_before = bank_flush_requests;
     stream_lanes = '1;
     wait_cycles(300);
     ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
     if (status != STATUS_OK)
       fail($sformatf("FLUSH answered %0d", status));
-    fork
-      begin
-        wait (bank_flush_requests != flush_requests_before);
-        flush_window = 1'b1;
-        wait (bank_flush_done == 8'hFF);
-        flush_window = 1'b0;
-      end
-      begin
-        repeat (6) @(negedge ring_clk);
-        ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
-        repeat (6) @(negedge ring_clk);
-        ring_read(REG_STATUS, data);
-        if (data != 32'd1)
-          fail($sformatf("STATUS is %h during the flush, expected busy", data));
-      end
-    join
+    repeat (6) @(negedge ring_clk);
+    ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
+    repeat (6) @(negedge ring_clk);
+    ring_read(REG_STATUS, data);
+    if (data != 32'd1)
+      fail($sformatf("STATUS is %h during the flush, expected busy", data));
     wait_flush_done();
     stream_lanes = '0;
     wait_quiet(5000);
     wait_cycles(200);
-    flush_allowed = 1'b0;
+    flush_allowed      = 1'b0;
+    foreign_flush_rate = 0;
     check_counters();
 
     // New memory content, then every line must be fetched again
     generation = generation + 1;
-    flush_retry_cycles = 20;
+    drain_cycles_max   = 20;
+    percent_flush_lose = 0;
     flush_allowed = 1'b1;
     ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
     wait_flush_done();
