@@ -52,6 +52,7 @@
       "+test=park_full +seed=7",
       "+test=retry_wait_notify +seed=8",
       "+test=flush +seed=9",
+      "+test=flush_restart +seed=12",
       "+test=ring +seed=10",
       "+test=resets +seed=11"
     ]

@@ -25,6 +25,9 @@ module mau_tp_tb;
 
   longint unsigned core_cycle;
   longint unsigned ring_cycle;
+  real             core_edge_ns;
+  real             core_edge_period_ns;
+  real             ring_edge_ns;
   int unsigned     core_epoch;
   int unsigned     bench_failures;
 
@@ -66,6 +69,9 @@ module mau_tp_tb;
     ring_rst_n     = 1'b0;
     core_cycle     = 0;
     ring_cycle     = 0;
+    core_edge_ns   = 0.0;
+    ring_edge_ns   = 0.0;
+    core_edge_period_ns = period_ns;
     core_epoch     = 0;
     bench_failures = 0;
   end
@@ -358,7 +364,9 @@ module mau_tp_tb;
 
   always @(posedge core_clk) begin
     logic [LANES-1:0] valid_next;
-    core_cycle = core_cycle + 1;
+    core_cycle          = core_cycle + 1;
+    core_edge_period_ns = $realtime - core_edge_ns;
+    core_edge_ns        = $realtime;
     valid_next = lkp_valid;
 
     for (int lane = 0; lane < LANES; lane++) begin
@@ -512,7 +520,8 @@ module mau_tp_tb;
     ring_slot_t  sent;
     ring_slot_t  next;
 
-    ring_cycle = ring_cycle + 1;
+    ring_cycle   = ring_cycle + 1;
+    ring_edge_ns = $realtime;
     core_reset_history = {core_reset_history[14:0], !core_rst_n};
     if (!core_rst_n)
       last_core_reset_ring = ring_cycle;
@@ -1383,6 +1392,110 @@ module mau_tp_tb;
     check_counters();
   endtask
 
+  // Bank 4's drain is released so that its clear ends two cycles after one of
+  // the partition's repeated flush requests to it. The repeat chosen is one
+  // whose clear end a ring edge follows by 0.05 to 1.3 ns, and the second
+  // FLUSH is taken at that edge. Its start reaches the flush sequence up to
+  // 2.6 ns after the edge, before the next repeat would leave 6 cycles
+  // (4.0 ns) after the clear's end.
+  task automatic flush_after_clear();
+    longint unsigned previous_load;
+    longint unsigned load;
+    longint unsigned repeat_cycles;
+    longint unsigned clear_end;
+    real             clear_end_ns;
+    real             take_ns;
+    logic            placed;
+
+    previous_load = 0;
+    placed        = 1'b0;
+    while (!placed) begin
+      @(negedge core_clk);
+      if (miss_valid === 1'b1 && miss_flush === 1'b1 && miss_bank === 3'd4) begin
+        load = core_cycle;
+        repeat_cycles = load - previous_load;
+        if (previous_load != 0 && repeat_cycles < 32) begin
+          clear_end    = load + repeat_cycles * ((clear_cycles + repeat_cycles - 1) / repeat_cycles) + 2;
+          clear_end_ns = core_edge_ns + real'(clear_end - load) * core_edge_period_ns;
+          take_ns      = ring_edge_ns + ring_period_ns * $ceil((clear_end_ns - ring_edge_ns) / ring_period_ns);
+          placed       = take_ns - clear_end_ns > 0.05 && take_ns - clear_end_ns < 1.3;
+        end
+        previous_load = load;
+      end
+    end
+
+    while (core_cycle + 1 + clear_cycles < clear_end)
+      @(negedge core_clk);
+    drain_hold = '0;
+    do
+      @(negedge ring_clk);
+    while ($realtime < take_ns - 1.5 * ring_period_ns - 0.1);
+  endtask
+
+  // A second FLUSH while bank 4 holds the partition's record from the first.
+  // Even trials take it just after bank 4's clear has ended, odd ones some 25
+  // cycles before. Either way bank 4's first DONE after it rests on a clear
+  // that began before it, and must not end the flush.
+  task automatic run_flush_restart();
+    logic [1:0]  status;
+    logic [31:0] data;
+    int unsigned stale_before;
+    int unsigned discarded_before;
+
+    write_descriptor(0, plain_descriptor(35'h5_0000));
+    pool.delete();
+    for (int index = 0; index < 40; index++)
+      pool.push_back(plain_lookup(0, random_below(40), random_below(64)));
+    set_bank(80, 20, 10, 10, 10);
+    random_traffic(500);
+    wait_quiet(5000);
+
+    flush_allowed    = 1'b1;
+    drain_cycles_max = 12;
+    for (int trial = 0; trial < 8; trial++) begin
+      stale_before     = bank_stale_dones;
+      discarded_before = bank_discarded_dones;
+      drain_hold = 8'h10;
+      ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
+      if (status != STATUS_OK)
+        fail($sformatf("FLUSH answered %0d", status));
+      wait_cycles(200);
+
+      if (trial % 2 == 0) begin
+        flush_after_clear();
+      end else begin
+        drain_hold = '0;
+        wait_cycles(clear_cycles - 25 - 9);
+      end
+      ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
+      if (status != STATUS_OK)
+        fail($sformatf("second FLUSH answered %0d", status));
+      wait_flush_done();
+
+      if (bank_discarded_dones != discarded_before + 1)
+        fail($sformatf("trial %0d: %0d DONEs not counted, expected 1", trial,
+                       bank_discarded_dones - discarded_before));
+      if (trial % 2 == 0 && bank_stale_dones != stale_before + 1)
+        fail($sformatf("trial %0d: bank 4 gave no DONE on its clear that ended before the second FLUSH", trial));
+    end
+    $display("flush restarts: %0d DONEs on a clear that ended before the later FLUSH, %0d DONEs not counted",
+             bank_stale_dones, bank_discarded_dones);
+
+    // A FLUSH as soon as the node accepts one after a core reset, so its
+    // flush requests meet the banks' tag clear that follows the reset
+    core_reset(32);
+    ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
+    if (status != STATUS_OK)
+      fail($sformatf("FLUSH after core reset answered %0d", status));
+    wait_flush_done();
+    flush_allowed = 1'b0;
+
+    write_descriptor(0, plain_descriptor(35'h5_0000));
+    random_traffic(1000);
+    wait_quiet(5000);
+    check_counters();
+  endtask
+
   // Descriptors of all surfaces, back-to-back writes, ERROR cases, counters
   task automatic run_ring();
     logic [1:0]  status;
@@ -1655,6 +1768,7 @@ module mau_tp_tb;
       "park_full":         run_park_full();
       "retry_wait_notify": run_retry_wait_notify();
       "flush":             run_flush();
+      "flush_restart":     run_flush_restart();
       "ring":              run_ring();
       "resets":            run_resets();
       default:             fail($sformatf("no run named %s", test_name));
