@@ -84,6 +84,8 @@ module tp_bank_model
     logic [2:0]      bank;
     logic [1:0]      entry;
     logic            has_entry;
+    logic            refused;
+    longint unsigned refused_first;
     longint unsigned notify_cycle;
     longint unsigned last_change;
   } line_t;
@@ -106,6 +108,11 @@ module tp_bank_model
   } bank_phase_e;
 
   localparam longint unsigned NEVER = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  // The partition takes a RETRY into its state one cycle after it registers
+  // it, and its miss register choice takes two more cycles. A new line may
+  // therefore leave up to two cycles after the RETRY is registered.
+  localparam longint unsigned HOLD_DELAY = 2;
 
   line_t           lines [logic [34:0]];
   logic            entry_used [8][4];
@@ -566,14 +573,21 @@ module tp_bank_model
       line_t entry;
       if (miss_resend)
         fail($sformatf("resend of line %h that has no WAIT", miss_addr));
-      foreach (lines[other])
+      foreach (lines[other]) begin
         if (lines[other].id == miss_id)
           fail($sformatf("line %h uses miss_id %0d of pending line %h", miss_addr, miss_id, other));
+        if (lines[other].bank == miss_bank && lines[other].refused &&
+            lines[other].refused_first + HOLD_DELAY < cycle)
+          fail($sformatf("new line %h sent to bank %0d while line %h waits there after RETRY", miss_addr,
+                         miss_bank, other));
+      end
       entry.state         = IN_FLIGHT_NEW;
       entry.id            = miss_id;
       entry.bank          = miss_bank;
       entry.entry         = '0;
       entry.has_entry     = 1'b0;
+      entry.refused       = 1'b0;
+      entry.refused_first = NEVER;
       entry.notify_cycle  = NEVER;
       entry.last_change   = cycle;
       lines[miss_addr]    = entry;
@@ -660,10 +674,18 @@ module tp_bank_model
       end
       RSP_WAIT: begin
         entry.state        = WAITING;
+        entry.refused      = 1'b0;
         entry.notify_cycle = hold_notifies ? NEVER : cycle + random_below(notify_delay_max + 1);
       end
       default: begin
-        entry.state = (entry.state == IN_FLIGHT_RESEND) ? RETRY_RESEND : RETRY_NEW;
+        if (entry.state == IN_FLIGHT_RESEND) begin
+          entry.state = RETRY_RESEND;
+        end else begin
+          entry.state = RETRY_NEW;
+          if (!entry.refused)
+            entry.refused_first = cycle;
+          entry.refused      = 1'b1;
+        end
       end
     endcase
     lines[slot.line] = entry;
