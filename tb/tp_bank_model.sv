@@ -86,6 +86,8 @@ module tp_bank_model
     logic            has_entry;
     logic            refused;
     longint unsigned refused_first;
+    longint unsigned refused_last;
+    longint unsigned repeated;
     longint unsigned notify_cycle;
     longint unsigned last_change;
   } line_t;
@@ -111,8 +113,10 @@ module tp_bank_model
 
   // The partition takes a RETRY into its state one cycle after it registers
   // it, and its miss register choice takes two more cycles. A new line may
-  // therefore leave up to two cycles after the RETRY is registered.
+  // therefore leave up to two cycles after the RETRY is registered, and a
+  // refused line can first be chosen for its repeat four cycles after.
   localparam longint unsigned HOLD_DELAY = 2;
+  localparam longint unsigned TURN_DELAY = 4;
 
   line_t           lines [logic [34:0]];
   logic            entry_used [8][4];
@@ -588,6 +592,8 @@ module tp_bank_model
       entry.has_entry     = 1'b0;
       entry.refused       = 1'b0;
       entry.refused_first = NEVER;
+      entry.refused_last  = NEVER;
+      entry.repeated      = NEVER;
       entry.notify_cycle  = NEVER;
       entry.last_change   = cycle;
       lines[miss_addr]    = entry;
@@ -610,7 +616,17 @@ module tp_bank_model
         RETRY_NEW: begin
           if (miss_resend)
             fail($sformatf("line %h resent after a RETRY of a new request", miss_addr));
-          entry.state = IN_FLIGHT_NEW;
+
+          // Repeats in turn: no second repeat while another line has waited
+          // since before the first
+          if (entry.repeated != NEVER)
+            foreach (lines[other])
+              if (other != miss_addr && lines[other].state == RETRY_NEW &&
+                  lines[other].refused_last + TURN_DELAY <= entry.repeated)
+                fail($sformatf("line %h repeated twice while line %h has waited for its repeat since cycle %0d",
+                               miss_addr, other, lines[other].refused_last));
+          entry.repeated = cycle;
+          entry.state    = IN_FLIGHT_NEW;
         end
         default: begin
           if (!miss_resend)
@@ -675,6 +691,7 @@ module tp_bank_model
       RSP_WAIT: begin
         entry.state        = WAITING;
         entry.refused      = 1'b0;
+        entry.repeated     = NEVER;
         entry.notify_cycle = hold_notifies ? NEVER : cycle + random_below(notify_delay_max + 1);
       end
       default: begin
@@ -685,6 +702,7 @@ module tp_bank_model
           if (!entry.refused)
             entry.refused_first = cycle;
           entry.refused      = 1'b1;
+          entry.refused_last = cycle;
         end
       end
     endcase
