@@ -25,6 +25,9 @@ module mau_tp_tb;
 
   longint unsigned core_cycle;
   longint unsigned ring_cycle;
+  real             core_edge_ns;
+  real             core_edge_period_ns;
+  real             ring_edge_ns;
   int unsigned     core_epoch;
   int unsigned     bench_failures;
 
@@ -66,6 +69,9 @@ module mau_tp_tb;
     ring_rst_n     = 1'b0;
     core_cycle     = 0;
     ring_cycle     = 0;
+    core_edge_ns   = 0.0;
+    ring_edge_ns   = 0.0;
+    core_edge_period_ns = period_ns;
     core_epoch     = 0;
     bench_failures = 0;
   end
@@ -212,16 +218,24 @@ module mau_tp_tb;
   int unsigned     percent_notify_at_wait;
   int unsigned     entries_per_bank;
   int unsigned     clear_cycles;
-  int unsigned     flush_retry_cycles;
+  int unsigned     drain_cycles_max;
+  int unsigned     percent_flush_lose;
+  int unsigned     foreign_flush_rate;
+  logic [7:0]      drain_hold;
   logic            hold_notifies;
   logic            release_valid;
   logic [34:0]     release_line;
   logic            flush_allowed;
+  int unsigned     flush_orders;
+  longint          flush_take_ps;
   longint unsigned bank_requests;
   longint unsigned bank_first_requests;
   longint unsigned bank_resends;
   longint unsigned bank_flush_requests;
-  logic [7:0]      bank_flush_done;
+  logic [7:0]      bank_clearing;
+  logic            bank_flush_complete;
+  int unsigned     bank_discarded_dones;
+  int unsigned     bank_stale_dones;
   int unsigned     bank_pending_lines;
   int unsigned     bank_failures;
 
@@ -234,11 +248,16 @@ module mau_tp_tb;
     percent_notify_at_wait  = 0;
     entries_per_bank        = 4;
     clear_cycles            = 64;
-    flush_retry_cycles      = 20;
+    drain_cycles_max        = 20;
+    percent_flush_lose      = 0;
+    foreign_flush_rate      = 0;
+    drain_hold              = '0;
     hold_notifies           = 1'b0;
     release_valid           = 1'b0;
     release_line            = '0;
     flush_allowed           = 1'b0;
+    flush_orders            = 0;
+    flush_take_ps           = 0;
   end
 
   tp_bank_model banks (
@@ -258,6 +277,9 @@ module mau_tp_tb;
     .ntf_valid               (ntf_valid),
     .ntf_bank                (ntf_bank),
     .ntf_entry               (ntf_entry),
+    .lkp_ready               (lkp_ready),
+    .flush_orders            (flush_orders),
+    .flush_take_ps           (flush_take_ps),
     .generation              (generation),
     .percent_data            (percent_data),
     .percent_wait            (percent_wait),
@@ -267,7 +289,10 @@ module mau_tp_tb;
     .percent_notify_at_wait  (percent_notify_at_wait),
     .entries_per_bank        (entries_per_bank),
     .clear_cycles            (clear_cycles),
-    .flush_retry_cycles      (flush_retry_cycles),
+    .drain_cycles_max        (drain_cycles_max),
+    .percent_flush_lose      (percent_flush_lose),
+    .foreign_flush_rate      (foreign_flush_rate),
+    .drain_hold              (drain_hold),
     .hold_notifies           (hold_notifies),
     .release_valid           (release_valid),
     .release_line            (release_line),
@@ -276,7 +301,10 @@ module mau_tp_tb;
     .first_requests          (bank_first_requests),
     .resends                 (bank_resends),
     .flush_requests          (bank_flush_requests),
-    .flush_done              (bank_flush_done),
+    .clearing                (bank_clearing),
+    .flush_complete          (bank_flush_complete),
+    .discarded_dones         (bank_discarded_dones),
+    .stale_dones             (bank_stale_dones),
     .pending_lines           (bank_pending_lines),
     .failures                (bank_failures)
   );
@@ -306,7 +334,6 @@ module mau_tp_tb;
   logic            fetch_burst_ready;
   longint unsigned stall_from;
   longint unsigned stall_until;
-  logic            flush_window;
   longint unsigned last_fetched;
   longint unsigned last_progress_cycle;
   logic            progress_check;
@@ -323,7 +350,6 @@ module mau_tp_tb;
     fetch_burst_ready   = 1'b1;
     stall_from          = 0;
     stall_until         = 0;
-    flush_window        = 1'b0;
     last_fetched        = 0;
     last_progress_cycle = 0;
     progress_check      = 1'b1;
@@ -338,7 +364,9 @@ module mau_tp_tb;
 
   always @(posedge core_clk) begin
     logic [LANES-1:0] valid_next;
-    core_cycle = core_cycle + 1;
+    core_cycle          = core_cycle + 1;
+    core_edge_period_ns = $realtime - core_edge_ns;
+    core_edge_ns        = $realtime;
     valid_next = lkp_valid;
 
     for (int lane = 0; lane < LANES; lane++) begin
@@ -362,10 +390,6 @@ module mau_tp_tb;
     end
     fetch_burst_left = fetch_burst_left - 1;
     fch_ready <= fetch_burst_ready && !(core_cycle + 1 >= stall_from && core_cycle + 1 < stall_until);
-
-    // Flush keeps the lookup port closed
-    if (flush_window && core_rst_n && lkp_ready !== 1'b0)
-      fail("lkp_ready is high while flush requests are outstanding");
 
     // Progress of accepted lookups
     if (fetched != last_fetched || outstanding == 0 || !core_rst_n)
@@ -475,6 +499,10 @@ module mau_tp_tb;
         fail($sformatf("ring request %h accepted while it must be REFUSED", sent.word));
       if (op == OP_WRITE || op == OP_FLUSH)
         last_write_take = take;
+      if (op == OP_FLUSH) begin
+        flush_take_ps = longint'(($realtime - ring_period_ns) * 1000.0);
+        flush_orders++;
+      end
       if (op == OP_READ && address == REG_STATUS && out_word[31:2] != 0)
         fail($sformatf("STATUS reads %h, bits 31 to 2 must be zero", out_word[31:0]));
     end else begin
@@ -492,7 +520,8 @@ module mau_tp_tb;
     ring_slot_t  sent;
     ring_slot_t  next;
 
-    ring_cycle = ring_cycle + 1;
+    ring_cycle   = ring_cycle + 1;
+    ring_edge_ns = $realtime;
     core_reset_history = {core_reset_history[14:0], !core_rst_n};
     if (!core_rst_n)
       last_core_reset_ring = ring_cycle;
@@ -1284,8 +1313,11 @@ module mau_tp_tb;
     end while (status != 32'd2 && reads < 200);
     if (status != 32'd2)
       fail($sformatf("STATUS is %h long after FLUSH", status));
-    if (bank_flush_done != 8'hFF)
-      fail($sformatf("flush finished with DONE from banks %b only", bank_flush_done));
+
+    // The bank model judges the flush 8 ns behind the ports
+    wait_cycles(16);
+    if (!bank_flush_complete)
+      fail("STATUS reads done without a counted DONE from every bank");
   endtask
 
   // Flush during traffic, merged FLUSH, then new memory content
@@ -1296,7 +1328,6 @@ module mau_tp_tb;
     logic [31:0]     misses_before;
     logic [31:0]     hits_after;
     logic [31:0]     misses_after;
-    longint unsigned flush_requests_before;
     logic [34:0]     distinct [logic [34:0]];
 
     write_descriptor(0, plain_descriptor(35'h3_0000));
@@ -1317,41 +1348,35 @@ module mau_tp_tb;
     wait_quiet(5000);
     check_counters();
 
-    // Flush in the middle of traffic, with a second FLUSH merged into it
-    flush_retry_cycles = 160;
+    // Flush in the middle of traffic, with a second FLUSH merged into it.
+    // Other partitions' flushes and lost arbitration are drawn at the banks.
+    drain_cycles_max   = 160;
+    percent_flush_lose = 20;
+    foreign_flush_rate = 20;
     flush_allowed = 1'b1;
-    flush_requests_before = bank_flush_requests;
     stream_lanes = '1;
     wait_cycles(300);
     ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
     if (status != STATUS_OK)
       fail($sformatf("FLUSH answered %0d", status));
-    fork
-      begin
-        wait (bank_flush_requests != flush_requests_before);
-        flush_window = 1'b1;
-        wait (bank_flush_done == 8'hFF);
-        flush_window = 1'b0;
-      end
-      begin
-        repeat (6) @(negedge ring_clk);
-        ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
-        repeat (6) @(negedge ring_clk);
-        ring_read(REG_STATUS, data);
-        if (data != 32'd1)
-          fail($sformatf("STATUS is %h during the flush, expected busy", data));
-      end
-    join
+    repeat (6) @(negedge ring_clk);
+    ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
+    repeat (6) @(negedge ring_clk);
+    ring_read(REG_STATUS, data);
+    if (data != 32'd1)
+      fail($sformatf("STATUS is %h during the flush, expected busy", data));
     wait_flush_done();
     stream_lanes = '0;
     wait_quiet(5000);
     wait_cycles(200);
-    flush_allowed = 1'b0;
+    flush_allowed      = 1'b0;
+    foreign_flush_rate = 0;
     check_counters();
 
     // New memory content, then every line must be fetched again
     generation = generation + 1;
-    flush_retry_cycles = 20;
+    drain_cycles_max   = 20;
+    percent_flush_lose = 0;
     flush_allowed = 1'b1;
     ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
     wait_flush_done();
@@ -1364,6 +1389,110 @@ module mau_tp_tb;
     read_counters(hits_after, misses_after);
     if (misses_after - misses_before < distinct.num())
       fail($sformatf("%0d misses after the flush over %0d lines", misses_after - misses_before, distinct.num()));
+    check_counters();
+  endtask
+
+  // Bank 4's drain is released so that its clear ends two cycles after one of
+  // the partition's repeated flush requests to it. The repeat chosen is one
+  // whose clear end a ring edge follows by 0.05 to 1.3 ns, and the second
+  // FLUSH is taken at that edge. Its start reaches the flush sequence up to
+  // 2.6 ns after the edge, before the next repeat would leave 6 cycles
+  // (4.0 ns) after the clear's end.
+  task automatic flush_after_clear();
+    longint unsigned previous_load;
+    longint unsigned load;
+    longint unsigned repeat_cycles;
+    longint unsigned clear_end;
+    real             clear_end_ns;
+    real             take_ns;
+    logic            placed;
+
+    previous_load = 0;
+    placed        = 1'b0;
+    while (!placed) begin
+      @(negedge core_clk);
+      if (miss_valid === 1'b1 && miss_flush === 1'b1 && miss_bank === 3'd4) begin
+        load = core_cycle;
+        repeat_cycles = load - previous_load;
+        if (previous_load != 0 && repeat_cycles < 32) begin
+          clear_end    = load + repeat_cycles * ((clear_cycles + repeat_cycles - 1) / repeat_cycles) + 2;
+          clear_end_ns = core_edge_ns + real'(clear_end - load) * core_edge_period_ns;
+          take_ns      = ring_edge_ns + ring_period_ns * $ceil((clear_end_ns - ring_edge_ns) / ring_period_ns);
+          placed       = take_ns - clear_end_ns > 0.05 && take_ns - clear_end_ns < 1.3;
+        end
+        previous_load = load;
+      end
+    end
+
+    while (core_cycle + 1 + clear_cycles < clear_end)
+      @(negedge core_clk);
+    drain_hold = '0;
+    do
+      @(negedge ring_clk);
+    while ($realtime < take_ns - 1.5 * ring_period_ns - 0.1);
+  endtask
+
+  // A second FLUSH while bank 4 holds the partition's record from the first.
+  // Even trials take it just after bank 4's clear has ended, odd ones some 25
+  // cycles before. Either way bank 4's first DONE after it rests on a clear
+  // that began before it, and must not end the flush.
+  task automatic run_flush_restart();
+    logic [1:0]  status;
+    logic [31:0] data;
+    int unsigned stale_before;
+    int unsigned discarded_before;
+
+    write_descriptor(0, plain_descriptor(35'h5_0000));
+    pool.delete();
+    for (int index = 0; index < 40; index++)
+      pool.push_back(plain_lookup(0, random_below(40), random_below(64)));
+    set_bank(80, 20, 10, 10, 10);
+    random_traffic(500);
+    wait_quiet(5000);
+
+    flush_allowed    = 1'b1;
+    drain_cycles_max = 12;
+    for (int trial = 0; trial < 8; trial++) begin
+      stale_before     = bank_stale_dones;
+      discarded_before = bank_discarded_dones;
+      drain_hold = 8'h10;
+      ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
+      if (status != STATUS_OK)
+        fail($sformatf("FLUSH answered %0d", status));
+      wait_cycles(200);
+
+      if (trial % 2 == 0) begin
+        flush_after_clear();
+      end else begin
+        drain_hold = '0;
+        wait_cycles(clear_cycles - 25 - 9);
+      end
+      ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
+      if (status != STATUS_OK)
+        fail($sformatf("second FLUSH answered %0d", status));
+      wait_flush_done();
+
+      if (bank_discarded_dones != discarded_before + 1)
+        fail($sformatf("trial %0d: %0d DONEs not counted, expected 1", trial,
+                       bank_discarded_dones - discarded_before));
+      if (trial % 2 == 0 && bank_stale_dones != stale_before + 1)
+        fail($sformatf("trial %0d: bank 4 gave no DONE on its clear that ended before the second FLUSH", trial));
+    end
+    $display("flush restarts: %0d DONEs on a clear that ended before the later FLUSH, %0d DONEs not counted",
+             bank_stale_dones, bank_discarded_dones);
+
+    // A FLUSH as soon as the node accepts one after a core reset, so its
+    // flush requests meet the banks' tag clear that follows the reset
+    core_reset(32);
+    ring_access(OP_FLUSH, 8'h00, 32'h0, status, data);
+    if (status != STATUS_OK)
+      fail($sformatf("FLUSH after core reset answered %0d", status));
+    wait_flush_done();
+    flush_allowed = 1'b0;
+
+    write_descriptor(0, plain_descriptor(35'h5_0000));
+    random_traffic(1000);
+    wait_quiet(5000);
     check_counters();
   endtask
 
@@ -1639,6 +1768,7 @@ module mau_tp_tb;
       "park_full":         run_park_full();
       "retry_wait_notify": run_retry_wait_notify();
       "flush":             run_flush();
+      "flush_restart":     run_flush_restart();
       "ring":              run_ring();
       "resets":            run_resets();
       default:             fail($sformatf("no run named %s", test_name));
