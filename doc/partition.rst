@@ -183,10 +183,11 @@ miss when it parks, and as a hit when it goes to its data read.
 The choice takes two cycles. In the first, one entry is picked from
 registered state: an entry in SEND first, resends ahead of repeats, then a
 NEW entry whose set had an open way in the last cycle, then the entry that
-the miss check allocates in this cycle. Repeats take turns: an entry picked
-to repeat is passed over until every other entry in SEND has been picked
-since, and the lowest index wins among the rest. Resends and NEW entries go
-by lowest index, and the entry picked in the last cycle is passed over. In
+the miss check allocates in this cycle. Repeats take turns: the search
+starts at the index after the last entry picked to repeat and wraps round,
+so every waiting entry is picked before any is picked twice. Resends and NEW
+entries go by lowest index, and the entry picked in the last cycle is passed
+over. In
 the second cycle the picked entry goes to the miss register. A NEW entry
 goes only if its set has an open way in that cycle, and otherwise stays in
 its entry and is picked again later, so entries that wait for a way never

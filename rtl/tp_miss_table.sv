@@ -119,7 +119,7 @@ module tp_miss_table
 
   logic   [MISS_ENTRIES-1:0]              refused;
   logic   [BANKS-1:0]                     bank_blocked;
-  logic   [MISS_ENTRIES-1:0]              again_skip;
+  logic   [MISS_ID_W-1:0]                 again_pointer;
   logic   [MISS_ENTRIES-1:0]              again_turn;
   logic                                   turn_found;
   logic   [MISS_ENTRIES-1:0]              turn_select_unused;
@@ -233,9 +233,13 @@ module tp_miss_table
     end
   end
 
-  // Repeats take turns: an entry picked in this round waits until every
-  // other entry waiting to repeat has been picked.
-  assign again_turn = pick_again & ~again_skip;
+  // Repeats take turns: the search starts after the last entry picked to
+  // repeat, so every waiting entry is picked before any is picked twice.
+  always_comb begin
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      again_turn[entry] = pick_again[entry] && entry[MISS_ID_W-1:0] >= again_pointer;
+    end
+  end
 
   tp_first_set #(
     .INDEX_W (MISS_ID_W)
@@ -260,15 +264,9 @@ module tp_miss_table
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      again_skip <= '0;
+      again_pointer <= '0;
     end else if (again_found && !resend_found) begin
-      for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
-        if (again_id == entry[MISS_ID_W-1:0]) begin
-          again_skip[entry] <= 1'b1;
-        end else if (!turn_found) begin
-          again_skip[entry] <= 1'b0;
-        end
-      end
+      again_pointer <= again_id + 1'b1;
     end
   end
 
