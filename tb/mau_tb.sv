@@ -1227,12 +1227,28 @@ module mau_tb;
   // Flush
   // ==========================================================================
 
+  // STATUS is read until it shows done
+  task automatic wait_flush_done(input int p);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      ring_read(p, REG_STATUS, value);
+      polls++;
+      if (value[31:2] != 0)
+        fail($sformatf("tp%0d STATUS %h has bits above 1 set", p, value));
+    end while (value[1:0] != 2'b10 && polls < 400);
+    if (value[1:0] != 2'b10)
+      fail($sformatf("tp%0d flush not done after %0d reads of STATUS", p, polls));
+    status_expect[p] = 2;
+    `ON_TP(p, clear_lines())
+  endtask
+
   // With only set to a partition number, that partition is flushed alone.
   task automatic flush_all(input bit strict_after, input int only = -1);
     logic [47:0] response;
     int          ids [4];
     int          status;
-    logic [31:0] value;
     int          first;
     int          last;
     first = only < 0 ? 0 : only;
@@ -1248,20 +1264,8 @@ module mau_tb;
 
     // The ring-side copy of STATUS may be 8 ring cycles old
     wait_ring(12);
-    for (int p = first; p <= last; p++) begin
-      int polls;
-      polls = 0;
-      do begin
-        ring_read(p, REG_STATUS, value);
-        polls++;
-        if (value[31:2] != 0)
-          fail($sformatf("tp%0d STATUS %h has bits above 1 set", p, value));
-      end while (value[1:0] != 2'b10 && polls < 400);
-      if (value[1:0] != 2'b10)
-        fail($sformatf("tp%0d flush not done after %0d reads of STATUS", p, polls));
-      status_expect[p] = 2;
-      `ON_TP(p, clear_lines())
-    end
+    for (int p = first; p <= last; p++)
+      wait_flush_done(p);
     if (strict_after)
       generation_either = 1'b0;
     if (only < 0)

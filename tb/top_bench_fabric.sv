@@ -27,6 +27,7 @@ module top_bench_fabric
   int          credits       = 15;
   int          delay_min     = 4;
   int          delay_max     = 24;
+  int          return_min    = 1;
   int          return_max    = 3;
   bit          return_hold   = 1'b0;
   int unsigned generation    = 0;
@@ -207,7 +208,7 @@ module top_bench_fabric
         tag_live[l2_req_tag] = 1'b1;
         requests.push_back('{line: l2_req_addr, tag: l2_req_tag,
                              due: cycle + random_range(delay_min, delay_max)});
-        credit_due.push_back(cycle + random_range(1, return_max));
+        credit_due.push_back(cycle + random_range(return_min, return_max));
         in_flight++;
         if (in_flight > max_in_flight)
           max_in_flight = in_flight;

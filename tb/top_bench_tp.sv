@@ -143,6 +143,10 @@ module top_bench_tp
     worst_latency = 0;
   endtask
 
+  function automatic int queued(input int lane);
+    return lane_queue[lane].size();
+  endfunction
+
   function automatic bit needs(input logic [34:0] line);
     return needed_lines.exists(line);
   endfunction
