@@ -55,7 +55,9 @@
       "+test=core_reset_l2 +seed=8",
       "+test=flush +seed=9",
       "+test=ring +seed=10",
-      "+test=resets +seed=11"
+      "+test=resets +seed=11",
+      "+test=starved_miss +seed=12",
+      "+test=starved_flush +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1484,6 +1484,60 @@ module mau_tb;
   endtask
 
   // ==========================================================================
+  // Streams of misses into one bank
+  // ==========================================================================
+
+  // Longest wait of a lookup or a flush whose bank requests lose to other partitions
+  localparam int REFUSED_BOUND_CYCLES = 1500;
+
+  bit stream_on;
+
+  function automatic int queued(input int p, input int lane);
+    case (p)
+      0:       return u_tp0.queued(lane);
+      1:       return u_tp1.queued(lane);
+      2:       return u_tp2.queued(lane);
+      default: return u_tp3.queued(lane);
+    endcase
+  endfunction
+
+  // Two lookups stay queued in every lane, so that a lane presents a new line in every
+  // cycle in which its driver may present one. With a limit, the partition keeps at most
+  // that many lookups queued and in flight.
+  task automatic feed_bank(input int p, input int bank, input int limit);
+    while (stream_on) begin
+      for (int lane = 0; lane < lanes; lane++)
+        while (queued(p, lane) < 2 && (limit == 0 || pending_count[p] + queued(p, lane) < limit))
+          push_line(p, lane, fresh_line_in_bank(bank));
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_streams(input bit [3:0] streamers, input int bank, input int percent,
+                               input int limit = 0);
+    for (int p = 0; p < partitions; p++)
+      if (streamers[p])
+        present_percent[p] = percent;
+    stream_on = 1'b1;
+    fork
+      if (streamers[0]) feed_bank(0, bank, limit);
+      if (streamers[1]) feed_bank(1, bank, limit);
+      if (streamers[2]) feed_bank(2, bank, limit);
+      if (streamers[3]) feed_bank(3, bank, limit);
+    join_none
+    $display("INFO cycle %0d: partitions %b stream new lines of bank %0d, %0d%% valid",
+             cycle, streamers, bank, percent);
+  endtask
+
+  task automatic stop_streams();
+    stream_on = 1'b0;
+    wait_core(2);
+    for (int p = 0; p < partitions; p++)
+      present_percent[p] = 100;
+    $display("INFO cycle %0d: streams stopped", cycle);
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -2000,6 +2054,107 @@ module mau_tb;
     check_counters();
   endtask
 
+  // Three partitions miss on new lines of one bank in every lane and cycle. The fourth
+  // misses on four more lines of the bank in one cycle, four times.
+  task automatic run_starved_miss();
+    int     starved;
+    int     bank;
+    longint start;
+    bit     late;
+    starved = 1;
+    bank    = random_below(8);
+    u_fabric.return_min = 0;
+    u_fabric.return_max = 3;
+    `ON_TP(starved, clear_worst())
+
+    start_streams(4'b1111 & ~(4'b1 << starved), bank, 100);
+    wait_core(300);
+    late = 1'b0;
+    for (int round = 0; round < count_of(4) && !late; round++) begin
+      for (int lane = 0; lane < lanes; lane++)
+        push_line(starved, lane, fresh_line_in_bank(bank));
+      start = cycle;
+      while (pending_count[starved] > 0 && cycle - start <= REFUSED_BOUND_CYCLES)
+        @(posedge core_clk);
+      if (pending_count[starved] > 0) begin
+        late = 1'b1;
+        fail($sformatf("tp%0d: %0d misses on bank %0d presented in cycle %0d have no fetch after %0d cycles, while three partitions stream misses into the bank",
+                       starved, pending_count[starved], bank, start, REFUSED_BOUND_CYCLES));
+      end
+      wait_core(random_range(1, 40));
+    end
+    stop_streams();
+    wait_quiet();
+    $display("INFO tp%0d longest service of a miss on bank %0d: %0d cycles, bound %0d",
+             starved, bank, worst_latency[starved], REFUSED_BOUND_CYCLES);
+    if (!late && worst_latency[starved] > REFUSED_BOUND_CYCLES)
+      fail($sformatf("tp%0d miss on bank %0d served after %0d cycles, bound %0d",
+                     starved, bank, worst_latency[starved], REFUSED_BOUND_CYCLES));
+    check_link_idle();
+    check_counters();
+  endtask
+
+  // Three partitions miss on new lines of one bank, each lane valid in half the cycles,
+  // while the fourth partition is flushed, ten times.
+  task automatic run_starved_flush();
+    int          flushed;
+    int          bank;
+    logic [47:0] response;
+    int          status;
+    logic [31:0] value;
+    longint      start;
+    longint      took;
+    longint      worst;
+    bit          late;
+    flushed = 1;
+    bank    = random_below(8);
+
+    start_streams(4'b1111 & ~(4'b1 << flushed), bank, 50);
+    wait_core(380);
+    worst = 0;
+    late  = 1'b0;
+    for (int round = 0; round < count_of(10) && !late; round++) begin
+      u_ring.transact(request(flushed, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
+      start = cycle;
+      if (status != 0)
+        fail($sformatf("FLUSH of tp%0d ended with status %0d", flushed, status));
+      if (lkp_ready[flushed] !== 1'b0)
+        fail($sformatf("tp%0d lkp_ready is high when its FLUSH is answered", flushed));
+
+      // The flush ends with lkp_ready high again
+      while (lkp_ready[flushed] !== 1'b1 && cycle - start <= REFUSED_BOUND_CYCLES)
+        @(posedge core_clk);
+      if (lkp_ready[flushed] !== 1'b1) begin
+        late = 1'b1;
+        fail($sformatf("tp%0d flush answered OK in cycle %0d has not ended after %0d cycles, while three partitions stream misses into bank %0d",
+                       flushed, start, REFUSED_BOUND_CYCLES, bank));
+        stop_streams();
+        while (lkp_ready[flushed] !== 1'b1 && cycle - start <= 20000)
+          @(posedge core_clk);
+      end
+      took = cycle - start;
+      if (took > worst)
+        worst = took;
+      $display("INFO round %0d: tp%0d flush ended %0d cycles after its FLUSH was answered", round, flushed, took);
+
+      // STATUS shows done once the ring-side copy has caught up
+      wait_ring(12);
+      ring_read(flushed, REG_STATUS, value);
+      if (value != 32'd2)
+        fail($sformatf("tp%0d STATUS %0d after its flush ended, expected done", flushed, value));
+      status_expect[flushed] = 2;
+      `ON_TP(flushed, clear_lines())
+      wait_core(random_range(1, 60));
+    end
+    $display("INFO tp%0d longest flush under the stream into bank %0d: %0d cycles, bound %0d",
+             flushed, bank, worst, REFUSED_BOUND_CYCLES);
+    if (stream_on)
+      stop_streams();
+    wait_quiet();
+    check_link_idle();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Resets during a descriptor write
   // ==========================================================================
@@ -2080,7 +2235,7 @@ module mau_tb;
     repeat (4) void'(random_word());
     $display("INFO run %s, seed %0d", test_name, seed_value);
 
-    // Fabric credits and fill delay of each run
+    // Fabric credits and fill delay of each run. A fill comes one cycle after its delay.
     case (test_name)
       "workload":           begin credits = 15; delay_min = 4; delay_max = 24; end
       "latency":            begin credits = 15; delay_min = 2; delay_max = 30; end
@@ -2093,6 +2248,8 @@ module mau_tb;
       "flush":              begin credits = 15; delay_min = 4; delay_max = 30; end
       "ring":               begin credits = 15; delay_min = 2; delay_max = 10; end
       "resets":             begin credits = 15; delay_min = 4; delay_max = 30; end
+      "starved_miss":       begin credits = 15; delay_min = 7; delay_max = 7; end
+      "starved_flush":      begin credits = 15; delay_min = 0; delay_max = 0; end
       default:              begin credits = 15; delay_min = 4; delay_max = 24; end
     endcase
     start_run(credits, delay_min, delay_max);
@@ -2109,6 +2266,8 @@ module mau_tb;
       "flush":              run_flush();
       "ring":               run_ring();
       "resets":             run_resets();
+      "starved_miss":       run_starved_miss();
+      "starved_flush":      run_starved_flush();
       default:              fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
