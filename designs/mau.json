@@ -57,7 +57,8 @@
       "+test=ring +seed=10",
       "+test=resets +seed=11",
       "+test=starved_miss +seed=12",
-      "+test=starved_flush +seed=14"
+      "+test=starved_flush +seed=14",
+      "+test=flush_restart +seed=13"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1538,6 +1538,131 @@ module mau_tb;
   endtask
 
   // ==========================================================================
+  // L2 traffic of one bank and the ready of one partition
+  // ==========================================================================
+
+  bit          watch_on;
+  int          watch_bank;
+  logic [34:0] watch_lines      [$];
+  logic [4:0]  watch_tags       [$];
+  longint      watch_fill_cycle [$];
+
+  bit          ready_watch;
+  bit          ready_seen;
+  int          ready_partition;
+
+  always @(posedge core_clk) begin
+    if (watch_on && core_rst_n === 1'b1) begin
+      if (l2_fill_valid === 1'b1) begin
+        bit matched;
+        matched = 1'b0;
+        for (int index = 0; index < watch_tags.size(); index++)
+          if (!matched && watch_fill_cycle[index] < 0 && watch_tags[index] == l2_fill_tag) begin
+            watch_fill_cycle[index] = cycle;
+            matched = 1'b1;
+          end
+      end
+      if (l2_req_valid === 1'b1 && int'(l2_req_tag[4:2]) == watch_bank) begin
+        watch_lines.push_back(l2_req_addr);
+        watch_tags.push_back(l2_req_tag);
+        watch_fill_cycle.push_back(-1);
+      end
+    end
+    if (ready_watch && lkp_ready[ready_partition] === 1'b1)
+      ready_seen = 1'b1;
+  end
+
+  task automatic start_watch(input int bank);
+    watch_bank = bank;
+    watch_lines.delete();
+    watch_tags.delete();
+    watch_fill_cycle.delete();
+    watch_on = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // FLUSH repeated between a bank's clear and its DONE
+  // ==========================================================================
+
+  // A line of the bank waits for a held fill, so that the bank drains for the first FLUSH
+  // until the fill is released, long after the other banks are done. Other partitions
+  // stream new lines of the bank meanwhile. The first line that the bank fetches after
+  // its clear is rewritten in memory once filled, and the FLUSH is then repeated.
+  task automatic flush_restart_round(input int round, input bit [3:0] streamers, input int loader,
+                                     inout int reached);
+    int          flushed;
+    int          bank;
+    logic [34:0] held;
+    logic [47:0] response;
+    int          status;
+    int          waited;
+    int          errors_before;
+    bit          drained;
+    bit          setup;
+    string       outcome;
+    longint      second_cycle;
+    flushed = 1;
+    bank    = random_below(8);
+
+    held = fresh_line_in_bank(bank);
+    hold_fill(held);
+    push_line(loader, 0, held);
+    wait_held(10);
+
+    // First FLUSH, then the streams
+    u_ring.transact(request(flushed, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
+    if (status != 0)
+      fail($sformatf("first FLUSH of tp%0d ended with status %0d", flushed, status));
+    ready_partition = flushed;
+    ready_seen      = 1'b0;
+    ready_watch     = 1'b1;
+    start_watch(bank);
+    start_streams(streamers, bank, 100, 12);
+    wait_core(120);
+    drained = watch_lines.size() == 0;
+    release_fill();
+
+    // The bank's first fill after its clear
+    waited = 0;
+    while ((watch_lines.size() == 0 || watch_fill_cycle[0] < 0) && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (watch_lines.size() == 0 || watch_fill_cycle[0] < 0)
+      fail($sformatf("round %0d: bank %0d fetched no line after its fill was released", round, bank));
+
+    // Rewrite, then the second FLUSH
+    set_generation(generation + 1, 1'b1);
+    u_ring.transact(request(flushed, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
+    second_cycle = cycle;
+    ready_watch  = 1'b0;
+    if (status != 0)
+      fail($sformatf("second FLUSH of tp%0d ended with status %0d", flushed, status));
+    stop_streams();
+    end_hold();
+    wait_quiet();
+    wait_flush_done(flushed);
+    generation_either = 1'b0;
+    watch_on = 1'b0;
+    setup = drained && !ready_seen && watch_lines.size() > 0;
+    if (setup)
+      reached++;
+    outcome = setup ? "first flush still busy" : (drained ? "first flush ended before" : "bank did not drain");
+    $display("INFO round %0d: bank %0d line %h filled in cycle %0d, second FLUSH answered in cycle %0d, %s",
+             round, bank, watch_lines[0], watch_fill_cycle[0], second_cycle, outcome);
+
+    // Every line that the bank fetched after its clear, in every lane
+    errors_before = tp_errors[flushed];
+    for (int index = 0; index < watch_lines.size(); index++)
+      for (int lane = 0; lane < lanes; lane++)
+        push_line(flushed, lane, watch_lines[index]);
+    wait_quiet();
+    if (tp_errors[flushed] != errors_before)
+      fail($sformatf("round %0d: tp%0d read lines of bank %0d with their keys from before the second FLUSH, which was answered %0d cycles after line %h was filled following the bank's clear",
+                     round, flushed, bank, second_cycle - watch_fill_cycle[0], watch_lines[0]));
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -2155,6 +2280,22 @@ module mau_tb;
     check_counters();
   endtask
 
+  // Two partitions stream into the bank, because with three the round robin grants the
+  // flushed partition every other request, and its DONE then comes before any second
+  // FLUSH can follow a fill.
+  task automatic run_flush_restart();
+    int reached;
+    reached = 0;
+    for (int round = 0; round < count_of(6); round++)
+      flush_restart_round(round, 4'b0101, 3, reached);
+    $display("INFO second FLUSH answered while the first flush was busy after the clear in %0d of 6 rounds",
+             reached);
+    if (reached == 0)
+      fail("no round answered the second FLUSH while the first flush was busy after the bank's clear");
+    check_link_idle();
+    check_counters();
+  endtask
+
   // ==========================================================================
   // Resets during a descriptor write
   // ==========================================================================
@@ -2250,6 +2391,7 @@ module mau_tb;
       "resets":             begin credits = 15; delay_min = 4; delay_max = 30; end
       "starved_miss":       begin credits = 15; delay_min = 7; delay_max = 7; end
       "starved_flush":      begin credits = 15; delay_min = 0; delay_max = 0; end
+      "flush_restart":      begin credits = 15; delay_min = 0; delay_max = 0; end
       default:              begin credits = 15; delay_min = 4; delay_max = 24; end
     endcase
     start_run(credits, delay_min, delay_max);
@@ -2268,6 +2410,7 @@ module mau_tb;
       "resets":             run_resets();
       "starved_miss":       run_starved_miss();
       "starved_flush":      run_starved_flush();
+      "flush_restart":      run_flush_restart();
       default:              fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
