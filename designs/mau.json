@@ -56,9 +56,7 @@
       "+test=flush +seed=9",
       "+test=ring +seed=10",
       "+test=resets +seed=11",
-      "+test=starved_miss +seed=12",
-      "+test=starved_flush +seed=14",
-      "+test=flush_restart +seed=13"
+      "+test=refused +seed=14"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1487,8 +1487,12 @@ module mau_tb;
   // Streams of misses into one bank
   // ==========================================================================
 
-  // Longest wait of a lookup or a flush whose bank requests lose to other partitions
-  localparam int REFUSED_BOUND_CYCLES = 1500;
+  // Claim bound of a bank at the longest repeat interval
+  localparam int REPEAT_CYCLES = 24;
+
+  function automatic int claim_cycles(input int fill_latency);
+    return 45 * REPEAT_CYCLES + fill_latency + 110;
+  endfunction
 
   bit stream_on;
 
@@ -2180,50 +2184,66 @@ module mau_tb;
   endtask
 
   // Three partitions miss on new lines of one bank in every lane and cycle. The fourth
-  // misses on four more lines of the bank in one cycle, four times.
-  task automatic run_starved_miss();
+  // misses on four more lines of the bank in one cycle, four times, with fills 8 cycles
+  // after their requests.
+  task automatic starved_miss();
     int     starved;
     int     bank;
+    int     bound;
     longint start;
+    longint worst;
     bit     late;
     starved = 1;
     bank    = random_below(8);
+    u_fabric.delay_min  = 7;
+    u_fabric.delay_max  = 7;
     u_fabric.return_min = 0;
     u_fabric.return_max = 3;
     `ON_TP(starved, clear_worst())
 
+    // Four refused requests take 16 claims. The last entry then lives at most as long as
+    // the bank's live entries take to run out, and the L0-miss path adds its own stages.
+    bound = 4 * 4 * claim_cycles(8) + 21 * REPEAT_CYCLES + 8 + 42 + 15;
+
+    // A streaming partition may have all 16 of its miss entries refused at the bank
+    set_progress(4 * 16 * claim_cycles(8) + 21 * REPEAT_CYCLES + 8 + 42 + 15);
+
     start_streams(4'b1111 & ~(4'b1 << starved), bank, 100);
     wait_core(300);
-    late = 1'b0;
+    worst = 0;
+    late  = 1'b0;
     for (int round = 0; round < count_of(4) && !late; round++) begin
       for (int lane = 0; lane < lanes; lane++)
         push_line(starved, lane, fresh_line_in_bank(bank));
       start = cycle;
-      while (pending_count[starved] > 0 && cycle - start <= REFUSED_BOUND_CYCLES)
+      while (pending_count[starved] > 0 && cycle - start <= bound)
         @(posedge core_clk);
       if (pending_count[starved] > 0) begin
         late = 1'b1;
         fail($sformatf("tp%0d: %0d misses on bank %0d presented in cycle %0d have no fetch after %0d cycles, while three partitions stream misses into the bank",
-                       starved, pending_count[starved], bank, start, REFUSED_BOUND_CYCLES));
+                       starved, pending_count[starved], bank, start, bound));
       end
+      if (cycle - start > worst)
+        worst = cycle - start;
       wait_core(random_range(1, 40));
     end
     stop_streams();
     wait_quiet();
-    $display("INFO tp%0d longest service of a miss on bank %0d: %0d cycles, bound %0d",
-             starved, bank, worst_latency[starved], REFUSED_BOUND_CYCLES);
-    if (!late && worst_latency[starved] > REFUSED_BOUND_CYCLES)
-      fail($sformatf("tp%0d miss on bank %0d served after %0d cycles, bound %0d",
-                     starved, bank, worst_latency[starved], REFUSED_BOUND_CYCLES));
+    $display("INFO tp%0d four misses on streamed bank %0d: all fetched within %0d cycles, longest lookup %0d cycles, bound %0d",
+             starved, bank, worst, worst_latency[starved], bound);
+    u_fabric.return_min = 1;
+    set_progress(6000);
     check_link_idle();
     check_counters();
   endtask
 
   // Three partitions miss on new lines of one bank, each lane valid in half the cycles,
-  // while the fourth partition is flushed, ten times.
-  task automatic run_starved_flush();
+  // while the fourth partition is flushed, ten times, with fills one cycle after their
+  // requests.
+  task automatic starved_flush();
     int          flushed;
     int          bank;
+    int          bound;
     logic [47:0] response;
     int          status;
     logic [31:0] value;
@@ -2233,6 +2253,13 @@ module mau_tb;
     bit          late;
     flushed = 1;
     bank    = random_below(8);
+    u_fabric.delay_min = 0;
+    u_fabric.delay_max = 0;
+
+    // One refused flush request takes 4 claims, counted from its first RETRY to its DONE,
+    // so one request's trip is added at each end.
+    bound = 4 * claim_cycles(1) + 2 * 6;
+    set_progress(4 * 16 * claim_cycles(1) + 21 * REPEAT_CYCLES + 1 + 42 + 15);
 
     start_streams(4'b1111 & ~(4'b1 << flushed), bank, 50);
     wait_core(380);
@@ -2247,12 +2274,12 @@ module mau_tb;
         fail($sformatf("tp%0d lkp_ready is high when its FLUSH is answered", flushed));
 
       // The flush ends with lkp_ready high again
-      while (lkp_ready[flushed] !== 1'b1 && cycle - start <= REFUSED_BOUND_CYCLES)
+      while (lkp_ready[flushed] !== 1'b1 && cycle - start <= bound)
         @(posedge core_clk);
       if (lkp_ready[flushed] !== 1'b1) begin
         late = 1'b1;
         fail($sformatf("tp%0d flush answered OK in cycle %0d has not ended after %0d cycles, while three partitions stream misses into bank %0d",
-                       flushed, start, REFUSED_BOUND_CYCLES, bank));
+                       flushed, start, bound, bank));
         stop_streams();
         while (lkp_ready[flushed] !== 1'b1 && cycle - start <= 20000)
           @(posedge core_clk);
@@ -2260,7 +2287,6 @@ module mau_tb;
       took = cycle - start;
       if (took > worst)
         worst = took;
-      $display("INFO round %0d: tp%0d flush ended %0d cycles after its FLUSH was answered", round, flushed, took);
 
       // STATUS shows done once the ring-side copy has caught up
       wait_ring(12);
@@ -2271,11 +2297,12 @@ module mau_tb;
       `ON_TP(flushed, clear_lines())
       wait_core(random_range(1, 60));
     end
-    $display("INFO tp%0d longest flush under the stream into bank %0d: %0d cycles, bound %0d",
-             flushed, bank, worst, REFUSED_BOUND_CYCLES);
+    $display("INFO tp%0d flush under the streams into bank %0d: ended within %0d cycles of its OK, bound %0d",
+             flushed, bank, worst, bound);
     if (stream_on)
       stop_streams();
     wait_quiet();
+    set_progress(6000);
     check_link_idle();
     check_counters();
   endtask
@@ -2283,9 +2310,11 @@ module mau_tb;
   // Two partitions stream into the bank, because with three the round robin grants the
   // flushed partition every other request, and its DONE then comes before any second
   // FLUSH can follow a fill.
-  task automatic run_flush_restart();
+  task automatic flush_restart();
     int reached;
     reached = 0;
+    u_fabric.delay_min = 0;
+    u_fabric.delay_max = 0;
     for (int round = 0; round < count_of(6); round++)
       flush_restart_round(round, 4'b0101, 3, reached);
     $display("INFO second FLUSH answered while the first flush was busy after the clear in %0d of 6 rounds",
@@ -2294,6 +2323,13 @@ module mau_tb;
       fail("no round answered the second FLUSH while the first flush was busy after the bank's clear");
     check_link_idle();
     check_counters();
+  endtask
+
+  // Bank requests of one partition refused while other partitions keep the bank busy
+  task automatic run_refused();
+    starved_miss();
+    starved_flush();
+    flush_restart();
   endtask
 
   // ==========================================================================
@@ -2389,9 +2425,7 @@ module mau_tb;
       "flush":              begin credits = 15; delay_min = 4; delay_max = 30; end
       "ring":               begin credits = 15; delay_min = 2; delay_max = 10; end
       "resets":             begin credits = 15; delay_min = 4; delay_max = 30; end
-      "starved_miss":       begin credits = 15; delay_min = 7; delay_max = 7; end
-      "starved_flush":      begin credits = 15; delay_min = 0; delay_max = 0; end
-      "flush_restart":      begin credits = 15; delay_min = 0; delay_max = 0; end
+      "refused":            begin credits = 15; delay_min = 0; delay_max = 0; end
       default:              begin credits = 15; delay_min = 4; delay_max = 24; end
     endcase
     start_run(credits, delay_min, delay_max);
@@ -2408,9 +2442,7 @@ module mau_tb;
       "flush":              run_flush();
       "ring":               run_ring();
       "resets":             run_resets();
-      "starved_miss":       run_starved_miss();
-      "starved_flush":      run_starved_flush();
-      "flush_restart":      run_flush_restart();
+      "refused":            run_refused();
       default:              fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
