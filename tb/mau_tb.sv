@@ -1547,31 +1547,16 @@ module mau_tb;
 
   bit          watch_on;
   int          watch_bank;
-  logic [34:0] watch_lines      [$];
-  logic [4:0]  watch_tags       [$];
-  longint      watch_fill_cycle [$];
+  logic [34:0] watch_lines [$];
 
   bit          ready_watch;
   bit          ready_seen;
   int          ready_partition;
 
   always @(posedge core_clk) begin
-    if (watch_on && core_rst_n === 1'b1) begin
-      if (l2_fill_valid === 1'b1) begin
-        bit matched;
-        matched = 1'b0;
-        for (int index = 0; index < watch_tags.size(); index++)
-          if (!matched && watch_fill_cycle[index] < 0 && watch_tags[index] == l2_fill_tag) begin
-            watch_fill_cycle[index] = cycle;
-            matched = 1'b1;
-          end
-      end
-      if (l2_req_valid === 1'b1 && int'(l2_req_tag[4:2]) == watch_bank) begin
-        watch_lines.push_back(l2_req_addr);
-        watch_tags.push_back(l2_req_tag);
-        watch_fill_cycle.push_back(-1);
-      end
-    end
+    if (watch_on && core_rst_n === 1'b1 && l2_req_valid === 1'b1
+        && int'(l2_req_tag[4:2]) == watch_bank)
+      watch_lines.push_back(l2_req_addr);
     if (ready_watch && lkp_ready[ready_partition] === 1'b1)
       ready_seen = 1'b1;
   end
@@ -1579,8 +1564,6 @@ module mau_tb;
   task automatic start_watch(input int bank);
     watch_bank = bank;
     watch_lines.delete();
-    watch_tags.delete();
-    watch_fill_cycle.delete();
     watch_on = 1'b1;
   endtask
 
@@ -1588,24 +1571,28 @@ module mau_tb;
   // FLUSH repeated between a bank's clear and its DONE
   // ==========================================================================
 
-  // A line of the bank waits for a held fill, so that the bank drains for the first FLUSH
-  // until the fill is released, long after the other banks are done. Other partitions
-  // stream new lines of the bank meanwhile. The first line that the bank fetches after
-  // its clear is rewritten in memory once filled, and the FLUSH is then repeated.
-  task automatic flush_restart_round(input int round, input bit [3:0] streamers, input int loader,
-                                     inout int reached);
+  // Another partition's FLUSH starts the bank's drain, which a held fill keeps open, and
+  // the flushed partition joins its record. Two partitions stream new lines of the bank,
+  // so that after the clear the claim passes through them while the bank's entries fill.
+  // The bank's fills are held with the content read at their requests, memory is
+  // rewritten at the first request after the clear, and the FLUSH is then repeated.
+  task automatic restart_round(input int round, inout int reached);
     int          flushed;
+    int          starter;
+    int          loader;
     int          bank;
     logic [34:0] held;
     logic [47:0] response;
     int          status;
     int          waited;
     int          errors_before;
-    bit          drained;
-    bit          setup;
-    string       outcome;
+    longint      first_request;
     longint      second_cycle;
+    bit          busy;
+    string       outcome;
     flushed = 1;
+    starter = 2;
+    loader  = 3;
     bank    = random_below(8);
 
     held = fresh_line_in_bank(bank);
@@ -1613,27 +1600,38 @@ module mau_tb;
     push_line(loader, 0, held);
     wait_held(10);
 
-    // First FLUSH, then the streams
+    // First FLUSH of both partitions, the starter's first
+    u_ring.transact(request(starter, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
+    if (status != 0)
+      fail($sformatf("FLUSH of tp%0d ended with status %0d", starter, status));
+    wait_core(40);
     u_ring.transact(request(flushed, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
     if (status != 0)
       fail($sformatf("first FLUSH of tp%0d ended with status %0d", flushed, status));
     ready_partition = flushed;
     ready_seen      = 1'b0;
     ready_watch     = 1'b1;
+
+    // The other banks finish while the streams are refused
+    wait_core(200);
+    start_streams(4'b1001, bank, 100, 16);
+    wait_core(40);
+
+    // The release moves by one cycle a round against the phase of the bank's repeats.
+    wait_core(round % 8);
     start_watch(bank);
-    start_streams(streamers, bank, 100, 12);
-    wait_core(120);
-    drained = watch_lines.size() == 0;
+    u_fabric.hold_bank = bank;
     release_fill();
 
-    // The bank's first fill after its clear
+    // First line request of the bank after its clear
     waited = 0;
-    while ((watch_lines.size() == 0 || watch_fill_cycle[0] < 0) && waited < 3000) begin
+    while (watch_lines.size() == 0 && waited < 3000) begin
       @(posedge core_clk);
       waited++;
     end
-    if (watch_lines.size() == 0 || watch_fill_cycle[0] < 0)
-      fail($sformatf("round %0d: bank %0d fetched no line after its fill was released", round, bank));
+    if (watch_lines.size() == 0)
+      fail($sformatf("round %0d: bank %0d requested no line after its fill was released", round, bank));
+    first_request = cycle;
 
     // Rewrite, then the second FLUSH
     set_generation(generation + 1, 1'b1);
@@ -1642,18 +1640,21 @@ module mau_tb;
     ready_watch  = 1'b0;
     if (status != 0)
       fail($sformatf("second FLUSH of tp%0d ended with status %0d", flushed, status));
-    stop_streams();
+    u_fabric.hold_bank = -1;
+    u_fabric.held_lines.delete();
     end_hold();
+    stop_streams();
     wait_quiet();
+    wait_flush_done(starter);
     wait_flush_done(flushed);
     generation_either = 1'b0;
     watch_on = 1'b0;
-    setup = drained && !ready_seen && watch_lines.size() > 0;
-    if (setup)
+    busy = !ready_seen && watch_lines.size() > 0;
+    if (busy)
       reached++;
-    outcome = setup ? "first flush still busy" : (drained ? "first flush ended before" : "bank did not drain");
-    $display("INFO round %0d: bank %0d line %h filled in cycle %0d, second FLUSH answered in cycle %0d, %s",
-             round, bank, watch_lines[0], watch_fill_cycle[0], second_cycle, outcome);
+    outcome = busy ? "first flush still busy" : "first flush ended before";
+    $display("INFO round %0d: bank %0d first line request after its clear in cycle %0d, second FLUSH answered in cycle %0d, %s",
+             round, bank, first_request, second_cycle, outcome);
 
     // Every line that the bank fetched after its clear, in every lane
     errors_before = tp_errors[flushed];
@@ -1662,8 +1663,8 @@ module mau_tb;
         push_line(flushed, lane, watch_lines[index]);
     wait_quiet();
     if (tp_errors[flushed] != errors_before)
-      fail($sformatf("round %0d: tp%0d read lines of bank %0d with their keys from before the second FLUSH, which was answered %0d cycles after line %h was filled following the bank's clear",
-                     round, flushed, bank, second_cycle - watch_fill_cycle[0], watch_lines[0]));
+      fail($sformatf("round %0d: tp%0d read lines of bank %0d with their keys from before the second FLUSH",
+                     round, flushed, bank));
   endtask
 
   // ==========================================================================
@@ -2307,20 +2308,17 @@ module mau_tb;
     check_counters();
   endtask
 
-  // Two partitions stream into the bank, because with three the round robin grants the
-  // flushed partition every other request, and its DONE then comes before any second
-  // FLUSH can follow a fill.
   task automatic flush_restart();
     int reached;
     reached = 0;
     u_fabric.delay_min = 0;
     u_fabric.delay_max = 0;
-    for (int round = 0; round < count_of(6); round++)
-      flush_restart_round(round, 4'b0101, 3, reached);
-    $display("INFO second FLUSH answered while the first flush was busy after the clear in %0d of 6 rounds",
+    for (int round = 0; round < count_of(16); round++)
+      restart_round(round, reached);
+    $display("INFO tp1 second FLUSH after the bank's clear and before its DONE in %0d of 16 rounds",
              reached);
     if (reached == 0)
-      fail("no round answered the second FLUSH while the first flush was busy after the bank's clear");
+      fail("no round repeated the FLUSH after the bank's clear and before its DONE");
     check_link_idle();
     check_counters();
   endtask

@@ -44,6 +44,10 @@ module top_bench_fabric
   // More lines can be held as a set, each until the test deletes it.
   bit          held_lines [logic [34:0]];
 
+  // Every line requested from one bank can be held too, with its content read when the
+  // request arrives, as an L2 that takes the read before a later write to the line.
+  int          hold_bank     = -1;
+
   localparam int RESET_GRACE      = 8;
   localparam int FILL_CREDITS     = 4;
   localparam int REQUEST_CREDIT_MAX = 15;
@@ -53,9 +57,11 @@ module top_bench_fabric
   // ==========================================================================
 
   typedef struct {
-    logic [34:0] line;
-    logic [4:0]  tag;
-    longint      due;
+    logic [34:0]  line;
+    logic [4:0]   tag;
+    longint       due;
+    bit           read_at_request;
+    logic [255:0] content;
   } request_t;
 
   request_t    requests [$];
@@ -206,8 +212,16 @@ module top_bench_fabric
         if (line_in_flight(l2_req_addr))
           fail($sformatf("line %h requested again before its fill", l2_req_addr));
         tag_live[l2_req_tag] = 1'b1;
-        requests.push_back('{line: l2_req_addr, tag: l2_req_tag,
-                             due: cycle + random_range(delay_min, delay_max)});
+        if (int'(l2_req_tag[4:2]) == hold_bank) begin
+          held_lines[l2_req_addr] = 1'b1;
+          requests.push_back('{line: l2_req_addr, tag: l2_req_tag,
+                               due: cycle + random_range(delay_min, delay_max),
+                               read_at_request: 1'b1, content: content_at(l2_req_addr, generation)});
+        end else begin
+          requests.push_back('{line: l2_req_addr, tag: l2_req_tag,
+                               due: cycle + random_range(delay_min, delay_max),
+                               read_at_request: 1'b0, content: '0});
+        end
         credit_due.push_back(cycle + random_range(return_min, return_max));
         in_flight++;
         if (in_flight > max_in_flight)
@@ -257,7 +271,8 @@ module top_bench_fabric
           pick      = ready[random_range(0, ready.size() - 1)];
           fill_out  = 1'b1;
           fill_tag  = requests[pick].tag;
-          fill_data = content_at(requests[pick].line, generation);
+          fill_data = requests[pick].read_at_request ? requests[pick].content
+                                                     : content_at(requests[pick].line, generation);
           if (hold_on && requests[pick].line == hold_line)
             hold_fill_cycle = cycle + 1;
           tag_live[requests[pick].tag] = 1'b0;
