@@ -84,7 +84,10 @@ drops every request, fill and credit in flight and restarts its counts. The
 and data during the reset, which the design must discard. The fill data is
 ``line_content(line, generation)``. A run changes memory by raising the
 generation. A run can hold back the fills of chosen lines until it
-releases them, and can hold back returned credits.
+releases them, and can hold back returned credits. It can also hold every
+fill of one bank, and such a fill then carries the content read when its
+request arrived, as an L2 that serves a read before a later write to the
+line.
 
 2.3 Ring master
 ---------------
@@ -111,9 +114,10 @@ The checks below run in every run.
    a fetch stays valid and stable until it transfers              5.2       ``top_bench_tp``
    no fetch for a ticket that no lookup waits on, so none         3.2, 5.3  ``top_bench_tp``
    survives a core reset and none is duplicated
-   every lookup has its fetch within the progress limit (6,000    5.3       ``top_bench_tp``
-   cycles, 2,000 for the waiter of ``flood`` and 1,500 in
-   ``wait_notify``)
+   every lookup has its fetch within the progress limit (6,000    5.3, 8.5  ``top_bench_tp``
+   cycles, 2,000 for the waiter of ``flood``, 1,500 in
+   ``wait_notify`` and about 77,000 while ``refused`` streams
+   into one bank)
    ``lkp_ready`` and ``fch_valid`` low in core reset, from 8      3.2       ``top_bench_tp``
    cycles after ``core_rst_n`` falls, and never unknown outside
    it
@@ -213,6 +217,10 @@ from power-up and writes all eight descriptors of all four partitions.
                           ring cycles of a descriptor write (either value, never a third); a
                           core reset at 13 points over 26 core cycles of a write (the
                           descriptor must read zero after it)
+   ``refused``            TP1's bank requests refused while the other partitions keep the bank   8.5, 10
+                          busy, in three cases run one after the other with the link idle
+                          between them: four misses, a FLUSH, and a FLUSH repeated between a
+                          bank's clear and TP1's DONE (section 4.1)
    ====================== ====================================================================== ============
 
 Sign-off also runs every run on the synthesized netlist and on the final
@@ -222,6 +230,101 @@ the reset synchronizers and pipelines hold such a state. The testbench
 therefore holds the design's assertions off and judges no port until edge 6
 of each clock after both reset pins are low, and from that edge on it makes
 the same checks as on the RTL.
+
+4.1 Refused bank requests
+-------------------------
+
+The ``refused`` run checks the bank claim of Interface Specification section
+8.5 and the flush restart rule of section 10, with TP1 as the partition under
+test. The three cases share one run because the sign-off allows twelve runs.
+Each case ends with the link idle and the counters checked.
+
+The bounds come from section 8.5. A claim ends within *C* = 45 *P* + *L* +
+110 cycles, where *P* = 24 is the longest repeat interval and *L* the fill
+latency, and *k* refused requests of one partition at one bank are served
+within 4 *k* *C* cycles. The cases below use their own *k* and *L*.
+
+.. table:: Cases of the refused run
+
+   ================ ============================================ ====================================
+   Case             Drives                                       Bound
+   ================ ============================================ ====================================
+   misses           TP0, TP2 and TP3 present a new line of one   4 *k* *C* (19,168) with *k* = 4 and
+                    bank in every lane and cycle, with fills 8   *L* = 8, plus 21 *P* + *L* + 42 (554)
+                    cycles after each request. TP1 then          and 15, so 19,737 cycles from the
+                    presents four more lines of the bank in one  presentation to the last fetch
+                    cycle, four times.
+   flush            The same three partitions stream at 50%      4 *k* *C* (4,764) with *k* = 1 and
+                    valid, with fills 1 cycle after each         *L* = 1, plus 2 x 6, so 4,776 cycles
+                    request, while TP1 is flushed ten times.     from the OK answer to ``lkp_ready``
+                                                                 high
+   flush restart    16 rounds of a second FLUSH of TP1 after a   none, every line fetched after the
+                    bank's clear for its first FLUSH, as below.  clear must carry its new key
+   ================ ============================================ ====================================
+
+For the misses, 4 *k* *C* covers the four requests up to their WAIT. The
+last entry is then freed within 21 *P* + *L* + 42 cycles, the time that
+section 8.5 gives for the live entries to run out, and this includes the
+notify and the resend. The partition's own stages before its request and
+after the DATA are bounded by the 15-cycle L0-miss latency of section 5.4.
+
+For the flush, the flush request at the contended bank is the one refused
+request. A claim ends only when its holder is no longer owed, which for a
+flush request is its DONE, so 4 *C* runs from its first RETRY to its DONE
+and includes the bank's drain and clear. The bound adds one request trip of
+section 7 (6 cycles from the miss register to the registered response) at
+each end, for the first request up to its RETRY and for the DONE's way back.
+The crossing of section 6.3 lies before the OK answer, from which the time
+is counted. Steps 2, 3 and 5 of section 10 have no figure in the
+specification and add nothing, and TP1 has no lookups in flight then.
+
+While the streams run, every lookup's progress limit is raised to the
+bound for 16 refused requests (64 *C* plus the same additions, 77,241
+cycles at *L* = 8 and 76,786 at *L* = 1), because a streaming partition can
+have all 16 of its miss entries refused at the bank.
+
+The restart case needs a second FLUSH that reaches TP1 after the bank has
+cleared its tags for TP1's first FLUSH and before TP1 has its DONE from that
+bank, with a line brought into the bank in between. In each round a line of
+a random bank waits for a held fill, TP2's FLUSH starts the bank's drain,
+and TP1's FLUSH, sent 40 cycles after TP2's is answered, joins the bank's
+record. By section 8.3 TP2
+then holds the bank's claim, strict, through the drain and the clear. TP0 and TP3 stream new lines of the bank,
+and the held fill is released 0 to 7 cycles later by round, so that the
+clear falls at each phase of the bank's repeats. From the release on, the fabric holds every fill of the bank
+with the content read at its request. At the bank's first line request
+after the clear, memory is rewritten and TP1 gets its second FLUSH. The
+fills are released once it is answered. When both flushes are done, TP1
+reads every line that the bank fetched after its clear in all four lanes
+and must get the new keys. A round counts as reached when the bank requested a line after its clear
+and ``lkp_ready`` of TP1 stayed low from its first FLUSH to the answer of
+the second.
+
+TP1 gets its DONE at the first of its flush requests that wins the bank
+after the clear, whether it holds the claim or not. A monitor of the bank's
+decisions, used while the case was written and not kept, showed that the
+interleaving is reached only in rounds where the bank's four entries fill
+while TP3 or TP0 holds the claim. That claim then turns strict and wins the
+bank against TP1 until the second FLUSH has started. The run fails if no
+round reaches it. Seeds 21 and 22 reached it in 1 of 16 rounds each.
+
+The case results are given below for seed 14, on the current RTL and on
+the RTL before the bank claim (commit 34d06bc). The old RTL was run in
+Verilator with the same testbench, and the run stopped at 60 errors.
+
+.. table:: Results of the refused run, seed 14
+
+   ================ ========================================== ==========================================
+   Case             Current RTL                                RTL before the claim
+   ================ ========================================== ==========================================
+   misses           all four fetched within 239 cycles,        2 misses without a fetch after 19,737
+                    longest lookup 237 cycles                  cycles (ERROR at cycle 22,123)
+   flush            ended within 126 cycles of its OK          not ended after 4,776 cycles (ERROR at
+                                                               cycle 28,779)
+   flush restart    reached in 2 of 16 rounds (5 and 12), new  reached in 13 of the 14 rounds that ran,
+                    keys in every round                        old keys read in all 14
+   run              BENCH PASS in 3.6 s                        BENCH FAIL in 5.2 s
+   ================ ========================================== ==========================================
 
 5 Figures
 =========
@@ -248,11 +351,12 @@ figures from that run.
 
 The runs below were made by the sign-off bench check, which builds the
 design and the testbench in Verilator and runs each line of
-``tb/mau_tb.runs`` with ``+period_ns=0.6667``.
+``tb/mau_tb.runs`` with ``+period_ns=0.6667``. Its output folder (``OUT``)
+lay outside the checkout.
 
 .. code-block:: sh
 
-   signoff run signoff/mau.toml -j 4 --only lock,design,bench,coverage --out build/mau/signoff_coverage
+   signoff run signoff/mau.toml -j 3 --only design,bench --out OUT
 
 The ``workload`` run printed the figures below.
 
@@ -266,7 +370,9 @@ The ``workload`` run printed the figures below.
    ``bank_hit_latency_cycles``       6
    ================================= =========
 
-Every run passed, in the times below.
+Every run passed. The check reports only the total time, so each run's
+command line from that check was repeated alone, one after the other, for
+the times below.
 
 .. table:: Run results
 
@@ -274,21 +380,23 @@ Every run passed, in the times below.
    Run                                       Result   Time
    ========================================= ======== ========
    ``+test=workload +seed=1``                pass     1.5 s
-   ``+test=latency +seed=2``                 pass     1.0 s
-   ``+test=bank_conflict +seed=3``           pass     1.7 s
-   ``+test=wait_notify +seed=4``             pass     0.9 s
+   ``+test=latency +seed=2``                 pass     1.3 s
+   ``+test=bank_conflict +seed=3``           pass     2.0 s
+   ``+test=wait_notify +seed=4``             pass     1.1 s
    ``+test=flood +seed=2``                   pass     0.8 s
-   ``+test=fill_race +seed=6``               pass     2.0 s
-   ``+test=reset_first_access +seed=7``      pass     1.1 s
-   ``+test=core_reset_l2 +seed=8``           pass     0.9 s
-   ``+test=flush +seed=9``                   pass     1.5 s
-   ``+test=ring +seed=10``                   pass     1.2 s
-   ``+test=resets +seed=11``                 pass     5.2 s
+   ``+test=fill_race +seed=6``               pass     2.1 s
+   ``+test=reset_first_access +seed=7``      pass     1.3 s
+   ``+test=core_reset_l2 +seed=8``           pass     1.0 s
+   ``+test=flush +seed=9``                   pass     1.9 s
+   ``+test=ring +seed=10``                   pass     1.4 s
+   ``+test=resets +seed=11``                 pass     6.3 s
+   ``+test=refused +seed=14``                pass     3.6 s
    ========================================= ======== ========
 
-The eleven runs take 17.9 s together (``rtl_simulation_s``) on a shared
-machine, and the bench check takes 132 s with the build. The runs were not
-repeated in the four-state simulator after the changes of section 7.
+The twelve runs take 22.5 s together (``rtl_simulation_s``) on a shared
+machine, and the bench check takes 78 s with the build. The ``refused`` run
+also passed in the four-state simulator, with the same figures. The other
+runs were not repeated there after the changes of section 7.
 
 Each check of section 3 that the RTL did not trip was seen to fail at least
 once on a behavioural stand-in of the top, kept outside the repository, with
@@ -434,6 +542,16 @@ The testbench does not check the items below.
 * The first cycles after power-up are not used to test first-cycle access,
   which the ``resets`` and ``reset_first_access`` runs cover.
 * Only ``LANES`` of 4 is tested.
+* On the RTL before the bank claim, the flush case of ``refused`` fails
+  only for some seeds (14, 15 and 17 of seeds 12 to 17), because the old
+  round robin lets TP1's flush request through whenever its repeat falls on
+  a free turn. The run uses seed 14.
+* The restart case of ``refused`` is timed from the ports and reaches its
+  interleaving in 2 of 16 rounds with seed 14. A change of the bank's
+  timing can leave it unreached, and the run then fails.
+* The bounds of ``refused`` add nothing for steps 2, 3 and 5 of the flush,
+  which have no figure in the specification.
+* ``refused`` has not been run on the netlists yet.
 
 10 Latency on the routed netlists
 =================================
