@@ -477,17 +477,22 @@ equivalent, and each stays without a test for the reason given.
 ==========
 
 The coverage check counts the lines and branches of the RTL reached by all
-runs together, with the bar at 90% of each. The run below gave the figures
-in the table.
+runs together, with the bar at 90% of each. The figures in the table come
+from the twelve runs of section 6, on the RTL with the bank claim, in a
+check made with the command below (``OUT`` outside the checkout).
+
+.. code-block:: sh
+
+   signoff run signoff/mau.toml -j 3 --only coverage --out OUT
 
 .. table:: Coverage
 
-   ============ ============== ========= ================================
-   Measure      Covered        Percent   Run
-   ============ ============== ========= ================================
-   lines        1,212 of 1,216 99.67     ``build/mau/signoff_coverage``
-   branches     450 of 453     99.34     ``build/mau/signoff_coverage``
-   ============ ============== ========= ================================
+   ============ ============== =========
+   Measure      Covered        Percent
+   ============ ============== =========
+   lines        1,296 of 1,296 100.00
+   branches     489 of 490     99.80
+   ============ ============== =========
 
 The points left out by ``[[coverage.exclude]]`` in ``signoff/mau.toml`` are
 listed below with their reasons.
@@ -507,15 +512,11 @@ listed below with their reasons.
                                                                    ``fill_valid`` keeps running
    ================== ============================================ ===============================================
 
-Three points remain uncovered. Two are the ``flush_late`` branch of
-``top_bank_table``, taken only when a partition's first flush request to a
-bank reaches it in the last cycle of a tag clear. The ``flush`` run sends a
-FLUSH after six core resets from each core phase of the ring clock, and a
-sweep of 24 resets with added ring-cycle delays did not reach that cycle
-either. The third is the ``notified`` arm of the WAIT response in
+One point remains uncovered, the ``notified`` arm of the WAIT response in
 ``tp_miss_table``, which needs a notify in the same cycle as the WAIT that
-it answers. None of the three was shown to be unreachable, so none is
-excluded.
+it answers. It was not shown to be unreachable, so it is not excluded. The
+``flush_late`` branch of ``top_bank_table``, which an earlier check left
+uncovered, is reached by the twelve runs together.
 
 9 Limits of the testbench
 =========================
