@@ -1572,8 +1572,9 @@ module mau_tb;
   // ==========================================================================
 
   // Another partition's FLUSH starts the bank's drain, which a held fill keeps open, and
-  // the flushed partition joins its record. Two partitions stream new lines of the bank,
-  // so that after the clear the claim passes through them while the bank's entries fill.
+  // the flushed partition joins its record. The other three partitions stream new lines
+  // of the bank, the starter once its own flush is done, so that after the clear the
+  // claim passes through them while the bank's entries fill.
   // The bank's fills are held with the content read at their requests, memory is
   // rewritten at the first request after the clear, and the FLUSH is then repeated.
   task automatic restart_round(input int round, inout int reached);
@@ -1614,10 +1615,10 @@ module mau_tb;
 
     // The other banks finish while the streams are refused
     wait_core(200);
-    start_streams(4'b1001, bank, 100, 16);
+    start_streams(4'b1101, bank, 100, 16);
     wait_core(40);
 
-    // The release moves by one cycle a round against the phase of the bank's repeats.
+    // The release moves by one cycle a round, over eight phases of the bank's repeats.
     wait_core(round % 8);
     start_watch(bank);
     u_fabric.hold_bank = bank;
@@ -1633,7 +1634,9 @@ module mau_tb;
       fail($sformatf("round %0d: bank %0d requested no line after its fill was released", round, bank));
     first_request = cycle;
 
-    // Rewrite, then the second FLUSH
+    // Rewrite, then the second FLUSH. The rewrite waits one edge, so that the fabric has
+    // read the requested line's content first.
+    @(posedge core_clk);
     set_generation(generation + 1, 1'b1);
     u_ring.transact(request(flushed, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
     second_cycle = cycle;
