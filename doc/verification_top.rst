@@ -288,42 +288,48 @@ cleared its tags for TP1's first FLUSH and before TP1 has its DONE from that
 bank, with a line brought into the bank in between. In each round a line of
 a random bank waits for a held fill, TP2's FLUSH starts the bank's drain,
 and TP1's FLUSH, sent 40 cycles after TP2's is answered, joins the bank's
-record. By section 8.3 TP2
-then holds the bank's claim, strict, through the drain and the clear. TP0 and TP3 stream new lines of the bank,
-and the held fill is released 0 to 7 cycles later by round, so that the
-clear falls at each phase of the bank's repeats. From the release on, the fabric holds every fill of the bank
-with the content read at its request. At the bank's first line request
-after the clear, memory is rewritten and TP1 gets its second FLUSH. The
-fills are released once it is answered. When both flushes are done, TP1
-reads every line that the bank fetched after its clear in all four lanes
-and must get the new keys. A round counts as reached when the bank requested a line after its clear
-and ``lkp_ready`` of TP1 stayed low from its first FLUSH to the answer of
-the second.
+record. By section 8.3 TP2 then holds the bank's claim, strict, through the
+drain and the clear. TP0, TP2 and TP3 stream new lines of the bank, TP2 once
+its own flush is done. The held fill is released 0 to 7 cycles later by
+round, so that the clear falls at each phase of the bank's repeats. From
+the release on, the fabric holds every fill of the bank with the content
+read at its request. One cycle after the bank's first line request after
+the clear, memory is rewritten and TP1 gets its second FLUSH. The fills are
+released once it is answered. When both flushes are done, TP1 reads every
+line that the bank fetched after its clear in all four lanes and must get
+the new keys. A round counts as reached when the bank requested a line
+after its clear and ``lkp_ready`` of TP1 stayed low from its first FLUSH to
+the answer of the second.
 
 TP1 gets its DONE at the first of its flush requests that wins the bank
 after the clear, whether it holds the claim or not. A monitor of the bank's
 decisions, used while the case was written and not kept, showed that the
 interleaving is reached only in rounds where the bank's four entries fill
 while TP3 or TP0 holds the claim. That claim then turns strict and wins the
-bank against TP1 until the second FLUSH has started. The run fails if no
-round reaches it. Seeds 21 and 22 reached it in 1 of 16 rounds each.
+bank against TP1 until the second FLUSH has started. In the reached rounds
+of seed 14 the monitor also showed that TP1 had sent the bank a flush
+request of its first FLUSH without a DONE when the second FLUSH started, so
+the first DONE after the restart is the one that section 10 does not count.
+The run fails if no round reaches the interleaving. Seeds 21 and 22 reached
+it in 2 and 3 of 16 rounds, in the four-state simulator.
 
-The case results are given below for seed 14, on the current RTL and on
-the RTL before the bank claim (commit 34d06bc). The old RTL was run in
+The case results are given below for seed 14, on the RTL with the bank
+claim and on the RTL before it (commit 34d06bc). The old RTL was run in
 Verilator with the same testbench, and the run stopped at 60 errors.
 
 .. table:: Results of the refused run, seed 14
 
    ================ ========================================== ==========================================
-   Case             Current RTL                                RTL before the claim
+   Case             RTL with the claim                         RTL before the claim
    ================ ========================================== ==========================================
    misses           all four fetched within 239 cycles,        2 misses without a fetch after 19,737
                     longest lookup 237 cycles                  cycles (ERROR at cycle 22,123)
    flush            ended within 126 cycles of its OK          not ended after 4,776 cycles (ERROR at
                                                                cycle 28,779)
-   flush restart    reached in 2 of 16 rounds (5 and 12), new  reached in 13 of the 14 rounds that ran,
-                    keys in every round                        old keys read in all 14
-   run              BENCH PASS in 3.6 s                        BENCH FAIL in 5.2 s
+   flush restart    reached in 4 of 16 rounds (1, 4, 9 and     reached in 13 of the 15 rounds that ran,
+                    11), new keys in every round               old keys read in the 12 of them checked
+                                                               before the stop
+   run              BENCH PASS in 3.2 s                        BENCH FAIL in 5.1 s
    ================ ========================================== ==========================================
 
 5 Figures
@@ -379,22 +385,22 @@ the times below.
    ========================================= ======== ========
    Run                                       Result   Time
    ========================================= ======== ========
-   ``+test=workload +seed=1``                pass     1.5 s
-   ``+test=latency +seed=2``                 pass     1.3 s
-   ``+test=bank_conflict +seed=3``           pass     2.0 s
-   ``+test=wait_notify +seed=4``             pass     1.1 s
-   ``+test=flood +seed=2``                   pass     0.8 s
-   ``+test=fill_race +seed=6``               pass     2.1 s
-   ``+test=reset_first_access +seed=7``      pass     1.3 s
-   ``+test=core_reset_l2 +seed=8``           pass     1.0 s
-   ``+test=flush +seed=9``                   pass     1.9 s
-   ``+test=ring +seed=10``                   pass     1.4 s
-   ``+test=resets +seed=11``                 pass     6.3 s
-   ``+test=refused +seed=14``                pass     3.6 s
+   ``+test=workload +seed=1``                pass     1.6 s
+   ``+test=latency +seed=2``                 pass     1.0 s
+   ``+test=bank_conflict +seed=3``           pass     1.7 s
+   ``+test=wait_notify +seed=4``             pass     1.0 s
+   ``+test=flood +seed=2``                   pass     0.7 s
+   ``+test=fill_race +seed=6``               pass     2.5 s
+   ``+test=reset_first_access +seed=7``      pass     1.4 s
+   ``+test=core_reset_l2 +seed=8``           pass     1.2 s
+   ``+test=flush +seed=9``                   pass     1.8 s
+   ``+test=ring +seed=10``                   pass     1.1 s
+   ``+test=resets +seed=11``                 pass     5.4 s
+   ``+test=refused +seed=14``                pass     3.2 s
    ========================================= ======== ========
 
-The twelve runs take 22.5 s together (``rtl_simulation_s``) on a shared
-machine, and the bench check takes 78 s with the build. The ``refused`` run
+The twelve runs take 20.2 s together (``rtl_simulation_s``) on a shared
+machine, and the bench check takes 77 s with the build. The ``refused`` run
 also passed in the four-state simulator, with the same figures. The other
 runs were not repeated there after the changes of section 7.
 
@@ -410,28 +416,35 @@ fail on the mutant that they answer.
 
 The mutant check draws 30 mutants over all modules and 20 in control
 logic, and a mutant is caught when a run fails or hangs. The bars are 26 of
-30 and 14 of 20. The results before and after the tests below are given in
-the table.
+30 and 14 of 20. The table below gives three checks. The first two were made
+before and after the tests of the next table, on the RTL before the bank
+claim. The third was made on the RTL with the bank claim and the twelve runs
+of section 6.
 
 .. table:: Mutant results
 
    ============================== ============ ============ ==============================
-   Testbench                      All          Control      Run
+   Check                          All          Control      Output
    ============================== ============ ============ ==============================
-   before                         24 of 30     17 of 20     earlier run, older testbench
-   after                          27 of 30     19 of 20     ``build/mau/signoff_mutants``
+   before the tests               24 of 30     17 of 20     earlier run, older testbench
+   after the tests                27 of 30     19 of 20     ``build/mau/signoff_mutants``
+   RTL with the bank claim        26 of 30     19 of 20     ``OUT``, outside the checkout
    ============================== ============ ============ ==============================
 
-Both were made with the command below. CI repeats it as its step ``mutants_mau``.
+The first two were made with the command below, which CI repeats as its
+step ``mutants_mau``. The third was made with ``-j 3 --out OUT`` instead.
 
 .. code-block:: sh
 
    signoff run signoff/mau.toml -j 4 --only mutants --out build/mau/signoff_mutants
 
-The RTL of the lanes changed between the two runs (the input register moved
-to the free clock), and the draw was the same. The survivors of the first run
-were answered by the tests below, each written from the interface
-specification.
+The RTL of the lanes changed between the first two checks (the input
+register moved to the free clock), and the draw was the same. The survivors
+of the first check were answered by the tests below, each written from the
+interface specification. The last row answers a survivor of an earlier check
+on the RTL with the bank claim, which caught 25 of 30. The restart case was
+then changed so that TP2 streams too, and the rewrite waits one edge after
+the bank's request, so that the fabric has read the old content.
 
 .. table:: Tests added for survivors
 
@@ -448,9 +461,11 @@ specification.
                                                                                  35% of cycles
    ``gen_bank[1]`` miss table entry freed while its wait mask  ``fill_race``     one L2 request for a line kept for
    is not empty (8.4)                                                            its waiter
+   ``u_tp1.u_flush.bank_stale`` never set, so the first DONE   ``refused``       second FLUSH after the bank's clear
+   after a restart counts (10)                                                   and before TP1's DONE (section 4.1)
    =========================================================== ================= ===================================
 
-The survivors of the last run are listed below. None was proved
+The survivors of the last check are listed below. None was proved
 equivalent, and each stays without a test for the reason given.
 
 .. table:: Survivors
@@ -467,6 +482,11 @@ equivalent, and each stays without a test for the reason given.
    ``gen_port[0]`` request relay resets ``bank_resend[0]`` to   the bit acts only at the first edge after the
    1 (all)                                                      core reset, when every bank still clears its tags
                                                                 and answers RETRY, and no run showed a difference
+   ``gen_bank[3]`` claim held in reset while the core runs      without its claim, bank 3 served TP1's four misses
+   (all)                                                        under the streams of ``refused`` in 471 cycles
+                                                                (seed 22, 275 with the claim), far within the
+                                                                bound of section 8.5, which is the only rule on
+                                                                the claim that the ports show
    ``u_tp2.g_lane[3].u_lane.reset_seen`` stuck at 0 (control)   every lane register with a reset also opens the
                                                                 lane clock gate while it is set, so only a random
                                                                 power-up state shows it, and the mutant runs start
@@ -548,7 +568,7 @@ The testbench does not check the items below.
   round robin lets TP1's flush request through whenever its repeat falls on
   a free turn. The run uses seed 14.
 * The restart case of ``refused`` is timed from the ports and reaches its
-  interleaving in 2 of 16 rounds with seed 14. A change of the bank's
+  interleaving in 4 of 16 rounds with seed 14. A change of the bank's
   timing can leave it unreached, and the run then fails.
 * The bounds of ``refused`` add nothing for steps 2, 3 and 5 of the flush,
   which have no figure in the specification.
