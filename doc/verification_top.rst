@@ -84,7 +84,10 @@ drops every request, fill and credit in flight and restarts its counts. The
 and data during the reset, which the design must discard. The fill data is
 ``line_content(line, generation)``. A run changes memory by raising the
 generation. A run can hold back the fills of chosen lines until it
-releases them, and can hold back returned credits.
+releases them, and can hold back returned credits. It can also hold every
+fill of one bank, and such a fill then carries the content read when its
+request arrived, as an L2 that serves a read before a later write to the
+line.
 
 2.3 Ring master
 ---------------
@@ -111,9 +114,10 @@ The checks below run in every run.
    a fetch stays valid and stable until it transfers              5.2       ``top_bench_tp``
    no fetch for a ticket that no lookup waits on, so none         3.2, 5.3  ``top_bench_tp``
    survives a core reset and none is duplicated
-   every lookup has its fetch within the progress limit (6,000    5.3       ``top_bench_tp``
-   cycles, 2,000 for the waiter of ``flood`` and 1,500 in
-   ``wait_notify``)
+   every lookup has its fetch within the progress limit (6,000    5.3, 8.5  ``top_bench_tp``
+   cycles, 2,000 for the waiter of ``flood``, 1,500 in
+   ``wait_notify`` and about 77,000 while ``refused`` streams
+   into one bank)
    ``lkp_ready`` and ``fch_valid`` low in core reset, from 8      3.2       ``top_bench_tp``
    cycles after ``core_rst_n`` falls, and never unknown outside
    it
@@ -213,6 +217,10 @@ from power-up and writes all eight descriptors of all four partitions.
                           ring cycles of a descriptor write (either value, never a third); a
                           core reset at 13 points over 26 core cycles of a write (the
                           descriptor must read zero after it)
+   ``refused``            TP1's bank requests refused while the other partitions keep the bank   8.5, 10
+                          busy, in three cases run one after the other with the link idle
+                          between them: four misses, a FLUSH, and a FLUSH repeated between a
+                          bank's clear and TP1's DONE (section 4.1)
    ====================== ====================================================================== ============
 
 Sign-off also runs every run on the synthesized netlist and on the final
@@ -222,6 +230,107 @@ the reset synchronizers and pipelines hold such a state. The testbench
 therefore holds the design's assertions off and judges no port until edge 6
 of each clock after both reset pins are low, and from that edge on it makes
 the same checks as on the RTL.
+
+4.1 Refused bank requests
+-------------------------
+
+The ``refused`` run checks the bank claim of Interface Specification section
+8.5 and the flush restart rule of section 10, with TP1 as the partition under
+test. The three cases share one run because the sign-off allows twelve runs.
+Each case ends with the link idle and the counters checked.
+
+The bounds come from section 8.5. A claim ends within *C* = 45 *P* + *L* +
+110 cycles, where *P* = 24 is the longest repeat interval and *L* the fill
+latency, and *k* refused requests of one partition at one bank are served
+within 4 *k* *C* cycles. The cases below use their own *k* and *L*.
+
+.. table:: Cases of the refused run
+
+   ================ ============================================ ====================================
+   Case             Drives                                       Bound
+   ================ ============================================ ====================================
+   misses           TP0, TP2 and TP3 present a new line of one   4 *k* *C* (19,168) with *k* = 4 and
+                    bank in every lane and cycle, with fills 8   *L* = 8, plus 21 *P* + *L* + 42 (554)
+                    cycles after each request. TP1 then          and 15, so 19,737 cycles from the
+                    presents four more lines of the bank in one  presentation to the last fetch
+                    cycle, four times.
+   flush            The same three partitions stream at 50%      4 *k* *C* (4,764) with *k* = 1 and
+                    valid, with fills 1 cycle after each         *L* = 1, plus 2 x 6, so 4,776 cycles
+                    request, while TP1 is flushed ten times.     from the OK answer to ``lkp_ready``
+                                                                 high
+   flush restart    16 rounds of a second FLUSH of TP1 after a   none, every line fetched after the
+                    bank's clear for its first FLUSH, as below.  clear must carry its new key
+   ================ ============================================ ====================================
+
+For the misses, 4 *k* *C* covers the four requests up to their WAIT. The
+last entry is then freed within 21 *P* + *L* + 42 cycles, the time that
+section 8.5 gives for the live entries to run out, and this includes the
+notify and the resend. The partition's own stages before its request and
+after the DATA are bounded by the 15-cycle L0-miss latency of section 5.4.
+
+For the flush, the flush request at the contended bank is the one refused
+request. A claim ends only when its holder is no longer owed, which for a
+flush request is its DONE, so 4 *C* runs from its first RETRY to its DONE
+and includes the bank's drain and clear. The bound adds one request trip of
+section 7 (6 cycles from the miss register to the registered response) at
+each end, for the first request up to its RETRY and for the DONE's way back.
+The crossing of section 6.3 lies before the OK answer, from which the time
+is counted. Steps 2, 3 and 5 of section 10 have no figure in the
+specification and add nothing, and TP1 has no lookups in flight then.
+
+While the streams run, every lookup's progress limit is raised to the
+bound for 16 refused requests (64 *C* plus the same additions, 77,241
+cycles at *L* = 8 and 76,786 at *L* = 1), because a streaming partition can
+have all 16 of its miss entries refused at the bank.
+
+The restart case needs a second FLUSH that reaches TP1 after the bank has
+cleared its tags for TP1's first FLUSH and before TP1 has its DONE from that
+bank, with a line brought into the bank in between. In each round a line of
+a random bank waits for a held fill, TP2's FLUSH starts the bank's drain,
+and TP1's FLUSH, sent 40 cycles after TP2's is answered, joins the bank's
+record. By section 8.3 TP2 then holds the bank's claim, strict, through the
+drain and the clear. TP0, TP2 and TP3 stream new lines of the bank, TP2 once
+its own flush is done. The held fill is released 0 to 7 cycles later by
+round, so that the clear falls at each phase of the bank's repeats. From
+the release on, the fabric holds every fill of the bank with the content
+read at its request. One cycle after the bank's first line request after
+the clear, memory is rewritten and TP1 gets its second FLUSH. The fills are
+released once it is answered. When both flushes are done, TP1 reads every
+line that the bank fetched after its clear in all four lanes and must get
+the new keys. A round counts as reached when the bank requested a line
+after its clear and ``lkp_ready`` of TP1 stayed low from its first FLUSH to
+the answer of the second.
+
+TP1 gets its DONE at the first of its flush requests that wins the bank
+after the clear, whether it holds the claim or not. A monitor of the bank's
+decisions, used while the case was written and not kept, showed that the
+interleaving is reached only in rounds where the bank's four entries fill
+while TP3 or TP0 holds the claim. That claim then turns strict and wins the
+bank against TP1 until the second FLUSH has started. In the reached rounds
+of seed 14 the monitor also showed that TP1 had sent the bank a flush
+request of its first FLUSH without a DONE when the second FLUSH started, so
+the first DONE after the restart is the one that section 10 does not count.
+The run fails if no round reaches the interleaving. Seeds 21 and 22 reached
+it in 2 and 3 of 16 rounds, in the four-state simulator.
+
+The case results are given below for seed 14, on the RTL with the bank
+claim and on the RTL before it (commit 34d06bc). The old RTL was run in
+Verilator with the same testbench, and the run stopped at 60 errors.
+
+.. table:: Results of the refused run, seed 14
+
+   ================ ========================================== ==========================================
+   Case             RTL with the claim                         RTL before the claim
+   ================ ========================================== ==========================================
+   misses           all four fetched within 239 cycles,        2 misses without a fetch after 19,737
+                    longest lookup 237 cycles                  cycles (ERROR at cycle 22,123)
+   flush            ended within 126 cycles of its OK          not ended after 4,776 cycles (ERROR at
+                                                               cycle 28,779)
+   flush restart    reached in 4 of 16 rounds (1, 4, 9 and     reached in 13 of the 15 rounds that ran,
+                    11), new keys in every round               old keys read in the 12 of them checked
+                                                               before the stop
+   run              BENCH PASS in 3.2 s                        BENCH FAIL in 5.1 s
+   ================ ========================================== ==========================================
 
 5 Figures
 =========
@@ -248,11 +357,12 @@ figures from that run.
 
 The runs below were made by the sign-off bench check, which builds the
 design and the testbench in Verilator and runs each line of
-``tb/mau_tb.runs`` with ``+period_ns=0.6667``.
+``tb/mau_tb.runs`` with ``+period_ns=0.6667``. Its output folder (``OUT``)
+lay outside the checkout.
 
 .. code-block:: sh
 
-   signoff run signoff/mau.toml -j 4 --only lock,design,bench,coverage --out build/mau/signoff_coverage
+   signoff run signoff/mau.toml -j 3 --only design,bench --out OUT
 
 The ``workload`` run printed the figures below.
 
@@ -266,29 +376,33 @@ The ``workload`` run printed the figures below.
    ``bank_hit_latency_cycles``       6
    ================================= =========
 
-Every run passed, in the times below.
+Every run passed. The check reports only the total time, so each run's
+command line from that check was repeated alone, one after the other, for
+the times below.
 
 .. table:: Run results
 
    ========================================= ======== ========
    Run                                       Result   Time
    ========================================= ======== ========
-   ``+test=workload +seed=1``                pass     1.5 s
+   ``+test=workload +seed=1``                pass     1.6 s
    ``+test=latency +seed=2``                 pass     1.0 s
    ``+test=bank_conflict +seed=3``           pass     1.7 s
-   ``+test=wait_notify +seed=4``             pass     0.9 s
-   ``+test=flood +seed=2``                   pass     0.8 s
-   ``+test=fill_race +seed=6``               pass     2.0 s
-   ``+test=reset_first_access +seed=7``      pass     1.1 s
-   ``+test=core_reset_l2 +seed=8``           pass     0.9 s
-   ``+test=flush +seed=9``                   pass     1.5 s
-   ``+test=ring +seed=10``                   pass     1.2 s
-   ``+test=resets +seed=11``                 pass     5.2 s
+   ``+test=wait_notify +seed=4``             pass     1.0 s
+   ``+test=flood +seed=2``                   pass     0.7 s
+   ``+test=fill_race +seed=6``               pass     2.5 s
+   ``+test=reset_first_access +seed=7``      pass     1.4 s
+   ``+test=core_reset_l2 +seed=8``           pass     1.2 s
+   ``+test=flush +seed=9``                   pass     1.8 s
+   ``+test=ring +seed=10``                   pass     1.1 s
+   ``+test=resets +seed=11``                 pass     5.4 s
+   ``+test=refused +seed=14``                pass     3.2 s
    ========================================= ======== ========
 
-The eleven runs take 17.9 s together (``rtl_simulation_s``) on a shared
-machine, and the bench check takes 132 s with the build. The runs were not
-repeated in the four-state simulator after the changes of section 7.
+The twelve runs take 20.2 s together (``rtl_simulation_s``) on a shared
+machine, and the bench check takes 77 s with the build. The ``refused`` run
+also passed in the four-state simulator, with the same figures. The other
+runs were not repeated there after the changes of section 7.
 
 Each check of section 3 that the RTL did not trip was seen to fail at least
 once on a behavioural stand-in of the top, kept outside the repository, with
@@ -302,28 +416,35 @@ fail on the mutant that they answer.
 
 The mutant check draws 30 mutants over all modules and 20 in control
 logic, and a mutant is caught when a run fails or hangs. The bars are 26 of
-30 and 14 of 20. The results before and after the tests below are given in
-the table.
+30 and 14 of 20. The table below gives three checks. The first two were made
+before and after the tests of the next table, on the RTL before the bank
+claim. The third was made on the RTL with the bank claim and the twelve runs
+of section 6.
 
 .. table:: Mutant results
 
    ============================== ============ ============ ==============================
-   Testbench                      All          Control      Run
+   Check                          All          Control      Output
    ============================== ============ ============ ==============================
-   before                         24 of 30     17 of 20     earlier run, older testbench
-   after                          27 of 30     19 of 20     ``build/mau/signoff_mutants``
+   before the tests               24 of 30     17 of 20     earlier run, older testbench
+   after the tests                27 of 30     19 of 20     ``build/mau/signoff_mutants``
+   RTL with the bank claim        26 of 30     19 of 20     ``OUT``, outside the checkout
    ============================== ============ ============ ==============================
 
-Both were made with the command below. CI repeats it as its step ``mutants_mau``.
+The first two were made with the command below, which CI repeats as its
+step ``mutants_mau``. The third was made with ``-j 3 --out OUT`` instead.
 
 .. code-block:: sh
 
    signoff run signoff/mau.toml -j 4 --only mutants --out build/mau/signoff_mutants
 
-The RTL of the lanes changed between the two runs (the input register moved
-to the free clock), and the draw was the same. The survivors of the first run
-were answered by the tests below, each written from the interface
-specification.
+The RTL of the lanes changed between the first two checks (the input
+register moved to the free clock), and the draw was the same. The survivors
+of the first check were answered by the tests below, each written from the
+interface specification. The last row answers a survivor of an earlier check
+on the RTL with the bank claim, which caught 25 of 30. The restart case was
+then changed so that TP2 streams too, and the rewrite waits one edge after
+the bank's request, so that the fabric has read the old content.
 
 .. table:: Tests added for survivors
 
@@ -340,9 +461,11 @@ specification.
                                                                                  35% of cycles
    ``gen_bank[1]`` miss table entry freed while its wait mask  ``fill_race``     one L2 request for a line kept for
    is not empty (8.4)                                                            its waiter
+   ``u_tp1.u_flush.bank_stale`` never set, so the first DONE   ``refused``       second FLUSH after the bank's clear
+   after a restart counts (10)                                                   and before TP1's DONE (section 4.1)
    =========================================================== ================= ===================================
 
-The survivors of the last run are listed below. None was proved
+The survivors of the last check are listed below. None was proved
 equivalent, and each stays without a test for the reason given.
 
 .. table:: Survivors
@@ -359,6 +482,11 @@ equivalent, and each stays without a test for the reason given.
    ``gen_port[0]`` request relay resets ``bank_resend[0]`` to   the bit acts only at the first edge after the
    1 (all)                                                      core reset, when every bank still clears its tags
                                                                 and answers RETRY, and no run showed a difference
+   ``gen_bank[3]`` claim held in reset while the core runs      without its claim, bank 3 served TP1's four misses
+   (all)                                                        under the streams of ``refused`` in 471 cycles
+                                                                (seed 22, 275 with the claim), far within the
+                                                                bound of section 8.5, which is the only rule on
+                                                                the claim that the ports show
    ``u_tp2.g_lane[3].u_lane.reset_seen`` stuck at 0 (control)   every lane register with a reset also opens the
                                                                 lane clock gate while it is set, so only a random
                                                                 power-up state shows it, and the mutant runs start
@@ -369,17 +497,22 @@ equivalent, and each stays without a test for the reason given.
 ==========
 
 The coverage check counts the lines and branches of the RTL reached by all
-runs together, with the bar at 90% of each. The run below gave the figures
-in the table.
+runs together, with the bar at 90% of each. The figures in the table come
+from the twelve runs of section 6, on the RTL with the bank claim, in a
+check made with the command below (``OUT`` outside the checkout).
+
+.. code-block:: sh
+
+   signoff run signoff/mau.toml -j 3 --only coverage --out OUT
 
 .. table:: Coverage
 
-   ============ ============== ========= ================================
-   Measure      Covered        Percent   Run
-   ============ ============== ========= ================================
-   lines        1,212 of 1,216 99.67     ``build/mau/signoff_coverage``
-   branches     450 of 453     99.34     ``build/mau/signoff_coverage``
-   ============ ============== ========= ================================
+   ============ ============== =========
+   Measure      Covered        Percent
+   ============ ============== =========
+   lines        1,296 of 1,296 100.00
+   branches     489 of 490     99.80
+   ============ ============== =========
 
 The points left out by ``[[coverage.exclude]]`` in ``signoff/mau.toml`` are
 listed below with their reasons.
@@ -399,15 +532,11 @@ listed below with their reasons.
                                                                    ``fill_valid`` keeps running
    ================== ============================================ ===============================================
 
-Three points remain uncovered. Two are the ``flush_late`` branch of
-``top_bank_table``, taken only when a partition's first flush request to a
-bank reaches it in the last cycle of a tag clear. The ``flush`` run sends a
-FLUSH after six core resets from each core phase of the ring clock, and a
-sweep of 24 resets with added ring-cycle delays did not reach that cycle
-either. The third is the ``notified`` arm of the WAIT response in
+One point remains uncovered, the ``notified`` arm of the WAIT response in
 ``tp_miss_table``, which needs a notify in the same cycle as the WAIT that
-it answers. None of the three was shown to be unreachable, so none is
-excluded.
+it answers. It was not shown to be unreachable, so it is not excluded. The
+``flush_late`` branch of ``top_bank_table``, which an earlier check left
+uncovered, is reached by the twelve runs together.
 
 9 Limits of the testbench
 =========================
@@ -434,6 +563,16 @@ The testbench does not check the items below.
 * The first cycles after power-up are not used to test first-cycle access,
   which the ``resets`` and ``reset_first_access`` runs cover.
 * Only ``LANES`` of 4 is tested.
+* On the RTL before the bank claim, the flush case of ``refused`` fails
+  only for some seeds (14, 15 and 17 of seeds 12 to 17), because the old
+  round robin lets TP1's flush request through whenever its repeat falls on
+  a free turn. The run uses seed 14.
+* The restart case of ``refused`` is timed from the ports and reaches its
+  interleaving in 4 of 16 rounds with seed 14. A change of the bank's
+  timing can leave it unreached, and the run then fails.
+* The bounds of ``refused`` add nothing for steps 2, 3 and 5 of the flush,
+  which have no figure in the specification.
+* ``refused`` has not been run on the netlists yet.
 
 10 Latency on the routed netlists
 =================================

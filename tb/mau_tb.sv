@@ -1227,12 +1227,28 @@ module mau_tb;
   // Flush
   // ==========================================================================
 
+  // STATUS is read until it shows done
+  task automatic wait_flush_done(input int p);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      ring_read(p, REG_STATUS, value);
+      polls++;
+      if (value[31:2] != 0)
+        fail($sformatf("tp%0d STATUS %h has bits above 1 set", p, value));
+    end while (value[1:0] != 2'b10 && polls < 400);
+    if (value[1:0] != 2'b10)
+      fail($sformatf("tp%0d flush not done after %0d reads of STATUS", p, polls));
+    status_expect[p] = 2;
+    `ON_TP(p, clear_lines())
+  endtask
+
   // With only set to a partition number, that partition is flushed alone.
   task automatic flush_all(input bit strict_after, input int only = -1);
     logic [47:0] response;
     int          ids [4];
     int          status;
-    logic [31:0] value;
     int          first;
     int          last;
     first = only < 0 ? 0 : only;
@@ -1248,20 +1264,8 @@ module mau_tb;
 
     // The ring-side copy of STATUS may be 8 ring cycles old
     wait_ring(12);
-    for (int p = first; p <= last; p++) begin
-      int polls;
-      polls = 0;
-      do begin
-        ring_read(p, REG_STATUS, value);
-        polls++;
-        if (value[31:2] != 0)
-          fail($sformatf("tp%0d STATUS %h has bits above 1 set", p, value));
-      end while (value[1:0] != 2'b10 && polls < 400);
-      if (value[1:0] != 2'b10)
-        fail($sformatf("tp%0d flush not done after %0d reads of STATUS", p, polls));
-      status_expect[p] = 2;
-      `ON_TP(p, clear_lines())
-    end
+    for (int p = first; p <= last; p++)
+      wait_flush_done(p);
     if (strict_after)
       generation_either = 1'b0;
     if (only < 0)
@@ -1477,6 +1481,193 @@ module mau_tb;
     if (line_requests[lines[position]] != 1)
       fail($sformatf("bank %0d line %h fetched %0d times while lookups waited on it",
                      bank, lines[position], line_requests[lines[position]]));
+  endtask
+
+  // ==========================================================================
+  // Streams of misses into one bank
+  // ==========================================================================
+
+  // Claim bound of a bank at the longest repeat interval
+  localparam int REPEAT_CYCLES = 24;
+
+  function automatic int claim_cycles(input int fill_latency);
+    return 45 * REPEAT_CYCLES + fill_latency + 110;
+  endfunction
+
+  bit stream_on;
+
+  function automatic int queued(input int p, input int lane);
+    case (p)
+      0:       return u_tp0.queued(lane);
+      1:       return u_tp1.queued(lane);
+      2:       return u_tp2.queued(lane);
+      default: return u_tp3.queued(lane);
+    endcase
+  endfunction
+
+  // Two lookups stay queued in every lane, so that a lane presents a new line in every
+  // cycle in which its driver may present one. With a limit, the partition keeps at most
+  // that many lookups queued and in flight.
+  task automatic feed_bank(input int p, input int bank, input int limit);
+    while (stream_on) begin
+      for (int lane = 0; lane < lanes; lane++)
+        while (queued(p, lane) < 2 && (limit == 0 || pending_count[p] + queued(p, lane) < limit))
+          push_line(p, lane, fresh_line_in_bank(bank));
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_streams(input bit [3:0] streamers, input int bank, input int percent,
+                               input int limit = 0);
+    for (int p = 0; p < partitions; p++)
+      if (streamers[p])
+        present_percent[p] = percent;
+    stream_on = 1'b1;
+    fork
+      if (streamers[0]) feed_bank(0, bank, limit);
+      if (streamers[1]) feed_bank(1, bank, limit);
+      if (streamers[2]) feed_bank(2, bank, limit);
+      if (streamers[3]) feed_bank(3, bank, limit);
+    join_none
+    $display("INFO cycle %0d: partitions %b stream new lines of bank %0d, %0d%% valid",
+             cycle, streamers, bank, percent);
+  endtask
+
+  task automatic stop_streams();
+    stream_on = 1'b0;
+    wait_core(2);
+    for (int p = 0; p < partitions; p++)
+      present_percent[p] = 100;
+    $display("INFO cycle %0d: streams stopped", cycle);
+  endtask
+
+  // ==========================================================================
+  // L2 traffic of one bank and the ready of one partition
+  // ==========================================================================
+
+  bit          watch_on;
+  int          watch_bank;
+  logic [34:0] watch_lines [$];
+
+  bit          ready_watch;
+  bit          ready_seen;
+  int          ready_partition;
+
+  always @(posedge core_clk) begin
+    if (watch_on && core_rst_n === 1'b1 && l2_req_valid === 1'b1
+        && int'(l2_req_tag[4:2]) == watch_bank)
+      watch_lines.push_back(l2_req_addr);
+    if (ready_watch && lkp_ready[ready_partition] === 1'b1)
+      ready_seen = 1'b1;
+  end
+
+  task automatic start_watch(input int bank);
+    watch_bank = bank;
+    watch_lines.delete();
+    watch_on = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // FLUSH repeated between a bank's clear and its DONE
+  // ==========================================================================
+
+  // Another partition's FLUSH starts the bank's drain, which a held fill keeps open, and
+  // the flushed partition joins its record. The other three partitions stream new lines
+  // of the bank, the starter once its own flush is done, so that after the clear the
+  // claim passes through them while the bank's entries fill.
+  // The bank's fills are held with the content read at their requests, memory is
+  // rewritten at the first request after the clear, and the FLUSH is then repeated.
+  task automatic restart_round(input int round, inout int reached);
+    int          flushed;
+    int          starter;
+    int          loader;
+    int          bank;
+    logic [34:0] held;
+    logic [47:0] response;
+    int          status;
+    int          waited;
+    int          errors_before;
+    longint      first_request;
+    longint      second_cycle;
+    bit          busy;
+    string       outcome;
+    flushed = 1;
+    starter = 2;
+    loader  = 3;
+    bank    = random_below(8);
+
+    held = fresh_line_in_bank(bank);
+    hold_fill(held);
+    push_line(loader, 0, held);
+    wait_held(10);
+
+    // First FLUSH of both partitions, the starter's first
+    u_ring.transact(request(starter, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
+    if (status != 0)
+      fail($sformatf("FLUSH of tp%0d ended with status %0d", starter, status));
+    wait_core(40);
+    u_ring.transact(request(flushed, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
+    if (status != 0)
+      fail($sformatf("first FLUSH of tp%0d ended with status %0d", flushed, status));
+    ready_partition = flushed;
+    ready_seen      = 1'b0;
+    ready_watch     = 1'b1;
+
+    // The other banks finish while the streams are refused
+    wait_core(200);
+    start_streams(4'b1101, bank, 100, 16);
+    wait_core(40);
+
+    // The release moves by one cycle a round, over eight phases of the bank's repeats.
+    wait_core(round % 8);
+    start_watch(bank);
+    u_fabric.hold_bank = bank;
+    release_fill();
+
+    // First line request of the bank after its clear
+    waited = 0;
+    while (watch_lines.size() == 0 && waited < 3000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (watch_lines.size() == 0)
+      fail($sformatf("round %0d: bank %0d requested no line after its fill was released", round, bank));
+    first_request = cycle;
+
+    // Rewrite, then the second FLUSH. The rewrite waits one edge, so that the fabric has
+    // read the requested line's content first.
+    @(posedge core_clk);
+    set_generation(generation + 1, 1'b1);
+    u_ring.transact(request(flushed, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
+    second_cycle = cycle;
+    ready_watch  = 1'b0;
+    if (status != 0)
+      fail($sformatf("second FLUSH of tp%0d ended with status %0d", flushed, status));
+    u_fabric.hold_bank = -1;
+    u_fabric.held_lines.delete();
+    end_hold();
+    stop_streams();
+    wait_quiet();
+    wait_flush_done(starter);
+    wait_flush_done(flushed);
+    generation_either = 1'b0;
+    watch_on = 1'b0;
+    busy = !ready_seen && watch_lines.size() > 0;
+    if (busy)
+      reached++;
+    outcome = busy ? "first flush still busy" : "first flush ended before";
+    $display("INFO round %0d: bank %0d first line request after its clear in cycle %0d, second FLUSH answered in cycle %0d, %s",
+             round, bank, first_request, second_cycle, outcome);
+
+    // Every line that the bank fetched after its clear, in every lane
+    errors_before = tp_errors[flushed];
+    for (int index = 0; index < watch_lines.size(); index++)
+      for (int lane = 0; lane < lanes; lane++)
+        push_line(flushed, lane, watch_lines[index]);
+    wait_quiet();
+    if (tp_errors[flushed] != errors_before)
+      fail($sformatf("round %0d: tp%0d read lines of bank %0d with their keys from before the second FLUSH",
+                     round, flushed, bank));
   endtask
 
   // ==========================================================================
@@ -1996,6 +2187,152 @@ module mau_tb;
     check_counters();
   endtask
 
+  // Three partitions miss on new lines of one bank in every lane and cycle. The fourth
+  // misses on four more lines of the bank in one cycle, four times, with fills 8 cycles
+  // after their requests.
+  task automatic starved_miss();
+    int     starved;
+    int     bank;
+    int     bound;
+    longint start;
+    longint worst;
+    bit     late;
+    starved = 1;
+    bank    = random_below(8);
+    u_fabric.delay_min  = 7;
+    u_fabric.delay_max  = 7;
+    u_fabric.return_min = 0;
+    u_fabric.return_max = 3;
+    `ON_TP(starved, clear_worst())
+
+    // Four refused requests take 16 claims. The last entry then lives at most as long as
+    // the bank's live entries take to run out, and the L0-miss path adds its own stages.
+    bound = 4 * 4 * claim_cycles(8) + 21 * REPEAT_CYCLES + 8 + 42 + 15;
+
+    // A streaming partition may have all 16 of its miss entries refused at the bank
+    set_progress(4 * 16 * claim_cycles(8) + 21 * REPEAT_CYCLES + 8 + 42 + 15);
+
+    start_streams(4'b1111 & ~(4'b1 << starved), bank, 100);
+    wait_core(300);
+    worst = 0;
+    late  = 1'b0;
+    for (int round = 0; round < count_of(4) && !late; round++) begin
+      for (int lane = 0; lane < lanes; lane++)
+        push_line(starved, lane, fresh_line_in_bank(bank));
+      start = cycle;
+      while (pending_count[starved] > 0 && cycle - start <= bound)
+        @(posedge core_clk);
+      if (pending_count[starved] > 0) begin
+        late = 1'b1;
+        fail($sformatf("tp%0d: %0d misses on bank %0d presented in cycle %0d have no fetch after %0d cycles, while three partitions stream misses into the bank",
+                       starved, pending_count[starved], bank, start, bound));
+      end
+      if (cycle - start > worst)
+        worst = cycle - start;
+      wait_core(random_range(1, 40));
+    end
+    stop_streams();
+    wait_quiet();
+    $display("INFO tp%0d four misses on streamed bank %0d: all fetched within %0d cycles, longest lookup %0d cycles, bound %0d",
+             starved, bank, worst, worst_latency[starved], bound);
+    u_fabric.return_min = 1;
+    set_progress(6000);
+    check_link_idle();
+    check_counters();
+  endtask
+
+  // Three partitions miss on new lines of one bank, each lane valid in half the cycles,
+  // while the fourth partition is flushed, ten times, with fills one cycle after their
+  // requests.
+  task automatic starved_flush();
+    int          flushed;
+    int          bank;
+    int          bound;
+    logic [47:0] response;
+    int          status;
+    logic [31:0] value;
+    longint      start;
+    longint      took;
+    longint      worst;
+    bit          late;
+    flushed = 1;
+    bank    = random_below(8);
+    u_fabric.delay_min = 0;
+    u_fabric.delay_max = 0;
+
+    // One refused flush request takes 4 claims, counted from its first RETRY to its DONE,
+    // so one request's trip is added at each end.
+    bound = 4 * claim_cycles(1) + 2 * 6;
+    set_progress(4 * 16 * claim_cycles(1) + 21 * REPEAT_CYCLES + 1 + 42 + 15);
+
+    start_streams(4'b1111 & ~(4'b1 << flushed), bank, 50);
+    wait_core(380);
+    worst = 0;
+    late  = 1'b0;
+    for (int round = 0; round < count_of(10) && !late; round++) begin
+      u_ring.transact(request(flushed, OP_FLUSH, 8'h00, random_word()), 1'b1, response, status);
+      start = cycle;
+      if (status != 0)
+        fail($sformatf("FLUSH of tp%0d ended with status %0d", flushed, status));
+      if (lkp_ready[flushed] !== 1'b0)
+        fail($sformatf("tp%0d lkp_ready is high when its FLUSH is answered", flushed));
+
+      // The flush ends with lkp_ready high again
+      while (lkp_ready[flushed] !== 1'b1 && cycle - start <= bound)
+        @(posedge core_clk);
+      if (lkp_ready[flushed] !== 1'b1) begin
+        late = 1'b1;
+        fail($sformatf("tp%0d flush answered OK in cycle %0d has not ended after %0d cycles, while three partitions stream misses into bank %0d",
+                       flushed, start, bound, bank));
+        stop_streams();
+        while (lkp_ready[flushed] !== 1'b1 && cycle - start <= 20000)
+          @(posedge core_clk);
+      end
+      took = cycle - start;
+      if (took > worst)
+        worst = took;
+
+      // STATUS shows done once the ring-side copy has caught up
+      wait_ring(12);
+      ring_read(flushed, REG_STATUS, value);
+      if (value != 32'd2)
+        fail($sformatf("tp%0d STATUS %0d after its flush ended, expected done", flushed, value));
+      status_expect[flushed] = 2;
+      `ON_TP(flushed, clear_lines())
+      wait_core(random_range(1, 60));
+    end
+    $display("INFO tp%0d flush under the streams into bank %0d: ended within %0d cycles of its OK, bound %0d",
+             flushed, bank, worst, bound);
+    if (stream_on)
+      stop_streams();
+    wait_quiet();
+    set_progress(6000);
+    check_link_idle();
+    check_counters();
+  endtask
+
+  task automatic flush_restart();
+    int reached;
+    reached = 0;
+    u_fabric.delay_min = 0;
+    u_fabric.delay_max = 0;
+    for (int round = 0; round < count_of(16); round++)
+      restart_round(round, reached);
+    $display("INFO tp1 second FLUSH after the bank's clear and before its DONE in %0d of 16 rounds",
+             reached);
+    if (reached == 0)
+      fail("no round repeated the FLUSH after the bank's clear and before its DONE");
+    check_link_idle();
+    check_counters();
+  endtask
+
+  // Bank requests of one partition refused while other partitions keep the bank busy
+  task automatic run_refused();
+    starved_miss();
+    starved_flush();
+    flush_restart();
+  endtask
+
   // ==========================================================================
   // Resets during a descriptor write
   // ==========================================================================
@@ -2076,7 +2413,7 @@ module mau_tb;
     repeat (4) void'(random_word());
     $display("INFO run %s, seed %0d", test_name, seed_value);
 
-    // Fabric credits and fill delay of each run
+    // Fabric credits and fill delay of each run. A fill comes one cycle after its delay.
     case (test_name)
       "workload":           begin credits = 15; delay_min = 4; delay_max = 24; end
       "latency":            begin credits = 15; delay_min = 2; delay_max = 30; end
@@ -2089,6 +2426,7 @@ module mau_tb;
       "flush":              begin credits = 15; delay_min = 4; delay_max = 30; end
       "ring":               begin credits = 15; delay_min = 2; delay_max = 10; end
       "resets":             begin credits = 15; delay_min = 4; delay_max = 30; end
+      "refused":            begin credits = 15; delay_min = 0; delay_max = 0; end
       default:              begin credits = 15; delay_min = 4; delay_max = 24; end
     endcase
     start_run(credits, delay_min, delay_max);
@@ -2105,6 +2443,7 @@ module mau_tb;
       "flush":              run_flush();
       "ring":               run_ring();
       "resets":             run_resets();
+      "refused":            run_refused();
       default:              fail($sformatf("no run named %s", test_name));
     endcase
     end_run();
