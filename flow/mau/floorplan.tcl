@@ -131,11 +131,13 @@ cut_rows_in $corridor
 # the corridor's wires turning south, so cells are kept out of it.
 cut_rows_in [list $spine_west [expr {$keepout_south - 20.0}] $middle_west $channel_low]
 
-# The wires that pass south of the keep-out and turn north along its east
-# side crowd its south-east corner, where the halo already takes tracks, so
-# cells are kept out of the corner too.
-cut_rows_in [list $keepout_east [expr {$keepout_south - $keepout_corner}] \
-  [expr {$keepout_east + $keepout_corner}] [expr {$keepout_south + $keepout_corner}]]
+# The wires that pass the keep-out and turn along its east side crowd its
+# eastern corners, where the halo already takes tracks, so cells are kept
+# out of both corners too.
+foreach corner_y [list $keepout_south $keepout_north] {
+  cut_rows_in [list $keepout_east [expr {$corner_y - $keepout_corner}] \
+    [expr {$keepout_east + $keepout_corner}] [expr {$corner_y + $keepout_corner}]]
+}
 
 # ----------------------------------------------------------------------------
 # Banks
@@ -223,6 +225,12 @@ foreach row $rows {
 foreach inst [concat [instances_of fakeram7_256x256] [instances_of fakeram7_64x28]] {
   [$block findInst $inst] setPlacementStatus FIRM
 }
+
+# Bank 3's pin edge faces the keep-out across the corridor that also takes
+# the wires past the keep-out, so a strip along that edge has no rows, and
+# the router reaches the pins from it.
+cut_rows_in [list [expr {$column_middle - $pin_edge_clearance}] $middle_line $column_middle \
+  [expr {$middle_line + $line_height}]]
 
 # ----------------------------------------------------------------------------
 # Pins, texture processor ports

@@ -42,8 +42,10 @@ set pin_sides {
 set l2_pin_layers     {M4 M6}
 set l2_fence_length   60.0
 
-# Half side of the cell-free square at the keep-out's south-east corner (um)
+# Half side of the cell-free squares at the keep-out's eastern corners, and
+# width of the cell-free strip along bank 3's pin edge (um)
 set keepout_corner    10.0
+set pin_edge_clearance 3.0
 
 # Bands of the fill line's middle stage beside the keep-out: clearance
 # from the keep-out and the corridor, depth, and the bits that go north.
