@@ -2,9 +2,10 @@
 # model.mk : protocol model runs with rumur
 # ============================================================================
 
+BUILD         ?= build
 RUMUR         ?= rumur
 MODEL_SRC     := model/murphi
-MODEL_OUT     := build/model
+MODEL_OUT     := $(BUILD)/model
 MODEL_THREADS ?= 4
 MODEL_CC      ?= gcc
 MODEL_CFLAGS  := -O2 -mcx16
