@@ -16,6 +16,8 @@ const
   VICTIM_ANY_WAY     : false;  -- victim choice ignores ways held by live entries
   NO_FLUSH_DRAIN     : false;  -- flush clears the tags without draining the miss table
   KEEP_FILLS_ON_RESET: false;  -- fabric keeps requests and fills in flight across a core reset
+  NO_RESTART_DISCARD : false;  -- a restarted flush counts a DONE that rests on an older record
+  NO_CLAIM_PRIORITY  : false;  -- the claim holder arbitrates like any other new request
 
 -- ----------------------------------------------------------------------------
 -- Scope and sizes
@@ -126,6 +128,9 @@ var
   pflush     : array [Part] of FlushState;
   pflush_bank: array [Part] of array [Bank] of FlushBank;
   need       : array [Part] of Version;
+  refused    : array [Part] of array [Line] of boolean;
+  flush_record : array [Part] of array [Bank] of boolean;
+  stale_done : array [Part] of array [Bank] of boolean;
 
   -- request relays
   req_in     : array [Bank] of array [Part] of Request;
@@ -139,7 +144,12 @@ var
   bflush     : array [Bank] of BankFlush;
   recorded   : array [Bank] of array [Part] of boolean;
   done_for   : array [Bank] of array [Part] of boolean;
+  owed       : array [Bank] of array [Part] of boolean;
+  claim_on   : array [Bank] of boolean;
+  claim_holder : array [Bank] of Part;
+  claim_strict : array [Bank] of boolean;
   resend_starved : boolean;
+  claim_starved  : boolean;
 
   -- L2 link
   req_credit : ReqCnt;
@@ -149,6 +159,51 @@ var
   fab_req    : array [Bank] of array [Entry] of Pending;
   fill_in    : array [Bank] of FillSlot;
   resets_left: 0..1;
+
+-- ----------------------------------------------------------------------------
+-- Bank claim
+-- ----------------------------------------------------------------------------
+
+-- Only requests without resend take part. A resend neither sets nor clears
+-- a partition's owed flag.
+procedure claim_refused(b: Bank; p: Part);
+begin
+  owed[b][p] := true;
+  if claim_on[b] & claim_holder[b] = p then claim_strict[b] := true; endif;
+end;
+
+procedure claim_served(b: Bank; p: Part);
+begin
+  owed[b][p] := false;
+  if claim_on[b] & claim_holder[b] = p then
+    claim_on[b] := false;
+    claim_strict[b] := false;
+  endif;
+end;
+
+-- The claim passes at the end of the bank cycle, to the first owed partition
+-- after the last holder. A bank with no claim to give forgets its last
+-- holder, which the design keeps, so that idle banks do not double the
+-- state count.
+procedure claim_pass(b: Bank);
+var last: Part;
+    q: Part;
+begin
+  last := claim_holder[b];
+  for step: 1..PARTS do
+    q := (last + step) % PARTS;
+    if !claim_on[b] & owed[b][q] then
+      claim_on[b] := true;
+      claim_holder[b] := q;
+    endif;
+  endfor;
+  if !claim_on[b] then claim_holder[b] := 0; endif;
+end;
+
+function claim_blocks(b: Bank; p: Part): boolean;
+begin
+  return claim_on[b] & claim_strict[b] & claim_holder[b] != p;
+end;
 
 -- ----------------------------------------------------------------------------
 -- Helpers
@@ -173,18 +228,28 @@ begin
       endif;
     endfor;
 
+  -- A DONE that answers a request sent before a restart only ends the
+  -- bank's record, and so does the first DONE after the restart from a bank
+  -- that still held one.
   case M_DONE:
     assert m.flush "DONE to a miss request";
-    assert pflush[p] = F_REQ & pflush_bank[p][m.bank] = FL_SENT "unexpected DONE";
-    pflush_bank[p][m.bank] := FL_DONE;
+    assert pflush[p] != F_RUN & pflush_bank[p][m.bank] = FL_SENT "unexpected DONE";
+    flush_record[p][m.bank] := false;
+    if pflush[p] = F_DRAIN | stale_done[p][m.bank] then
+      stale_done[p][m.bank] := false;
+      pflush_bank[p][m.bank] := FL_TODO;
+    else
+      pflush_bank[p][m.bank] := FL_DONE;
+    endif;
 
   case M_RETRY:
     if m.flush then
-      assert pflush[p] = F_REQ & pflush_bank[p][m.bank] = FL_SENT "unexpected flush RETRY";
+      assert pflush[p] != F_RUN & pflush_bank[p][m.bank] = FL_SENT "unexpected flush RETRY";
       pflush_bank[p][m.bank] := FL_TODO;
     else
       if pst[p][m.line] = P_SENT then
         pst[p][m.line] := P_SEND;
+        refused[p][m.line] := true;
       elsif pst[p][m.line] = P_RESENT then
         pst[p][m.line] := P_RESEND;
       else
@@ -197,12 +262,14 @@ begin
     assert !ent[m.bank][m.entry].notified "notify arrived before its WAIT";
     pst[p][m.line] := P_WAIT;
     pentry[p][m.line] := m.entry;
+    refused[p][m.line] := false;
 
   case M_DATA:
     assert pst[p][m.line] = P_SENT | pst[p][m.line] = P_RESENT "unexpected DATA";
     assert m.dline = m.line "DATA carries another line";
     assert m.line != REWRITE_LINE | m.dver >= need[p] "DATA older than the last flush";
     pst[p][m.line] := P_IDLE;
+    refused[p][m.line] := false;
   endswitch;
 end;
 
@@ -256,6 +323,7 @@ end;
 
 procedure retry_request(b: Bank; p: Part);
 begin
+  if !req_in[b][p].resend then claim_refused(b, p); endif;
   send_simple(p, M_RETRY, req_in[b][p].flush, req_in[b][p].line, b);
   req_in[b][p].valid := false;
   undefine req_in[b][p].flush;
@@ -327,9 +395,14 @@ begin
     for l: Line do
       pst[p][l] := P_IDLE;
       undefine pentry[p][l];
+      refused[p][l] := false;
     endfor;
     pflush[p] := F_RUN;
-    for b: Bank do undefine pflush_bank[p][b]; endfor;
+    for b: Bank do
+      undefine pflush_bank[p][b];
+      flush_record[p][b] := false;
+      stale_done[p][b] := false;
+    endfor;
   endfor;
 
   for b: Bank do
@@ -340,7 +413,11 @@ begin
       undefine req_in[b][p].line;
       recorded[b][p] := false;
       done_for[b][p] := false;
+      owed[b][p] := false;
     endfor;
+    claim_on[b] := false;
+    claim_holder[b] := 0;
+    claim_strict[b] := false;
     undefine rd[b];
     rd[b].valid := false;
     undefine fill_wr[b];
@@ -376,6 +453,7 @@ begin
   for l: Line do mem[l] := 0; endfor;
   for p: Part do need[p] := 0; endfor;
   resend_starved := false;
+  claim_starved := false;
   fab_owed := REQ_CREDITS;
   fill_credit := 0;
   for b: Bank do
@@ -425,6 +503,20 @@ ruleset p: Part do
   ==>
   begin
     pflush[p] := F_DRAIN;
+    for b: Bank do pflush_bank[p][b] := FL_TODO; endfor;
+  end;
+
+  -- The sequence starts again at the drain. Flush requests in flight keep
+  -- their FL_SENT, and the drain waits for their responses.
+  rule "flush restarts"
+    FLUSH_ON & p < FLUSH_PARTS & pflush[p] != F_RUN
+  ==>
+  begin
+    pflush[p] := F_DRAIN;
+    for b: Bank do
+      if pflush_bank[p][b] != FL_SENT then pflush_bank[p][b] := FL_TODO; endif;
+      stale_done[p][b] := false;
+    endfor;
   end;
 end;
 
@@ -432,9 +524,18 @@ end;
 -- Partition
 -- ----------------------------------------------------------------------------
 
+-- A bank gets no new line from a partition while one of its refused
+-- requests to that bank waits.
+function bank_held(p: Part; l: Line): boolean;
+begin
+  return exists k: Line do refused[p][k] & bank_of(k) = bank_of(l) end;
+end;
+
 ruleset p: Part; l: Line do
   rule "send request"
-    (pst[p][l] = P_SEND | pst[p][l] = P_RESEND) & !req_in[bank_of(l)][p].valid
+    !req_in[bank_of(l)][p].valid
+    & (pst[p][l] = P_RESEND
+       | (pst[p][l] = P_SEND & (refused[p][l] | !bank_held(p, l))))
   ==>
   begin
     alias r: req_in[bank_of(l)][p] do
@@ -450,10 +551,13 @@ end;
 ruleset p: Part do
   rule "flush drained"
     pflush[p] = F_DRAIN & part_entries(p) = 0
+    & forall b: Bank do pflush_bank[p][b] != FL_SENT end
   ==>
   begin
     pflush[p] := F_REQ;
-    for b: Bank do pflush_bank[p][b] := FL_TODO; endfor;
+    for b: Bank do
+      stale_done[p][b] := flush_record[p][b] & !NO_RESTART_DISCARD;
+    endfor;
     need[p] := mem[REWRITE_LINE];
   end;
 
@@ -461,6 +565,12 @@ ruleset p: Part do
     pflush[p] = F_REQ & forall b: Bank do pflush_bank[p][b] = FL_DONE end
   ==>
   begin
+    for b: Bank do
+      for w: Way do
+        assert !(tag[b][w].valid & tag[b][w].line = REWRITE_LINE & tag[b][w].dver < need[p])
+          "flush ended with an old line in a bank";
+      endfor;
+    endfor;
     pflush[p] := F_RUN;
     for b: Bank do undefine pflush_bank[p][b]; endfor;
   end;
@@ -476,6 +586,7 @@ ruleset p: Part; b: Bank do
     req_in[b][p].resend := false;
     undefine req_in[b][p].line;
     pflush_bank[p][b] := FL_SENT;
+    flush_record[p][b] := true;
   end;
 end;
 
@@ -493,6 +604,9 @@ begin
     if q != win & req_in[b][q].valid then
       if req_in[b][q].resend & !req_in[b][win].resend then
         resend_starved := true;
+      endif;
+      if claim_on[b] & claim_holder[b] = q & !req_in[b][q].resend & !req_in[b][win].resend then
+        claim_starved := true;
       endif;
       retry_request(b, q);
     endif;
@@ -587,11 +701,13 @@ begin
 
   if rd[b].flush then
     if done_for[b][p] then
+      claim_served(b, p);
       send_simple(p, M_DONE, true, 0, b);
       done_for[b][p] := false;
     else
+      claim_refused(b, p);
       send_simple(p, M_RETRY, true, 0, b);
-      if !recorded[b][p] then
+      if !recorded[b][p] & (bflush[b] != B_IDLE | !claim_blocks(b, p)) then
         recorded[b][p] := true;
         if bflush[b] = B_IDLE then bflush[b] := B_DRAIN; endif;
       endif;
@@ -601,9 +717,11 @@ begin
     l := rd[b].line;
     if rd[b].clearing | bflush[b] = B_CLEAR then
       assert !rd[b].resend "resend during a tag clear";
+      claim_refused(b, p);
       send_simple(p, M_RETRY, false, l, b);
 
     elsif rd[b].hit then
+      if !rd[b].resend then claim_served(b, p); endif;
       send_data(p, l, tag[b][rd[b].way].dline, tag[b][rd[b].way].dver);
       if has_entry(b, l) then
         e := entry_of(b, l);
@@ -619,18 +737,22 @@ begin
       assert !rd[b].resend "resend missed its locked line";
       e := entry_of(b, l);
       if ent[b][e].granted & !NO_FILL_CUTOFF then
+        claim_refused(b, p);
         send_simple(p, M_RETRY, false, l, b);
       else
         ent[b][e].mask[p] := true;
+        claim_served(b, p);
         send_wait(p, l, b, e);
       endif;
 
-    elsif bflush[b] != B_IDLE | !has_free_entry(b) | !has_free_way(b) then
+    elsif bflush[b] != B_IDLE | claim_blocks(b, p) | !has_free_entry(b) | !has_free_way(b) then
       assert !rd[b].resend "resend without a line";
+      claim_refused(b, p);
       send_simple(p, M_RETRY, false, l, b);
 
     else
       assert !rd[b].resend "resend without a line";
+      claim_served(b, p);
       found := false;
       for f: Entry do
         if !ent[b][f].live & !found then
@@ -656,16 +778,25 @@ begin
   rd[b].valid := false;
 end;
 
--- Resends win over new requests, the round-robin pointer breaks ties.
+-- Resends win over new requests, then the claim holder, and the
+-- round-robin pointer breaks ties.
+function rank(b: Bank; q: Part): 0..2;
+begin
+  if req_in[b][q].resend & !NO_RESEND_PRIORITY then
+    return 2;
+  elsif claim_on[b] & claim_holder[b] = q & !NO_CLAIM_PRIORITY then
+    return 1;
+  else
+    return 0;
+  endif;
+end;
+
 function wins(b: Bank; win: Part): boolean;
 begin
   return req_in[b][win].valid
-    & (NO_RESEND_PRIORITY | req_in[b][win].resend
-       | !exists q: Part do req_in[b][q].valid & req_in[b][q].resend end)
     & forall q: Part do
-        !(req_in[b][q].valid & q != win
-          & (NO_RESEND_PRIORITY | req_in[b][q].resend = req_in[b][win].resend)
-          & q = rr[b])
+        (req_in[b][q].valid & q != win)
+        -> (rank(b, q) < rank(b, win) | (rank(b, q) = rank(b, win) & q != rr[b]))
       end;
 end;
 
@@ -676,7 +807,7 @@ end;
 
 function would_allocate(b: Bank; win: Part): boolean;
 begin
-  return !req_in[b][win].flush & bflush[b] = B_IDLE
+  return !req_in[b][win].flush & bflush[b] = B_IDLE & !claim_blocks(b, win)
        & !hits(b, req_in[b][win].line) & !has_entry(b, req_in[b][win].line)
        & has_free_entry(b) & has_free_way(b);
 end;
@@ -698,6 +829,7 @@ ruleset b: Bank; win: Part; victim: Way do
     lose_others(b, win);
     tag_read(b, win);
     compare(b, victim);
+    claim_pass(b);
   end;
 
   -- The request was arbitrated in the cycle before the fill arrived.
@@ -710,6 +842,7 @@ ruleset b: Bank; win: Part; victim: Way do
     fill_grant(b);
     compare(b, victim);
     fill_write(b);
+    claim_pass(b);
   end;
 end;
 
@@ -721,6 +854,7 @@ ruleset b: Bank do
     lose_all(b);
     fill_grant(b);
     fill_write(b);
+    claim_pass(b);
   end;
 end;
 
@@ -831,6 +965,17 @@ invariant "one entry per line"
 
 invariant "a resend loses only to a resend or a fill"
   !resend_starved;
+
+invariant "the claim holder loses only to a resend or a fill"
+  !claim_starved;
+
+invariant "the claim is held by an owed partition"
+  forall b: Bank do claim_on[b] -> owed[b][claim_holder[b]] end;
+
+invariant "a bank's flush record is known to its partition"
+  forall b: Bank do forall p: Part do
+    (recorded[b][p] | done_for[b][p]) -> flush_record[p][b]
+  end end;
 
 invariant "request credits are conserved"
   req_credit + fab_owed = REQ_CREDITS;

@@ -19,18 +19,21 @@ MODEL_LIMIT   ?= 300
 MSG := miss_protocol.m
 L0  := l0_pipeline.m
 
-run_msg_traffic := $(MSG) LIVENESS_ON=false
+run_msg_traffic := $(MSG) LINES=3 BANK0_LINES=2 LIVENESS_ON=false
 run_msg_live    := $(MSG) LINES=3
+run_msg_live2   := $(MSG) LINES=2 BANK0_LINES=1
 run_msg_live4   := $(MSG) PART_ENTRIES=1
-run_msg_reset   := $(MSG) LINES=3 RESET_ON=true
-run_msg_flush   := $(MSG) PART_ENTRIES=1 FLUSH_ON=true
+run_msg_reset   := $(MSG) PART_ENTRIES=1 RESET_ON=true
+run_msg_reset3  := $(MSG) LINES=3 RESET_ON=true LIVENESS_ON=false
+run_msg_flush   := $(MSG) PART_ENTRIES=1 FLUSH_ON=true LINES=2 BANK0_LINES=1
+run_msg_flush3  := $(MSG) PART_ENTRIES=1 FLUSH_ON=true LINES=3 BANK0_LINES=2 LIVENESS_ON=false
 run_l0_traffic  := $(L0)  FLUSH_ON=false LIVENESS_ON=false PARK_DEPTH=1
 run_l0_live2    := $(L0)  FLUSH_ON=false PARK_DEPTH=1 LINES=2
 run_l0_park     := $(L0)  FLUSH_ON=false LANES=1
 run_l0_flush    := $(L0)  LANES=1
 
-MODEL_RUNS := msg_traffic msg_live msg_live4 msg_reset msg_flush \
-              l0_traffic l0_live2 l0_park l0_flush
+MODEL_RUNS := msg_traffic msg_live msg_live2 msg_live4 msg_reset msg_reset3 \
+              msg_flush msg_flush3 l0_traffic l0_live2 l0_park l0_flush
 
 # ----------------------------------------------------------------------------
 # Broken variants, each expected to fail with its message
@@ -42,13 +45,17 @@ var_msg_line    := $(MSG) PART_ENTRIES=1 EARLY_LINE_WRITE=true
 var_msg_victim  := $(MSG) PART_ENTRIES=1 VICTIM_ANY_WAY=true
 var_msg_drain   := $(MSG) PART_ENTRIES=1 FLUSH_ON=true NO_FLUSH_DRAIN=true
 var_msg_reset   := $(MSG) PART_ENTRIES=1 RESET_ON=true KEEP_FILLS_ON_RESET=true
+var_msg_restart := $(MSG) PART_ENTRIES=1 FLUSH_ON=true LINES=2 BANK0_LINES=1 NO_RESTART_DISCARD=true
+var_msg_claim   := $(MSG) PART_ENTRIES=1 NO_CLAIM_PRIORITY=true
 
-expect_msg_cutoff := notify arrived before its WAIT
-expect_msg_resend := a resend loses only to a resend or a fill
-expect_msg_line   := DATA carries another line
-expect_msg_victim := live entries hold distinct ways
-expect_msg_drain  := a locked line is never replaced
-expect_msg_reset  := fill credit overflow
+expect_msg_cutoff  := notify arrived before its WAIT
+expect_msg_resend  := a resend loses only to a resend or a fill
+expect_msg_line    := DATA carries another line
+expect_msg_victim  := live entries hold distinct ways
+expect_msg_drain   := a locked line is never replaced
+expect_msg_reset   := fill credit overflow
+expect_msg_restart := flush ended with an old line in a bank
+expect_msg_claim   := the claim holder loses only to a resend or a fill
 
 L0_SMALL := FLUSH_ON=false LIVENESS_ON=false PARK_DEPTH=1
 
@@ -71,6 +78,7 @@ expect_l0_park     := a locked way holds its line
 expect_l0_flush    := fetch older than the last flush
 
 MODEL_VARIANTS := msg_cutoff msg_resend msg_line msg_victim msg_drain msg_reset \
+                  msg_restart msg_claim \
                   l0_hit l0_lock l0_edge l0_tail l0_merge l0_relookup l0_park l0_flush
 
 # ----------------------------------------------------------------------------
