@@ -20,10 +20,11 @@ specified in the Gembloux-MAU interface specification (sections 5, 7, 8, 9
 and 10).
 
 ``make model`` generates each run's verifier with rumur (Debian package
-``rumur``), compiles it with ``-O2 -mcx16`` and runs it in ``build/model/``.
-A run fails on any error, and on a time limit of 300 s. ``make model-variants``
-runs the broken variants of section 7 and fails if any of them passes. Neither
-target runs in CI.
+``rumur``), compiles it with ``-O2 -mcx16`` and runs it in ``build/model/``,
+or in ``DIR/model/`` when ``BUILD=DIR`` is given. A run fails on any error,
+and on a time limit of 300 s. ``make model-variants`` runs the broken
+variants of section 7 and fails if any of them passes. Neither target runs
+in CI.
 
 2 Miss protocol model
 =====================
@@ -38,13 +39,26 @@ The model (``model/murphi/miss_protocol.m``) contains the units below.
   entries for one line and every request for a line carries one ``miss_id``.
   A partition also runs the flush sequence of section 10 of the interface
   specification: drain, then one flush request to each bank until every bank
-  has answered DONE.
+  has answered DONE. A FLUSH can arrive again at any point of the sequence,
+  which then restarts at the drain. The drain also waits for the responses
+  to flush requests in flight.
+* Partition flush records. A partition marks a bank when it sends it a flush
+  request and clears the mark on a DONE from that bank. At the end of a
+  drain, every marked bank has its next DONE discarded and gets its flush
+  request again.
+* Refused lines. A line whose request without resend gets RETRY is refused
+  until it gets WAIT or DATA. While a line is refused, its partition sends
+  that bank no new line.
 * Request relays, one slot for each bank and partition. Requests that meet in
   a slot set meet in one bank cycle.
-* Banks. Each bank arbitrates a fill first, then resends, then new requests by
-  a round-robin pointer. It holds tag ways with the content of each line, a
-  miss table with wait masks, and the flush state (drain, tag clear, the
-  partitions recorded and flushed for).
+* Banks. Each bank arbitrates a fill first, then resends, then the claim
+  holder, then new requests by a round-robin pointer. It holds tag ways with
+  the content of each line, a miss table with wait masks, and the flush state
+  (drain, tag clear, the partitions recorded and flushed for).
+* Bank claims. Each bank has an owed flag for each partition, and a claim
+  with its holder and a strict flag, as in section 8.3 of the interface
+  specification. While another partition holds a strict claim, a request
+  allocates no entry, and a flush request to an idle bank is not recorded.
 * The L2 link, with request credits, fill credits, and a fabric that answers
   requests in any order and reads memory when it sends the fill.
 * A core reset, allowed once, which empties the partitions, the banks and the
@@ -67,6 +81,19 @@ banks can see. The notify is delivered to the partitions in the entry's wait
 mask and to those with a request for the line in flight. Every other
 partition ignores a notify, so leaving them out changes nothing.
 
+The claim is updated in the bank cycle that decides the response, and it
+passes at the end of that cycle to the first owed partition after the last
+holder. A bank with no claim and no owed partition forgets its last holder,
+which the RTL keeps. This keeps the state count down, and it changes only
+the order in which two partitions that are refused in one cycle take the
+claim.
+
+The partition's turns for repeats (interface specification, section 8.4) are
+not modeled. The model's partition has one request in flight to each bank
+and sends to different banks independently, so at most one refused line
+waits for each bank, and the order of its repeats to different banks is
+already free.
+
 2.2 Size
 --------
 
@@ -80,7 +107,7 @@ The model's sizes are compared with the design's below.
    Partitions                    2                                          4
    Banks                         2                                          8
    Lines                         4 (lines 0 to 2 in bank 0, line 3 in       35-bit address
-                                 bank 1)
+                                 bank 1), 2 or 3 in most runs (section 5)
    Sets and ways in a bank       1 set of 2 ways                            64 sets of 4
    Bank miss table               2 entries                                  4
    Partition entries in use      2                                          16
@@ -172,12 +199,18 @@ every reachable state, and an assertion at the step named.
    Data        DATA carries the requested line                      bank  assertion at the partition
    Data        DATA after a flush is not older than memory at the   bank  assertion at the partition
                flush
+   Data        a flush ends with no bank line older than memory at  bank  assertion at the end of the
+               the flush                                                  flush
    Order       a notify never arrives before the WAIT it answers    bank  assertion at the WAIT
    Order       every message is one that the state expects (DATA,   both  assertion at the message
                WAIT, RETRY, DONE)
    Order       a resend gets DATA or RETRY, and RETRY only after    bank  assertion, invariant
                losing to a resend or a fill
    Order       credits stay within their counts and are conserved   bank  assertion, invariant
+   Order       the claim holder loses only to a resend or a fill    bank  invariant
+   Order       the claim is held by an owed partition               bank  invariant
+   Order       a bank's flush record of a partition is known to     bank  invariant
+               that partition
    Deadlock    every request, lookup and flush completes            both  rumur liveness property
    =========== ==================================================== ===== ============================
 
@@ -199,30 +232,54 @@ because such a run is not strongly fair. That case (review finding R4) is
 covered by the resend invariant above, which holds only if resends win over
 new requests.
 
+The bank claim answers the same kind of case. Two runs with
+``NO_CLAIM_PRIORITY`` and without the holder invariant passed at the
+msg_live4 and msg_live settings (628,528 states in 25 s and 6,875,104 states
+in 326 s), because a strongly fair run brings the holder's request to the
+bank when the pointer is on it. The holder invariant therefore stands for
+the claim's priority, and the bound of section 8.5 of the interface
+specification is not checked by the models. The liveness runs do cover the
+owed flags, the strict claim and the hold on new lines, so a claim or a hold
+that stopped a bank for good would be found.
+
 5 Runs
 ======
 
-Every run was made with ``make model`` (``MODEL_THREADS=4``) on the project's
+Every run was made with ``make model`` (``MODEL_THREADS=3``) on the project's
 build machine. The settings change the constants at the top of the model, and
 the rest keep the values of section 2.2 or 3.2. A run whose settings say "no
-liveness" checks the safety properties only.
+liveness" checks the safety properties only. A flush in the message model may
+be restarted at any point.
 
 .. table:: Runs of the correct models
 
    ============ ===== ============================================== =========== ====== =======
    Run          Model Settings                                       States      Time   Result
    ============ ===== ============================================== =========== ====== =======
-   msg_traffic  msg   no liveness                                    11,120,568  139 s  pass
-   msg_live     msg   3 lines, all in bank 0                         913,264     34 s   pass
-   msg_live4    msg   1 partition entry in use                       184,032     6 s    pass
-   msg_reset    msg   3 lines, all in bank 0, core reset             1,826,528   56 s   pass
-   msg_flush    msg   1 partition entry in use, flush of partition   2,826,892   105 s  pass
-                      0, rewrite of line 0
-   l0_traffic   L0    park depth 1, no liveness                      4,937,259   94 s   pass
-   l0_live2     L0    park depth 1, 2 lines                          654,440     60 s   pass
+   msg_traffic  msg   3 lines (2 in bank 0), no liveness             7,018,528   130 s  pass
+   msg_live     msg   3 lines, all in bank 0                         3,480,880   161 s  pass
+   msg_live2    msg   2 lines, one in each bank                      368,144     18 s   pass
+   msg_live4    msg   1 partition entry in use                       321,824     13 s   pass
+   msg_reset    msg   1 partition entry in use, core reset           643,648     25 s   pass
+   msg_reset3   msg   3 lines, all in bank 0, core reset, no         6,961,760   137 s  pass
+                      liveness
+   msg_flush    msg   1 partition entry in use, 2 lines (one in      3,305,880   181 s  pass
+                      each bank), flush of partition 0, rewrite
+                      of line 0
+   msg_flush3   msg   as msg_flush with 3 lines (2 in bank 0), no    11,211,684  209 s  pass
+                      liveness
+   l0_traffic   L0    park depth 1, no liveness                      4,937,259   132 s  pass
+   l0_live2     L0    park depth 1, 2 lines                          654,440     72 s   pass
    l0_park      L0    1 lane                                         26,951      2 s    pass
-   l0_flush     L0    1 lane, flush, rewrite of one line             608,750     58 s   pass
+   l0_flush     L0    1 lane, flush, rewrite of one line             608,750     72 s   pass
    ============ ===== ============================================== =========== ====== =======
+
+The bank claim made the message model's state count about four times larger,
+so its runs were cut to the settings above. At its earlier settings (4 lines,
+2 entries in use, no liveness) msg_traffic passed with 54,163,040 states in
+1,102 s, with the time limit raised for that run alone. A flush run with
+liveness at 3 lines (2 in bank 0) did not finish its liveness check within
+600 s.
 
 6 Decisions the specification left open
 =======================================
@@ -271,6 +328,10 @@ the RTL.
 * The miss register sends in every cycle in which an entry or flush request
   can be sent. An entry that has no allowed victim is not sendable and does
   not hold up the others.
+* A restarted flush waits in its drain for the responses to flush requests
+  still in flight. A DONE that arrives in the drain ends that bank's record
+  and is not counted. The bank is then not marked at the end of the drain,
+  because its record has ended.
 
 7 Broken variants and counterexamples
 =====================================
@@ -309,11 +370,29 @@ in ``build/model/var_NAME.log``.
    msg_reset    KEEP_FILLS_ON_RESET, reset on fill credit overflow                 A fill is on the link when the core reset comes.  the fabric drops fills in
                                                                                    The bank takes the old fill after the reset and   flight at reset (9, R7)
                                                                                    returns a credit on top of the restarted count
+   msg_restart  NO_RESTART_DISCARD, flush on, flush ended with an old line in a    Partition 0's flush request to bank 0 is in       the first DONE after a
+                2 lines (one in each bank)    bank                                 flight when a second FLUSH restarts the           restart from a bank that
+                                                                                   sequence. Bank 0 records it, and its clear ends   held a record is not
+                                                                                   during the drain. Partition 1 then misses line    counted (10, step 4)
+                                                                                   0, whose fill is read before memory is
+                                                                                   rewritten. After the drain, bank 0 answers
+                                                                                   partition 0's next flush request DONE at once,
+                                                                                   and the flush ends with the old line in bank 0
+   msg_claim    NO_CLAIM_PRIORITY             the claim holder loses only to a     Bank 0 refuses partition 0's new request during   the claim holder wins
+                                              resend or a fill                     its tag clear after reset, and partition 0 takes  after resends (8.3)
+                                                                                   the claim. Its repeat and partition 1's new
+                                                                                   request meet at the bank with the pointer on
+                                                                                   partition 1, and partition 1 wins
    ============ ============================= ==================================== ================================================= ==========================
 
 Removing the cut-off alone, or sending the notify at the grant alone, does not
-fail. Each of those runs gave the same 184,032 states as the correct model at
-``PART_ENTRIES=1`` (10 s each, one thread).
+fail. At ``PART_ENTRIES=1`` and 3 threads, the run without the cut-off gave
+318,432 states in 12 s and the run with the early notify gave 321,824 states
+in 13 s, as many as msg_live4. The run without the cut-off has fewer states
+because the requests that the cut-off refuses leave no owed flag.
+
+With ``NO_CLAIM_PRIORITY`` and the holder invariant left out, no property
+fails (section 4).
 
 .. table:: Broken variants of the L0 pipeline model
 
@@ -382,6 +461,15 @@ cases are listed below with their stimulus and expected outcome.
    reset_fill_in_flight      top   Core reset with a fill on the L2 link and credits         The old fill is dropped and not credited. No request
                                    outstanding                                               after the reset gets the old line, and the credit
                                                                                              counts restart as in section 9
+   flush_restart_record      top   A partition's flush request to a bank is in flight when a The bank's first DONE after the restart is not
+                                   second FLUSH arrives. The bank records it and its clear   counted, and the bank gets a second flush request.
+                                   ends. Another partition then misses line L, memory is     L is fetched from L2 again before STATUS reads
+                                   rewritten, and the restarted flush sends its flush        done, and a lookup of L after that gets the new
+                                   requests                                                  content
+   claim_holder_first        top   A bank refuses a partition's new request during its tag   The repeat wins and is served, and the other
+                                   clear, and the partition takes the claim. Its repeat and  request gets RETRY
+                                   another partition's new request reach the bank in one
+                                   cycle, with the pointer on the other partition
    hit_held_by_stall         tp    A lookup hits a way and is held before its data read by   The way is not chosen as victim while the hit is
                                    ``fch_ready`` low, while misses to other lines of the     held, and the fetch carries its own line's key
                                    set send requests
@@ -407,12 +495,25 @@ cases are listed below with their stimulus and expected outcome.
 The models leave out the points below. Each was cut to keep a run under five
 minutes, or because it lies outside the protocol.
 
-* Sizes. The message model has 2 partitions, 2 banks, 4 lines and one set of
-  2 ways. Its run with every line and 2 entries in use (msg_traffic) checks
-  safety only. The liveness runs have 3 lines in one bank, or 1 entry in use.
+* Sizes. The message model has 2 partitions, 2 banks, at most 4 lines and
+  one set of 2 ways. No run has 4 lines with 2 entries in use. The run with
+  2 entries in use and lines in both banks (msg_traffic) has 3 lines and
+  checks safety only. The liveness runs have 3 lines in one bank, one line
+  in each bank, or 1 entry in use. The core reset with 2 entries in use
+  (msg_reset3) checks safety only. The flush has 1 entry in use, and its
+  liveness is checked with 2 lines only.
   Flushes are received by partition 0 only, so two partitions that flush at
-  once are not covered. A run with both partitions flushing had not finished
-  after 280 s. Flush and core reset are checked in separate runs.
+  once are not covered. A run with both partitions flushing, made before the
+  claim was added, had not finished after 280 s. Flush and core reset are
+  checked in separate runs.
+* Claims. The claim is taken and turned strict in the cycle that decides the
+  response, so the cycles in the RTL between a refusal and the arbiter's
+  first sight of the claim are not covered. A bank with no claim to give
+  forgets its last holder (section 2.1). With 2 partitions, at most one
+  other partition can hold a claim ahead of a refused one, and the model has
+  at most one refused line for each bank and partition. The bound on a
+  refused request (interface specification, section 8.5) and the turns for
+  repeats are not checked.
 * The L0 model runs 2 lanes with park depth 1, or 1 lane with park depth 2. A
   run with 2 lanes and park depth 2 passed more than 10 million states without
   error and had not finished after 290 s, so it is not covered. The liveness
@@ -434,5 +535,9 @@ minutes, or because it lies outside the protocol.
   line.
 * Hit and miss counters, ECC, scan and resets other than the one core reset of
   the message model are not modeled. The L0 model has no reset.
+* The L0 model's flush is never restarted. Its top gives only the new
+  content of a line after a flush that followed a rewrite, whatever DONE it
+  gave before, so the stale DONE after a restart is checked in the message
+  model alone.
 * Replacement order is free in both models, so a fault in a particular
   pseudo-LRU policy is not found.
