@@ -145,18 +145,22 @@ flat_timing = FLOW_DIR=$(abspath $(PNR_FLOW)) PLATFORM_DIR=$(PLATFORM_DIR) THREA
 # $(call port_skew,REPORTS,FIGURES): judges the skew reports, one shell line
 port_skew = $(PYTHON) checks/port_skew.py --limit $(PORT_SKEW_LIMIT_PS) $(if $(2),--figures $(2)) $(1)
 
-# Slack and port skew are both judged before the target fails.
+# Setup at SS, hold at FF and the port skew are each an item, judged
+# against its own row of signoff/pending (checks/pending_items.py); a report
+# without its worst slack leaves no row and fails.
 flat-timing: $(BUILD)/mau_tp/final.spef $(BUILD)/mau/final.spef
 	rm -rf $(FLAT_OUT) && mkdir -p $(FLAT_OUT)
 	$(call flat_timing,slow)
 	$(call flat_timing,fast)
 	head -n 2 $(FLAT_OUT)/slow.rpt $(FLAT_OUT)/fast.rpt
-	@status=0; \
-	awk 'FNR == 1 && /^worst slack (max|min) / { found++; if ($$4 < 0) missed++ } \
-	  END { if (found != 2) { print "flat timing: a report has no worst slack"; exit 1 } \
-	        if (missed) { print "flat timing: negative slack"; exit 1 } }' $(FLAT_OUT)/slow.rpt $(FLAT_OUT)/fast.rpt || status=1; \
-	$(call port_skew,$(FLAT_OUT)/port_skew_slow.rpt $(FLAT_OUT)/port_skew_fast.rpt) || status=1; \
-	exit $$status
+	@awk 'FNR == 1 && /^worst slack (max|min) / { found++; \
+	    printf "die\t%s\t%s ps\tat least 0 ps\t%s\n", ($$3 == "max" ? "setup SS" : "hold FF"), $$4, ($$4 < 0 ? "FAIL" : "PASS") } \
+	  END { if (found != 2) printf "die\tworst slack lines\t%d of 2\t2\tFAIL\n", found }' \
+	  $(FLAT_OUT)/slow.rpt $(FLAT_OUT)/fast.rpt > $(FLAT_OUT)/items.tsv
+	@if $(call port_skew,$(FLAT_OUT)/port_skew_slow.rpt $(FLAT_OUT)/port_skew_fast.rpt) > $(FLAT_OUT)/port_skew.log; \
+	  then verdict=PASS; else verdict=FAIL; fi; cat $(FLAT_OUT)/port_skew.log; \
+	  printf 'die\tport skew\tsee port_skew.log\tat most $(PORT_SKEW_LIMIT_PS) ps\t%s\n' $$verdict >> $(FLAT_OUT)/items.tsv
+	@$(PYTHON) checks/pending_items.py --step flat_timing $(FLAT_OUT)/items.tsv
 
 # The reports of the last flat-timing run, judged again.
 port-skew:
