@@ -298,7 +298,14 @@ The keep-out is a 30 x 30 um square with a 4 um halo, centred 40% across and
 212.050) um. It carries a hard placement blockage and
 routing obstructions on M1 to M7, and the rows are cut one row clear of it,
 so no tap, cell, rail or strap lands inside. Only the M8 and M9 mesh crosses
-it. The west pair of partitions ends at x = 172.584 um, clear of the
+it. The wires that pass the keep-out turn along its east side, where bank 3's
+pin edge faces it across a corridor of 30.2 um, and the halo takes tracks at
+its corners. The rows are therefore also cut in a 20 um square centred on
+each of the keep-out's two eastern corners, and in a 3 um strip along bank
+3's pin edge, from which the router reaches the bank's pins. Without them
+the top of the present RTL left 2,322 violations after three detailed route
+calls, every one within 25 um of those corners or on that pin edge (runs
+route-6b and route-6d). The west pair of partitions ends at x = 172.584 um, clear of the
 keep-out's west edge by 18.973 um, which holds the rule that the partition
 stays below 0.4 W less 19 um.
 
@@ -573,28 +580,31 @@ of the top (section 4.5). After placement a global route reports the
 congestion.
 
 The placed results are listed below, from the layouts that the flow of
-commit af3568f builds (partition run budget-4, top run route-4; make
-targets ``mau_tp-gds``, ``mau_tp-views`` and ``mau-gds``). The figures are
-those of ``build/LEVEL/place_timing.rpt`` (placement parasitics) and
+commit f1ec408 builds (run layout-6; make targets ``mau_tp-gds``,
+``mau_tp-views`` and ``mau-gds``). The figures are those of
+``build/LEVEL/place_timing.rpt`` (placement parasitics) and
 ``place_timing_routed.rpt`` (parasitics of the global routes), the last
 overflow of the placement stage's global route, and the utilization that the
 timer reports for the whole core, memories and, at the top, partitions
 included.
 
-.. table:: Placement results (budget-4, route-4)
+.. table:: Placement results (layout-6)
 
    ========== =================== =================== ========= ===========
    Level      WNS, TNS (ps),      WNS, TNS (ps),      Overflow  Core
               placed              global routes       (tracks)  utilization
    ========== =================== =================== ========= ===========
-   ``mau_tp`` +16.3, 0            -19.7, -126.3       0         70%
-   ``mau``    +36.5, 0            -17.1, -35.2        0         84%
+   ``mau_tp`` +22.4, 0            +3.2, 0             0         70.5%
+   ``mau``    +56.8, 0            +12.4, 0            0         82.9%
    ========== =================== =================== ========= ===========
 
-Both levels meet the period at placement and miss it by under 20 ps on the
-global routes; the tree stage's repair and the ECO stage on the extracted
-layout close it (run record Port budgets, cross-level balance, supply and
-outline, section 8). On the first outline the top missed by 382 ps on the
+Both levels meet the period at placement and on the global routes; the
+tree stage's repair and the ECO stage on the extracted layout take the rest
+(run record The bank claim and the top's route past the keep-out). At the
+route stage the top's global routing keeps a quarter of each signal layer's
+tracks back for what detailed routing loses to vias and pins, and the
+incremental route starts ahead of the stage's repairs, so that every net
+they change is routed again. On the first outline the top missed by 382 ps on the
 global routes, mostly on the L2 fill line round the keep-out, and its
 spine's rows were 89% full. The clock tree, routing and their results are
 described in the run records.
@@ -643,6 +653,12 @@ whose result comes out the same does not start the next one again.
    ``floorplan-faults`` ``tests/faults/floorplan_fault.tcl``  section 9.2
    ``figures``          ``checks/figures.mk``                 section 10, the routed levels' figures
    ``figures-faults``   ``tests/faults/routed_fault.tcl``     section 10.3
+   ``floorplan-items``  ``checks/items.mk``                   ``floorplan-check`` of both levels and
+                                                              stages, each item judged against its own
+                                                              row of ``signoff/pending``
+   ``channel-items``    ``checks/items.mk``                   ``mau-channel``, each marker in the
+                                                              channel judged as an item of its own
+   ``items-fault``      ``checks/items.mk``                   the item judge on damaged inputs
    ==================== ===================================== ==========================================
 
 Each corner's timing view of a level is written in a session of its
@@ -661,7 +677,12 @@ they need it where they are read.
 (``flow/LEVEL/settings.tcl``) and its sign-off limits, and exits with 1 on
 any miss and 2 when it cannot run. On the floorplan's DEF it judges the
 items that need no placed cells, and on the routed DEF it adds the SLVT
-share. Its items are listed below.
+share. ``make floorplan-items`` runs it on both levels at the floorplan and
+placed, writes each verdict as a row keyed ``floorplan_check/LEVEL/STAGE/ITEM``
+(each memory's orientation an item of its own), and judges every row against
+the row of ``signoff/pending`` with its key. An unlisted miss fails, a listed
+item that passes fails as stale, and a listed miss stays open. Its items are
+listed below.
 
 .. table:: Floorplan check items
 

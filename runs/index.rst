@@ -242,10 +242,42 @@ at FF, and the DRC count is the router's.
                                                                                                            (26 pass; ir tool item,
                                                                                                            electrical, goals); flat IR
                                                                                                            1.87%, 1.90%
+   base-6                  both     route stage,  GR -17.1   GR -35.2     not run    0          not run    34d06bc again on a new machine;
+                                    stopped       top                                                      partition DEF as release-5
+   route-6                 both     detailed      GR -136.9  n/a          n/a        7,163      23,742     RTL 2c2d887; top not routed
+                                    route         top                                (tracks)   top
+   route-6a                mau      detailed      -35.7 (GR) n/a          n/a        5,630      112,546    setup repair without buffers;
+                                    route,                                           (tracks)   first pass stopped
+                                    stopped
+   route-6a2               mau      detailed      -41.1 (GR) n/a          n/a        7,056      121,208    incremental route ahead of the
+                                    route,                                           (tracks)   first pass repairs; stopped
+                                    stopped
+   route-6b                mau      detailed      -51.4 (GR) n/a          -20.4 (GR) 2          2,322      a quarter of the tracks kept
+                                    route                                                                  back; stopped at the corner
+   route-6c                mau      detailed      GR +0.50   0            n/a        n/a        0          no rows at the keep-out's
+                                    route         placed                                                   south-east corner
+   place-6                 mau      placement,    n/a        n/a          n/a        n/a        n/a        density cap between keep-out and
+                                    stopped                                                                bank 3; DPL-9532
+   route-6d                mau      detailed      not kept   n/a          n/a        n/a        1,893      partition of 3e6ffb3; stopped
+                                    route,                                                                 in call 3
+                                    stopped
+   route-6e                mau      detailed      GR +12.44  0            n/a        n/a        0          both eastern corners and bank 3's
+                                    route         placed                                                   pin edge without rows
+   layout-6                both     GDS           +6.1 tp,   0 tp, -95.8  +6.3 tp,   0          0          commit f1ec408; DEFs b579f973
+                                                  -24.4 top  top (ECO)    +4.3 top                         and the top's as route-6e
+                                                  (ECO)                   (ECO)
+   eco-6a                  mau      ECO           -24.4      n/a          +4.3       n/a        0          ten rounds; no gain
+   vt-6                    mau      read only     -11.84     n/a          +5.51      n/a        n/a        13 cells to SLVT on paths within
+                                                                                                           30 ps; not kept
+   slack-top-6             mau      slack check   -3.8       -6.2         +2.1       n/a        n/a        layout-6's top; 4 endpoints
+   items-6                 both     items         n/a        n/a          n/a        n/a        n/a        floorplan 47.4%, placed 54.0%;
+                                                                                                           channel 3 markers
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
-The RTL is frozen from commit 1bb4787 on (route-2, route-3 and later runs); the
-outline that 64% gives is stated in the README, section 5.
+The RTL was frozen from commit 1bb4787 on (route-2 to release-5). The bank
+claim and the partition's repeat turns and flush restart rule changed it in
+commits 2c2d887 and 3e6ffb3 (runs route-6 and later); the outline that 64%
+gives is stated in the README, section 5.
 
 The estimates ("est.") are the synthesis tool's own, with wires by fan-out
 and an ideal clock. The records of the runs are listed below.
@@ -301,6 +333,10 @@ and an ideal clock. The records of the runs are listed below.
    release-5, ci-12,
    flat-ir-2a,
    flat-ir-fault
+   base-6, route-6 to      The bank claim and the top's route past the keep-out (its own
+   route-6e, place-6,      record)
+   layout-6, eco-6a, vt-6,
+   slack-top-6, items-6
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
