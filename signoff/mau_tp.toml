@@ -5,6 +5,11 @@
 include = "signoff/mau_tp.limits.toml"
 design = "designs/mau_tp.json"
 
+# The constraint audit of each mode runs on one core, and under a loaded
+# machine the partition's took over the hour that a patience of 3 allows
+# (run signoff-tp-6).
+patience = 5
+
 # A layout built elsewhere is judged with -D build=FOLDER.
 [vars]
 build = "build"
