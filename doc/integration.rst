@@ -204,10 +204,12 @@ between the levels. As built, with no port buffer, these terms come to
 347 ps in, 314 ps out and -29 ps of hold. The straight wire has no cell
 to delay and the partition keeps 20 ps of the 29 ps, so the top's ECO
 balances the partitions' clock pins at FF, where that hold binds (Floorplan
-document, section 4.6). The top of run release-4 meets setup at SS by
-12.1 ps and hold at FF by 3.3 ps, the latter on ``tp3_lkp_valid[1]``, and
-the current top, with the twins of its M8 and M9 straps above the M7 wires,
-by 11.8 ps and 2.5 ps (run signoff-top-5).
+document, section 4.6). The top of run release-4 met setup at SS by
+12.1 ps and hold at FF by 3.3 ps, the latter on ``tp3_lkp_valid[1]``. The
+current top (run layout-6, with the bank claim) meets hold by 2.1 ps and
+misses setup at SS by 3.8 ps on four endpoints inside the top, at the
+memories' address pins (run slack-top-6), so its port budgets are not the
+cause; section 10 lists the item.
 
 4 Clocks
 ========
@@ -293,12 +295,14 @@ clock pins of the top. Its mean arrival at the top's port registers is
 303.2 ps at TT, and 354.7 and 244.7 ps at FF; the worst port register lies
 11.8 ps (SS), 14.0 ps (TT) and 15.1 ps (FF) from the core clock's mean,
 against 33.3 ps, and the worst clock pin slew is 58.6 ps at TT against
-60 ps. On the current top (run signoff-top-5) the core clock's mean is
-582.9 ps at SS, the worst port register 11.9 ps (SS), 14.1 ps (TT) and
-15.2 ps (FF) from it, and the worst clock pin slew 58.7 ps at TT. The check's clock skew figure is 40.4 ps. Across the levels, the
-worst register pair at a partition's boundary differs by 14.8 to 19.3 ps on
-the core clock and 9.5 to 10.8 ps on the ring clock at SS, and by 13.0 to
-16.1 ps and 2.3 to 2.6 ps at FF, within the 30 ps allowed (run release-4).
+60 ps. On the current top (run signoff-top-6) the check fails on that
+slew: 64.2 ps at TT at the L2 port fence's registers (24 pins), against
+60 ps (section 10). On release-4 the check's clock skew figure was
+40.4 ps. Across the levels, the worst register pair at a partition's
+boundary differs by 24.3 to 27.6 ps on the core clock and 6.4 to 8.4 ps on
+the ring clock at SS, and by 18.6 to 20.2 ps and 2.3 to 3.0 ps at FF, within
+the 30 ps allowed (run checks-6); on release-4 these were 14.8 to 19.3 ps
+and 9.5 to 10.8 ps at SS.
 On route-4 (runs signoff-top-4 and figures-4) these figures were within
 0.4 ps of the above at the top's registers and 13.8 to 20.0 ps across the
 levels; the ECO's balance moved the clocks of ``u_tp2`` and ``u_tp3``
@@ -507,9 +511,8 @@ The figures measured so far are listed below, each row with the run that
 made it. Power is the sign-off command's, on the testbench's ``workload``
 run at TT, with the memories' power from their Liberty models, so power and
 IR drop are estimates. The current a rail is the power over 0.70 V. The
-rows of signoff-tp-4 and release-4 are on the current layout (budget-4
-and bal-b; route-4's top, run signoff-top-4, gave the same figures to
-0.01 mW), and the others on earlier layouts.
+rows of signoff-tp-6, flat-ir-6 and signoff-top-6 are on the current
+layout (layout-6), and the others on earlier layouts.
 
 .. table:: Power, current and IR drop
 
@@ -517,6 +520,16 @@ and bal-b; route-4's top, run signoff-top-4, gave the same figures to
    Level                Power (mW) Current a    Drop VDD  Drop VSS  Limit    Run             Feed and conditions
                                    rail (mA)
    ==================== ========== ============ ========= ========= ======== =============== ==========================
+   ``mau_tp``, each     95.3       136          0.495%    within    0.5%     signoff-tp-6    its 31 M6 supply pins a
+                                                          0.5%                               net
+   Die, flat            581.5      831          1.88%     1.91%     3%       flat-ir-6       layout-6, every cell in
+                                                (13.2 mV) (13.4 mV)                          place, fed at the bump
+                                                                                             feed points; the top's
+                                                                                             cells worst at the tag
+                                                                                             memories of banks 2 and 3
+   ``mau``, with the    581.5      831          2.72%     3.15%     2.5%     signoff-top-6   the sign-off's figure: each
+   partitions                                   (19.0 mV) (22.1 mV)                          partition at one node
+                                                                                             (section 7.3)
    ``mau_tp``, each     95.0       136          within    within    0.5%     signoff-tp-4    its 31 M6 supply pins a
                                                 0.5%      0.5%                               net
    Die, flat            579.3      828          1.87%     1.90%     3%       flat-ir-2       mesh-1's layouts, every
@@ -664,38 +677,36 @@ Each of them keeps the design from sign-off.
 
 .. table:: Open items
 
-   ========================== ================================================================ ===============
-   Item                       Figure                                                           Run
-   ========================== ================================================================ ===============
-   ``mau:electrical``         the 1,800 TP ports join the partitions' pins with no buffer. Two trial-h to
-                              rows for the buffers between the die edge and the partitions     route-4a,
-                              made the top's global-route timing about 130 ps worse and did    release-4
-                              not route. 24 pins of the scan enable tree miss the slew limit
-                              at SS (worst 0.388 ns against 0.32 ns, signoff-top-5).
-   ``mau:ir``                 a tool item: the sign-off's figure, 2.71% on VDD and 3.14% on    signoff-top-5,
-                              VSS against 2.5%, lies at the partitions' single nodes (section  flat-ir-2
-                              7.3). The top's own cells drop 1.88% and 1.90%, and the flat
-                              die 1.87% and 1.90% against 3%
-                              (``make flat-ir``).
-   ``floorplan_check``        the top starts at 47.3% utilization at the floorplan against the ci-4   
-                              specification's 64%. At 64% the spine's rows overfilled and the  (floorplan
-                              top did not route (Floorplan document, section 2.3).             check)
-   ``mau:goals:die_area_um2`` the die is 184,764 um2 against the goal of 170,256 um2. Three    outline-a1 to
-                              outlines at the goal overflowed at global route at the west      outline-a3
-                              channel's mouth, and a 3:2 die of that area is too short for two
-                              partitions and the channel.
-   ``figures``                one partition memory,                                            figures-4,
-                              ``g_lane[0].u_park.u_buffer.u_regfile``, has 232 of its cells    release-3,
-                              behind it against 158 in front. Turned to face them, it built a  figures-4b
-                              top that failed the clock slew check. The other 38 figures,
-                              flat timing and port skew among them, pass.
-   ``channel``                the floorplan's trial route leaves one capacity-0 marker in the  route-4
-                              gcell row that straddles ``u_tp2``'s north edge, 6 nm into the   (floorplan)
-                              west channel. The routed top has no router marker there.
-   ========================== ================================================================ ===============
+   ========================================= ================================================== ===============
+   Item                                      Figure                                             Run
+   ========================================= ================================================== ===============
+   ``mau:slack:setup/func/SS``,              the top misses setup at SS by 3.8 ps on four       slack-top-6,
+   ``flat_timing/die/setup_SS``              endpoints at sign-off, and by 11.97 ps in flat     checks-6
+                                             timing: bank 6's tag compare into its line array's
+                                             address, and the request relays' lines through the
+                                             arbiter into the tag ways of banks 3 and 2
+   ``mau:electrical:port_buffers``           the 1,800 TP ports join the partitions' pins with  elec-6
+                                             no buffer
+   ``mau:electrical:slew/...``               68 pins of the scan enable tree over the slew      elec-6
+                                             limit at SS, worst 0.4007 ns at bank 4's clock
+                                             gates, in both modes and at every corner
+   ``mau:ir``                                a tool item: the sign-off's figure lies at the     signoff-top-6,
+                                             partitions' single nodes (section 7.3); the flat   flat-ir-6
+                                             die stands in (``make flat-ir``)
+   ``floorplan_check/mau/...``               the top starts at 47.4% utilization against the    items-6
+                                             specification's 64%, and is placed at 54.0%
+   ``mau:goals:die_area_um2``                the die is 184,764 um2 against the goal of 170,256 outline-a1 to
+                                             um2                                                outline-a3
+   ``figures/...``                           two partition memories face away from their        checks-6
+                                             logic, and the flat setup slack
+   ``channel/mau/...``                       three markers of the floorplan's trial route at    items-6
+                                             the west channel's mouth and ``u_tp2``'s edge
+   ========================================= ================================================== ===============
 
-``make signoff`` from a clean clone of commit 119b518 (run release-5)
-ended SIGNOFF PASS for the partition (28 checks) and SIGNOFF OPEN for the
-top: 26 checks pass, slack, levels, clocks, crossings, drc, lvs, gatesim,
-equiv, power and mutants among them, and the top is open on the items
-above.
+The partition's whole run on layout-6 (signoff-tp-6) passed 24 checks,
+and its four constraint checks timed out and were run again on their own
+(signoff-tp-6b). The top's whole run (signoff-top-6) passed 23 checks, drc,
+lvs, mutants and routing among them, is open on slack, electrical, ir and
+goals, and fails on the clock pin slew at TT of the L2 port fence's
+registers (64.2 ps against 60 ps, ``mau:clocks:slew/func/TT``) and on
+levels, which reads the partition's run.

@@ -141,7 +141,47 @@ on every path within 30 ps of the flow's timer (vt-6) found 13 such cells
 and moved its worst path by 0.13 ps, so it was not kept. The miss stands
 in ``signoff/pending`` with its figure.
 
-4 What was not run
+4 Sign-off runs of layout-6
+===========================
+
+The partition's whole run (signoff-tp-6, with ``--record``) passed 24
+checks, slack (+6.1 ps setup, +6.2 ps hold), ir (0.495%), drc, lvs,
+gatesim, coverage (100%, 100%) and mutants (27 of 30, 20 of 20) among them.
+Its clocks, sdc, constrained and exceptions checks ended in an error: the
+constraint audit of the func mode, on one core of a machine loaded with the
+trials of section 2, had not finished within the hour that the default
+patience allows. The configuration now gives patience 5, and those four
+checks ran again on their own (signoff-tp-6b). The top's whole run
+(signoff-top-6, with ``--record``) was killed twice by the kernel for
+memory while a CI run went beside it, and its third start ran alone.
+
+.. code-block:: text
+
+   OPEN  electrical   6 of 13 items passed
+   OPEN  slack        35 of 36 items passed
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.7157 % (at most 2.5), 19 mV at u_tp2 (86.724, 86.367)
+           fail drop/VSS: 3.15 % (at most 2.5), 22.1 mV at u_tp0 (86.724, 264.249)
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/TT: 64.225 ps (at most 60), u_l2.fill_data_port[244]$_DFF_P_/CLK; 24 of 9247 pins over
+   PASS  mutants      2 of 2 items passed
+
+The clock pin slew at TT of the L2 port fence's registers, 58.7 ps in
+release-5, is now over its limit; it was read after the run and is listed,
+with the other misses, in ``signoff/pending``. The mutant run kept four
+survivors, among them bank 3's claim held in reset, which serves the bench's
+refused requests within their bound without the claim (Top testbench plan).
+
+The top's run ended SIGNOFF FAIL with 23 checks passing, drc among them
+(no marker; the deck ran on 382 of the die's 1,908 windows), open on slack,
+electrical, ir and goals, and failing on clocks and on levels. Levels reads
+the partition's whole run, whose report says FAIL for its time-outs. The
+flat IR check of layout-6 (flat-ir-6) passed: 1.88% on VDD and 1.91% on VSS
+against 3%, the top's cells within 2.5%. At the time of this record
+signoff-tp-6b had passed nothing yet: its func audit ended, and its shift
+audit was still running.
+
+5 What was not run
 ==================
 
 base-6 was stopped in its route stage, once its placement and route-stage

@@ -272,6 +272,25 @@ at FF, and the DRC count is the router's.
    slack-top-6             mau      slack check   -3.8       -6.2         +2.1       n/a        n/a        layout-6's top; 4 endpoints
    items-6                 both     items         n/a        n/a          n/a        n/a        n/a        floorplan 47.4%, placed 54.0%;
                                                                                                            channel 3 markers
+   elec-6                  mau      electrical    n/a        n/a          n/a        n/a        n/a        68 scan enable pins over 0.32 ns
+                                                                                                           at SS, 1,800 ports unbuffered
+   checks-6                both     project       -11.97     -55.75 flat  +5.20 flat n/a        n/a        latency 6, sustained 4.000;
+                                    checks        flat                                                     flat setup open; figures 107 of
+                                                                                                           110
+   signoff-tp-6            mau_tp   whole         +6.1       0            +6.2       n/a        0          24 pass; four constraint checks
+                                    sign-off                                                               timed out (audit over an hour)
+   signoff-tp-6b           mau_tp   constraint    n/a        n/a          n/a        n/a        n/a        the four checks alone, patience 5;
+                                                                                                           still running at this record
+                                    checks
+   flat-ir-6               both     IR only       n/a        n/a          n/a        n/a        n/a        make flat-ir on layout-6: 1.88%
+                                                                                                           VDD, 1.91% VSS; PASS
+   signoff-top-6           mau      whole         -3.8       -6.2         +2.1       n/a        0          SIGNOFF FAIL: 23 pass; open slack,
+                                                                                                           electrical, ir, goals; fail
+                                                                                                           clocks (TT slew), levels
+                                    sign-off
+   ci-13                   both     CI, clean     n/a        n/a          n/a        n/a        0          commit 2c05e48; stopped after 21
+                                    clone,                                                                 steps (all PASS or OPEN) to free
+                                    stopped                                                                memory for signoff-top-6
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL was frozen from commit 1bb4787 on (route-2 to release-5). The bank
@@ -336,7 +355,12 @@ and an ideal clock. The records of the runs are listed below.
    base-6, route-6 to      The bank claim and the top's route past the keep-out (its own
    route-6e, place-6,      record)
    layout-6, eco-6a, vt-6,
-   slack-top-6, items-6
+   slack-top-6, items-6,
+   elec-6, checks-6,
+   signoff-tp-6,
+   signoff-tp-6b,
+   flat-ir-6,
+   signoff-top-6, ci-13
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
