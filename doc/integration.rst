@@ -704,8 +704,8 @@ Each of them keeps the design from sign-off.
    ========================================= ================================================== ===============
 
 The partition's whole run on layout-6 (signoff-tp-6) passed 24 checks,
-and its four constraint checks timed out and were run again on their own
-(signoff-tp-6b). The top's whole run (signoff-top-6) passed 23 checks, drc,
+and its four constraint checks timed out; run again on their own
+(signoff-tp-6b), they had no verdict yet at this writing. The top's whole run (signoff-top-6) passed 23 checks, drc,
 lvs, mutants and routing among them, is open on slack, electrical, ir and
 goals, and fails on the clock pin slew at TT of the L2 port fence's
 registers (64.2 ps against 60 ps, ``mau:clocks:slew/func/TT``) and on

@@ -45,6 +45,8 @@ the extracted layout; sign-off figures are the sign-off command's.
                                                                    levels           b579f973, top
                                                                                     see below
    eco-6a         layout-6's top ECO with 10 rounds                not routed again no gain
+   eco-6b         layout-6's top ECO routing a round for any gain  not routed again no gain
+                  (read only)
    vt-6           layout-6's top, cells on paths within 30 ps of   n/a              13 cells, -11.97
                   the flow's timer swapped to SLVT (read only)                      to -11.84 ps
    slack-top-6    sign-off slack check of layout-6's top           n/a              -3.8 ps setup,
@@ -122,7 +124,8 @@ north-east corner lost its rows as the south-east one had, and so did a
 The top of layout-6 routed with no violation, and its ECO stage took the
 setup slack of its own timer from -75.7 ps to -24.4 ps in four rounds; the
 rounds after them were undone, because their cells did not route or lost
-more than they won, and ten rounds (eco-6a) gained nothing. The sign-off's
+more than they won, and neither ten rounds (eco-6a) nor a round routed for
+any gain (eco-6b) gained anything. The sign-off's
 slack check (slack-top-6) reads -3.8 ps at SS on four endpoints, -6.2 ps
 in all.
 

@@ -267,6 +267,8 @@ at FF, and the DRC count is the router's.
                                                   -24.4 top  top (ECO)    +4.3 top                         and the top's as route-6e
                                                   (ECO)                   (ECO)
    eco-6a                  mau      ECO           -24.4      n/a          +4.3       n/a        0          ten rounds; no gain
+   eco-6b                  mau      ECO           -24.4      n/a          +4.3       n/a        0          a round routed for any gain; no
+                                                                                                           gain
    vt-6                    mau      read only     -11.84     n/a          +5.51      n/a        n/a        13 cells to SLVT on paths within
                                                                                                            30 ps; not kept
    slack-top-6             mau      slack check   -3.8       -6.2         +2.1       n/a        n/a        layout-6's top; 4 endpoints
@@ -354,7 +356,8 @@ and an ideal clock. The records of the runs are listed below.
    flat-ir-fault
    base-6, route-6 to      The bank claim and the top's route past the keep-out (its own
    route-6e, place-6,      record)
-   layout-6, eco-6a, vt-6,
+   layout-6, eco-6a,
+   eco-6b, vt-6,
    slack-top-6, items-6,
    elec-6, checks-6,
    signoff-tp-6,
