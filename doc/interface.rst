@@ -488,7 +488,7 @@ of two request slots, which are used in turn. Each slot has its own four-phase
 handshake, so one slot returns to zero while the other carries the next
 request. The request's data is held in the ring domain until its handshake
 ends. The core domain performs the write (or starts the flush) once, at the
-third core edge after the first core edge that samples the request. That is
+second core edge after the first core edge that samples the request. That is
 at most 2.0 ns plus the crossing's wire delay (at most 666.7 ps, bounded in
 the partition's constraints), the request flop's clock-to-output delay and
 the skew between the two clock trees after the ring edge that accepted it.
@@ -676,9 +676,9 @@ and is sent again as a resend. The line stays in its way until every
 partition in the wait mask has received DATA.
 
 A partition that gets RETRY for a request without ``miss_resend`` sends it
-again later. Its refused requests are repeated in turn, each once before
-any is repeated twice, and while one of them waits for a bank the partition
-sends that bank no new line. A partition never holds more than one miss
+again later. From the third cycle after the RETRY, its refused requests are
+repeated in turn, each once before any is repeated twice, and while one of
+them waits for a bank the partition sends that bank no new line. A partition never holds more than one miss
 entry for one line, and each request that it sends for a line carries the
 same ``miss_id`` until the line is filled.
 

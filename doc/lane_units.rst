@@ -245,7 +245,7 @@ With the request accepted at ring edge *A*, the timing is as follows. The
 request line leaves its ring flop after the clock-to-output delay and the
 crossing's wire delay (at most 666.7 ps). The first core edge that samples it
 can come up to one core period after it arrives, and the core side performs
-the request at the third core edge after that one. That is at most 2.0 ns
+the request at the second core edge after that one. That is at most 2.0 ns
 plus the clock-to-output delay, the wire delay and the skew between the two
 clock trees after *A*. The acknowledge reaches the ring
 side through its synchronizer at edge *A* + 2, and the slot is free for the

@@ -318,9 +318,13 @@ sets the partition's owed flag (section 2.2). When no entry is
 live, the clear starts. At its last cycle every recorded partition, including
 one recorded in that cycle, is marked flushed for, and its next flush request
 gets DONE. That request can come from a partition whose flush restarted after
-the clear had begun, and the partition then counts the DONE only if it sent
-the bank no flush request before the restart (Partition document, section 7). A flush request granted during a clear that decides after the
-clear has ended is marked flushed for by that clear.
+the clear had begun. The partition then discards the first DONE after the
+restart only from a bank that still holds a flush request of the earlier
+FLUSH that it has not answered DONE (Interface Specification, section 10,
+step 4, and Partition document, section 7). A bank that answered DONE
+before the restart holds no record of it, and its first DONE after the
+restart counts. A flush request granted during a clear that decides after
+the clear has ended is marked flushed for by that clear.
 
 The flush states are listed below.
 
