@@ -91,6 +91,12 @@ The order is given below.
 4. Otherwise the winner is the first partition at or after the round-robin
    pointer, and the pointer moves to the partition after the winner.
 
+The order between every two partitions is decoded from the pointer and the
+claim, which are both registered in the bank, so a relayed request line
+enters the arbiter only where each request is compared with the others,
+ahead of the tag address select. The tag ways are read in every cycle with a request and no fill or
+clear, for a flush request too, whose read data the compare leaves out.
+
 Every request that does not win gets RETRY in its own slot, 5 cycles after
 its miss port cycle. A flush request arbitrates as a new request. While the
 bank clears its tags, the arbiter still grants, but the winner reads no tags

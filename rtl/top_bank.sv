@@ -43,12 +43,14 @@ module top_bank
   localparam int TAG_WORD_W = 28;
 
   // Arbitration, cycle 1
+  logic [PARTITIONS-1:0]              pick;
   logic [PARTITIONS-1:0]              grant;
   logic                               grant_any;
   logic [1:0]                         grant_part;
   logic [LINE_W-1:0]                  winner_line;
   logic                               winner_resend;
   logic                               winner_flush;
+  logic [SET_W-1:0]                   pick_set;
 
   // Table side, cycle 1
   logic                               fill_take;
@@ -138,6 +140,7 @@ module top_bank
     .hold        (fill_valid),
     .claim_valid (claim_valid),
     .claim_part  (claim_part),
+    .pick        (pick),
     .grant       (grant)
   );
 
@@ -148,7 +151,9 @@ module top_bank
     winner_resend = 1'b0;
     winner_flush  = 1'b0;
     grant_part    = '0;
+    pick_set      = '0;
     for (int part = 0; part < PARTITIONS; part++) begin
+      pick_set      = pick_set | (req_line[part][8:3] & {SET_W{pick[part]}});
       winner_line   = winner_line | (req_line[part] & {LINE_W{grant[part]}});
       winner_resend = winner_resend | (req_resend[part] & grant[part]);
       winner_flush  = winner_flush | (req_flush[part] & grant[part]);
@@ -160,7 +165,9 @@ module top_bank
   // Tag ways, sampled at edge 2
   // ==========================================================================
 
-  // The clear and the fill write. A granted request reads all four ways.
+  // The clear and the fill write. Any request reads all four ways, a flush
+  // request too, whose read data the compare leaves out. The read takes the
+  // pick ahead of the fill's hold, since a fill sets the address itself.
   always_comb begin
     tag_write = clearing | fill_take;
     tag_wdata = '0;
@@ -170,12 +177,12 @@ module top_bank
       tag_addr  = fill_set;
       tag_wdata = {1'b0, 1'b1, fill_tag};
     end else begin
-      tag_addr = winner_line[8:3];
+      tag_addr = pick_set;
     end
     for (int way = 0; way < BANK_WAYS; way++) begin
       tag_enable[way] = clearing
                       | (fill_take && fill_way == WAY_W'(way))
-                      | (!fill_valid && grant_any && !winner_flush);
+                      | (!fill_valid && (|req_valid));
     end
   end
 
