@@ -14,6 +14,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 # run on M5, so the tree is built for M5.
 set_wire_rc -clock -layer M5
 set clock_tree_options {}
+if {[info exists clock_cluster_diameter]} {
+  lappend clock_tree_options -sink_clustering_max_diameter $clock_cluster_diameter
+}
 hook cts_start
 
 # ----------------------------------------------------------------------------
@@ -40,6 +43,7 @@ if {[llength $clock_blocks]} {
 
 estimate_parasitics -placement
 repair_design
+hook cts_limits
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 join_fences

@@ -102,6 +102,13 @@ set clock_max_skew     20
 set hold_margin        10
 set eco_rounds         6
 
+# The L2 port fence is a strip 60 um long, and clusters of 24 along it put a
+# leaf's driver up to 60 um from its far register (65 ps of clock slew at
+# TT, run signoff-top-6). Clusters span at most 30 um, and the tree aims at
+# 80 ps at the slow corner, about 50 ps at TT.
+set clock_cluster_diameter 30
+set clock_sink_slew        80
+
 # The ECO repairs the top's own die-port paths to the margin of this file
 # (Constraints document, section 3), which the flat timing of the whole
 # die takes from them.

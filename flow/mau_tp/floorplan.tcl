@@ -46,15 +46,15 @@ foreach inst $l0_copies place $l0_places {
   place_macro -macro_name $inst -location [list $x $row_y] -orientation $orient
 }
 
-# Each park buffer stands on its lane's L0 copy at the pair's channel. Those
-# of lanes 0 and 3 face the channel, and those of lanes 1 and 2 turn their
-# backs to it and face the open middle between the pairs, which would else
-# hold their logic behind them.
+# Each park buffer stands on its lane's L0 copy. Lane 0's has its back to
+# the west edge, and the others stand at their copy's east end or at the
+# east channel, facing west, so that no lane's logic gathers behind a
+# buffer.
 set park_buffers [instances_of fakeregfile_64x64]
 set park_y [snap [expr {$row_y + $l0_height + 2 * $macro_halo}] 2.16]
 set flush_east [expr {$l0_width - $park_width}]
 set park_places [list \
-  [list [snap [expr {$x0 + $flush_east}] 0.054] MY] [list $x1 MY] \
+  [list $x0 MY] [list [snap [expr {$x1 + $flush_east}] 0.054] R0] \
   [list [snap [expr {$x2 + $flush_east}] 0.054] R0] [list $x3 R0]]
 foreach inst $park_buffers place $park_places {
   lassign $place x orient
