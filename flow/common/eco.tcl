@@ -40,6 +40,11 @@ if {[llength $clock_blocks]} {
 }
 timing_report $results/route_timing.rpt
 
+# Hold buffers that input paths do not need
+if {[info exists trim_hold_margin]} {
+  source $::env(FLOW_DIR)/common/trim_hold.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Repair on extracted wires
 # ----------------------------------------------------------------------------
@@ -57,6 +62,14 @@ hook eco_repair
 if {[info exists repair_margin_sdc]} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+}
+
+# Scan enable and test mode trees
+if {[info exists case_slew_margin]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/case.spef
+  read_spef $results/case.spef
+  source $::env(FLOW_DIR)/common/case_nets.tcl
 }
 
 # ----------------------------------------------------------------------------

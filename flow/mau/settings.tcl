@@ -102,12 +102,25 @@ set clock_max_skew     20
 set hold_margin        10
 set eco_rounds         6
 
-# The L2 port fence is a strip 60 um long, and clusters of 24 along it put a
-# leaf's driver up to 60 um from its far register (65 ps of clock slew at
-# TT, run signoff-top-6). Clusters span at most 30 um, and the tree aims at
-# 80 ps at the slow corner, about 50 ps at TT.
+# The L2 port fence is a strip 60 um long, and its leaf buffers stand
+# outside it at its east end, up to 60 um from their far registers (64.2 ps
+# of clock slew at TT against 60, run signoff-top-6). Clusters span at most
+# 30 um, and the tree aims at 80 ps at the slow corner (56.3 ps at TT in
+# run slack-top-7b).
 set clock_cluster_diameter 30
 set clock_sink_slew        80
+
+# Input paths that miss setup on the extracted layout give up hold buffers
+# down to this FF hold slack (ps) until their setup slack reaches the
+# second figure. On the L2 inputs the flow's timer reads hold 7 ps better
+# and setup 14 ps worse than the sign-off does.
+set trim_hold_margin   12
+set trim_setup_margin  5
+
+# The scan enable and test mode trees are repaired last to this margin
+# (percent) under the slew limit, since the sign-off reads their long nets
+# up to 1.6 times slower than the flow's timer.
+set case_slew_margin   50
 
 # The ECO repairs the top's own die-port paths to the margin of this file
 # (Constraints document, section 3), which the flat timing of the whole
@@ -123,12 +136,15 @@ set balance_cells      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BU
                         BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set balance_tolerance  4
 
-# On the routed layout every copy is brought to arrive no later than the
-# top's registers at FF, where hold at the straight lookup inputs has
-# nothing in hand, and no earlier than 17 ps ahead of them at SS, the setup
-# headroom of the partition's input budget (Constraints document,
-# section 4.1).
-set balance_late_fast  0
+# On the routed layout every copy is brought to arrive no more than 2 ps
+# later than the top's registers at FF, where hold at the straight lookup
+# inputs has little in hand, and no earlier than 17 ps ahead of them at
+# SS, the setup headroom of the partition's input budget (Constraints
+# document, section 4.1). Each SLVT swap gains about a third as much at FF
+# as it costs at SS: brought to 0.1 ps late at FF, u_tp3 arrived 16.2 ps
+# early at SS, its scan input behind the top's port buffer missed setup by
+# 1.5 ps, and its lookup inputs kept 5.5 ps of hold (run slack-top-7b).
+set balance_late_fast  2
 set balance_early_slow 17
 
 # ----------------------------------------------------------------------------
