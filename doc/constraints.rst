@@ -225,11 +225,15 @@ behind their buffers and could not meet a wider window (section 4.3). Of the
 cell to add on the straight wire: two lookup inputs of ``u_tp3`` missed hold
 by up to 2 ps at the top (run route-4). The balance term is therefore
 taken at the corner where it binds: on the routed top every copy is brought
-to reach its registers no later than the top's at FF, and may reach them
-early at SS by up to 17 ps, the headroom between the setup sum as built
-without the balance (343 ps) and the budget (360 ps) (Floorplan document,
-section 4.6). With that, hold at the lookup inputs is met at the top by
-3.3 ps at FF (run bal-b). Hold
+to reach its registers no more than 2 ps later than the top's at FF, and
+may reach them early at SS by up to 17 ps, the headroom between the setup
+sum as built without the balance (343 ps) and the budget (360 ps)
+(Floorplan document, section 4.6). A copy is brought earlier at FF by
+swapping buffers of its clock branch to SLVT, which moves it about three
+times as far at SS. Brought to 0.1 ps late at FF, ``u_tp3`` was 16.2 ps
+early at SS, and its scan input behind the top's port buffer, whose sum
+carries the buffer, missed setup by 1.5 ps, while its lookup inputs kept
+5.5 ps of hold (run slack-top-7b). Hold
 inside the partition is repaired to a margin of 6 ps, for the few ps by
 which flat timing reads a block's hold worse than the block alone. The flat
 timing of the whole die at SS and FF, which has none of these terms, is the

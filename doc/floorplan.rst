@@ -157,8 +157,8 @@ The L0 copies stand on the south edge, which carries no pins, in two facing
 pairs: lanes 0 and 1 share one pin channel, lanes 2 and 3 another. Each
 channel opens north into the lane logic, and the fill data from the spine
 edge reaches all four copies along the row. Each park buffer stands on its
-lane's copy beside the channel. Those of lanes 0 and 3 face the channel, and
-those of lanes 1 and 2 face the open area between the pairs.
+lane's copy and faces west, except that of lane 0, which stands at the west
+edge and faces east, so that each faces the bulk of its lane's logic.
 
 The memory positions in the N orientation are listed below. Positions are
 lower-left corners in um.
@@ -168,8 +168,8 @@ lower-left corners in um.
    ====== ================== ============ ================== ============
    Lane   L0 copy (x, y)     Orientation  Park buffer (x, y) Orientation
    ====== ================== ============ ================== ============
-   0      2.160, 2.160       MY (east)    27.000, 51.840     MY (east)
-   1      47.358, 2.160      R0 (west)    47.358, 51.840     MY (east)
+   0      2.160, 2.160       MY (east)    2.160, 51.840      MY (east)
+   1      47.358, 2.160      R0 (west)    72.198, 51.840     R0 (west)
    2      81.108, 2.160      MY (east)    105.948, 51.840    R0 (west)
    3      126.306, 2.160     R0 (west)    126.306, 51.840    R0 (west)
    ====== ================== ============ ================== ============
@@ -409,9 +409,9 @@ inputs have no hold in hand. The ECO stage therefore balances again on the
 extracted wires, before its repair: a buffer of the branch that clocks
 partitions alone is swapped to its SLVT twin, which has the same footprint
 and pins, so no cell moves and no wire changes. Each step takes the swap
-that leaves the latest copy least late at FF, while no copy reaches its
-registers more than 17 ps before the top's at SS (Constraints document,
-section 4.1). On route-4 the one swap taken was ``clkbuf_4_1__f_core_clk``,
+that leaves the latest copy least late at FF, until every copy is at most
+2 ps late at FF, while no copy reaches its registers more than 17 ps before
+the top's at SS (Constraints document, section 4.1). On route-4 the one swap taken was ``clkbuf_4_1__f_core_clk``,
 the buffer that feeds ``u_tp2`` and ``u_tp3``; it left the four copies
 -0.8 to 3.0 ps late at FF and 4.5 to 13.5 ps early at SS, and a further swap
 for ``u_tp3`` alone would have put it 17.9 ps early at SS (run bal-a).
