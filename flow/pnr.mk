@@ -148,7 +148,8 @@ TOP_CTS_IN   := $(TOP_DIR)/place.odb $(TP_DIR)/views/mau_tp_slow.lib $(TP_DIR)/v
   $(PNR_FLOW)/common/balance_blocks.tcl $(TOP_SDC)
 TOP_ROUTE_IN := $(TOP_DIR)/cts.odb $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/route.tcl $(TOP_SDC)
 TOP_ECO_IN   := $(TOP_DIR)/route.odb $(PNR_COMMON) $(PNR_FLOW)/mau/settings.tcl $(PNR_FLOW)/common/eco.tcl \
-  $(PNR_FLOW)/common/trim_hold.tcl $(PNR_FLOW)/common/case_nets.tcl $(PNR_FLOW)/mau/mesh.tcl \
+  $(PNR_FLOW)/common/trim_hold.tcl $(PNR_FLOW)/common/case_nets.tcl \
+  $(PNR_FLOW)/common/long_nets.tcl $(PNR_FLOW)/mau/mesh.tcl \
   $(PNR_FLOW)/common/balance_routed.tcl $(TOP_SDC) $(PNR_FLOW)/constraints/mau_func_margin.sdc
 TOP_GDS_IN   := $(TOP_DIR)/final.def $(TP_DIR)/final.gds $(PNR_FLOW)/common/gds_merge.py
 TOP_PLACE_IN := $(TOP_DIR)/scan.odb $(TP_DIR)/views/mau_tp_slow.lib $(PNR_COMMON) \

@@ -72,6 +72,14 @@ if {[info exists case_slew_margin]} {
   source $::env(FLOW_DIR)/common/case_nets.tcl
 }
 
+# Repeaters on long nets over the slew limit
+if {[info exists long_net_slew]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $results/long.spef
+  read_spef $results/long.spef
+  source $::env(FLOW_DIR)/common/long_nets.tcl
+}
+
 # ----------------------------------------------------------------------------
 # Fill and results
 # ----------------------------------------------------------------------------

@@ -122,6 +122,12 @@ set trim_setup_margin  5
 # up to 1.6 times slower than the flow's timer.
 set case_slew_margin   50
 
+# Routed nets of 40 um or more whose loads the timer reads over 280 ps get a
+# repeater halfway to those loads.
+set long_net_slew      280
+set long_net_length    40
+set long_net_cell      BUFx12f_ASAP7_75t_SL
+
 # The ECO repairs the top's own die-port paths to the margin of this file
 # (Constraints document, section 3), which the flat timing of the whole
 # die takes from them.
