@@ -131,8 +131,8 @@ the Interface Specification.
 4 State of the findings
 =======================
 
-The state of every finding on the layouts of runs budget-4 (partition) and
-route-4 (top) is listed below. "Closed" means that the covering test or run
+The state of every finding is listed below, on the layouts of the runs
+named (budget-4 and route-4 unless another run is named). "Closed" means that the covering test or run
 named passes; "open" names the figure that misses and the row of
 ``signoff/pending`` that holds it. The protocol models (``make model``)
 run outside CI and do not read the RTL; the state rests on the bench runs
@@ -155,15 +155,14 @@ and layout runs named.
    R10          changed  the partitions are 171.720 x 169.560 um and the channels 10.152 um
                          (Floorplan document, section 2.3); the channel and partition width
                          items pass (figures-4)
-   R11          open     the top's own cells drop 1.88% on VDD and 1.90% on VSS against 2.5%
-                         after the twins of the M8 and M9 straps (signoff-top-5), and the flat
-                         die 1.87% and 1.90% against 3% (flat-ir-2, ``make flat-ir``); the
-                         sign-off's figure, 2.71% and 3.14%, lies at the one node that its
-                         analysis gives each partition, and stays open as a tool item; within
-                         0.5% in the partition (signoff-tp-4); row ``mau:ir``
-   R12          open     the routed top has no router violation in the west channel (route-4),
-                         but the trial route at the floorplan leaves one marker at ``u_tp2``'s
-                         north edge (ci-4); row ``channel``
+   R11          open     on eco-7g the flat die drops 2.36% on VDD and 2.23% on VSS against 3%,
+                         the top's own cells 1.88% and 1.92% against 2.5% (flat-ir-7, ``make
+                         flat-ir``); the sign-off's figure, 2.72% and 3.16%, lies at the one
+                         node that its analysis gives each partition, and stays open as a tool
+                         item (signoff-top-7); within 0.5% in the partition (signoff-tp-7b);
+                         row ``mau:ir``
+   R12          closed   the routed top has no router violation in the west channel, and the
+                         trial route at the floorplan leaves no marker there (checks-7g)
    S1 to S5     closed   partition bench runs ``retry_wait_notify``, ``victim_same_cycle``,
                          ``ring``, ``park_full`` and ``flush`` (signoff-tp-4); top bench runs
                          ``ring`` and ``flush`` (signoff-top-4)

@@ -580,7 +580,7 @@ of the top (section 4.5). After placement a global route reports the
 congestion.
 
 The placed results are listed below, from the layouts that the flow of
-commit f1ec408 builds (run layout-6; make targets ``mau_tp-gds``,
+commit e7b9c4e builds (run eco-7f; make targets ``mau_tp-gds``,
 ``mau_tp-views`` and ``mau-gds``). The figures are those of
 ``build/LEVEL/place_timing.rpt`` (placement parasitics) and
 ``place_timing_routed.rpt`` (parasitics of the global routes), the last
@@ -588,19 +588,19 @@ overflow of the placement stage's global route, and the utilization that the
 timer reports for the whole core, memories and, at the top, partitions
 included.
 
-.. table:: Placement results (layout-6)
+.. table:: Placement results (eco-7f)
 
    ========== =================== =================== ========= ===========
    Level      WNS, TNS (ps),      WNS, TNS (ps),      Overflow  Core
               placed              global routes       (tracks)  utilization
    ========== =================== =================== ========= ===========
-   ``mau_tp`` +22.4, 0            +3.2, 0             0         70.5%
-   ``mau``    +56.8, 0            +12.4, 0            0         82.9%
+   ``mau_tp`` +14.0, 0            -19.7, -235.6       0         70.4%
+   ``mau``    +25.6, 0            +6.2, 0             0         82.8%
    ========== =================== =================== ========= ===========
 
-Both levels meet the period at placement and on the global routes; the
-tree stage's repair and the ECO stage on the extracted layout take the rest
-(run record The bank claim and the top's route past the keep-out). At the
+Both levels meet the period at placement, and the top on its global routes
+as well; the tree stage's repair and the ECO stage on the extracted layout
+take the rest (run record The arbiter's order and the top's closing ECO). At the
 route stage the top's global routing keeps a quarter of each signal layer's
 tracks back for what detailed routing loses to vias and pins, and the
 incremental route starts ahead of the stage's repairs, so that every net
@@ -642,7 +642,12 @@ whose result comes out the same does not start the next one again.
    ``mau-place``        ``flow/mau/place.tcl``                chains, placement, timing, congestion
    ``mau-cts``          ``flow/common/cts.tcl``               as for the partition
    ``mau-route``        ``flow/common/route.tcl``             as for the partition
-   ``mau-eco``          ``flow/common/eco.tcl``               as for the partition
+   ``mau-eco``          ``flow/common/eco.tcl``               as for the partition; before the repair,
+                                                              hold buffers off input paths that miss
+                                                              setup (``trim_hold.tcl``); after it,
+                                                              the scan enable and test mode trees
+                                                              (``case_nets.tcl``) and repeaters on
+                                                              long nets (``long_nets.tcl``)
    ``mau-gds``          ``flow/common/gds_merge.py``          ``final.gds``, with the partition's GDS
    ``mau-views``        ``flow/common/views.tcl``             abstract LEF and timing views of the top
    ``handoff``          ``flow/pnr.mk``                       GDS, LEF, Liberty by corner, netlist,

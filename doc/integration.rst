@@ -206,10 +206,10 @@ to delay and the partition keeps 20 ps of the 29 ps, so the top's ECO
 balances the partitions' clock pins at FF, where that hold binds (Floorplan
 document, section 4.6). The top of run release-4 met setup at SS by
 12.1 ps and hold at FF by 3.3 ps, the latter on ``tp3_lkp_valid[1]``. The
-current top (run layout-6, with the bank claim) meets hold by 2.1 ps and
-misses setup at SS by 3.8 ps on four endpoints inside the top, at the
-memories' address pins (run slack-top-6), so its port budgets are not the
-cause; section 10 lists the item.
+current top (run eco-7g) meets setup at SS by 1.1 ps and hold at FF by
+1.8 ps (run signoff-top-7). Its worst setup endpoint is ``u_tp3``'s
+scan input behind the top's port buffer, whose sum carries the buffer
+(Constraints document, section 4.1).
 
 4 Clocks
 ========
@@ -295,14 +295,19 @@ clock pins of the top. Its mean arrival at the top's port registers is
 303.2 ps at TT, and 354.7 and 244.7 ps at FF; the worst port register lies
 11.8 ps (SS), 14.0 ps (TT) and 15.1 ps (FF) from the core clock's mean,
 against 33.3 ps, and the worst clock pin slew is 58.6 ps at TT against
-60 ps. On the current top (run signoff-top-6) the check fails on that
-slew: 64.2 ps at TT at the L2 port fence's registers (24 pins), against
-60 ps (section 10). On release-4 the check's clock skew figure was
-40.4 ps. Across the levels, the worst register pair at a partition's
-boundary differs by 24.3 to 27.6 ps on the core clock and 6.4 to 8.4 ps on
-the ring clock at SS, and by 18.6 to 20.2 ps and 2.3 to 3.0 ps at FF, within
-the 30 ps allowed (run checks-6); on release-4 these were 14.8 to 19.3 ps
-and 9.5 to 10.8 ps at SS.
+60 ps. On the current top (run signoff-top-7) the check passes on all
+9,295 clock pins. The mean arrival at the top's port registers is 660.9 ps
+on the core clock and 334.1 ps on the ring clock at SS, 494.1 and 254.4 ps
+at TT, and 397.1 and 207.6 ps at FF; the worst port register lies 7.9 ps
+(SS), 7.1 ps (TT) and 6.7 ps (FF) from the core clock's mean, and the worst
+clock pin slew is 56.3 ps at TT, at the L2 port fence's registers (64.2 ps
+on layout-6). On release-4
+the check's clock skew figure was 40.4 ps. Across the levels, the worst
+register pair at a partition's boundary differs by 20.0 to 27.9 ps on
+the core clock and 5.4 to 10.4 ps on the ring clock at SS, and by 13.3 to
+17.5 ps and 8.4 to 11.3 ps at FF, within the
+30 ps allowed (run checks-7g);
+on release-4 these were 14.8 to 19.3 ps and 9.5 to 10.8 ps at SS.
 On route-4 (runs signoff-top-4 and figures-4) these figures were within
 0.4 ps of the above at the top's registers and 13.8 to 20.0 ps across the
 levels; the ECO's balance moved the clocks of ``u_tp2`` and ``u_tp3``
@@ -511,8 +516,8 @@ The figures measured so far are listed below, each row with the run that
 made it. Power is the sign-off command's, on the testbench's ``workload``
 run at TT, with the memories' power from their Liberty models, so power and
 IR drop are estimates. The current a rail is the power over 0.70 V. The
-rows of signoff-tp-6, flat-ir-6 and signoff-top-6 are on the current
-layout (layout-6), and the others on earlier layouts.
+rows of signoff-tp-7b, flat-ir-7 and signoff-top-7 are on the current
+layout (eco-7g), and the others on earlier layouts.
 
 .. table:: Power, current and IR drop
 
@@ -520,16 +525,23 @@ layout (layout-6), and the others on earlier layouts.
    Level                Power (mW) Current a    Drop VDD  Drop VSS  Limit    Run             Feed and conditions
                                    rail (mA)
    ==================== ========== ============ ========= ========= ======== =============== ==========================
-   ``mau_tp``, each     95.3       136          0.495%    within    0.5%     signoff-tp-6    its 31 M6 supply pins a
-                                                          0.5%                               net
-   Die, flat            581.5      831          1.88%     1.91%     3%       flat-ir-6       layout-6, every cell in
-                                                (13.2 mV) (13.4 mV)                          place, fed at the bump
-                                                                                             feed points; the top's
-                                                                                             cells worst at the tag
-                                                                                             memories of banks 2 and 3
-   ``mau``, with the    581.5      831          2.72%     3.15%     2.5%     signoff-top-6   the sign-off's figure: each
-   partitions                                   (19.0 mV) (22.1 mV)                          partition at one node
+   ``mau_tp``, each     95.6       137          0.495%    0.451%    0.5%     signoff-tp-7b   its 31 M6 supply pins a
+                                                                                             net
+   Die, flat            582.8      833          2.36%     2.23%     3%       flat-ir-7       eco-7g, every cell in
+                                                (16.5 mV) (15.6 mV)                          place, fed at the bump
+                                                                                             feed points; worst at
+                                                                                             lane 0's park buffers of
+                                                                                             ``u_tp3`` and ``u_tp0``,
+                                                                                             the top's cells 1.88% and
+                                                                                             1.92%
+   ``mau``, with the    582.8      833          2.72%     3.16%     2.5%     signoff-top-7   the sign-off's figure: each
+   partitions                                   (19.1 mV) (22.1 mV)                          partition at one node
                                                                                              (section 7.3)
+   ``mau_tp``, each     95.3       136          0.495%    within    0.5%     signoff-tp-6    layout-6
+                                                          0.5%
+   Die, flat            581.5      831          1.88%     1.91%     3%       flat-ir-6       layout-6; the top's cells
+                                                (13.2 mV) (13.4 mV)                          worst at the tag memories
+                                                                                             of banks 2 and 3
    ``mau_tp``, each     95.0       136          within    within    0.5%     signoff-tp-4    its 31 M6 supply pins a
                                                 0.5%      0.5%                               net
    Die, flat            579.3      828          1.87%     1.90%     3%       flat-ir-2       mesh-1's layouts, every
@@ -680,33 +692,18 @@ Each of them keeps the design from sign-off.
    ========================================= ================================================== ===============
    Item                                      Figure                                             Run
    ========================================= ================================================== ===============
-   ``mau:slack:setup/func/SS``,              the top misses setup at SS by 3.8 ps on four       slack-top-6,
-   ``flat_timing/die/setup_SS``              endpoints at sign-off, and by 11.97 ps in flat     checks-6
-                                             timing: bank 6's tag compare into its line array's
-                                             address, and the request relays' lines through the
-                                             arbiter into the tag ways of banks 3 and 2
-   ``mau:electrical:port_buffers``           the 1,800 TP ports join the partitions' pins with  elec-6
+   ``mau:electrical:port_buffers``           the 1,800 TP ports join the partitions' pins with  slack-top-7c
                                              no buffer
-   ``mau:electrical:slew/...``               68 pins of the scan enable tree over the slew      elec-6
-                                             limit at SS, worst 0.4007 ns at bank 4's clock
-                                             gates, in both modes and at every corner
-   ``mau:ir``                                a tool item: the sign-off's figure lies at the     signoff-top-6,
-                                             partitions' single nodes (section 7.3); the flat   flat-ir-6
+   ``mau:ir``                                a tool item: the sign-off's figure lies at the     signoff-top-7,
+                                             partitions' single nodes (section 7.3); the flat   flat-ir-7
                                              die stands in (``make flat-ir``)
-   ``floorplan_check/mau/...``               the top starts at 47.4% utilization against the    items-6
-                                             specification's 64%, and is placed at 54.0%
+   ``floorplan_check/mau/...``               the top starts at 47.4% utilization against the    checks-7g
+                                             specification's 64%, and is placed at 53.9%
    ``mau:goals:die_area_um2``                the die is 184,764 um2 against the goal of 170,256 outline-a1 to
                                              um2                                                outline-a3
-   ``figures/...``                           two partition memories face away from their        checks-6
-                                             logic, and the flat setup slack
-   ``channel/mau/...``                       three markers of the floorplan's trial route at    items-6
-                                             the west channel's mouth and ``u_tp2``'s edge
    ========================================= ================================================== ===============
 
-The partition's whole run on layout-6 (signoff-tp-6) passed 24 checks,
-and its four constraint checks timed out; run again on their own
-(signoff-tp-6b), they had no verdict yet at this writing. The top's whole run (signoff-top-6) passed 23 checks, drc,
-lvs, mutants and routing among them, is open on slack, electrical, ir and
-goals, and fails on the clock pin slew at TT of the L2 port fence's
-registers (64.2 ps against 60 ps, ``mau:clocks:slew/func/TT``) and on
-levels, which reads the partition's run.
+The partition's whole run on the current layout (signoff-tp-7b) gives
+SIGNOFF PASS. The top's whole run (signoff-top-7) gives SIGNOFF OPEN: 26
+checks pass, slack, clocks, drc, lvs, mutants and levels among them, and it
+is open on ir, electrical and goals, each on its row above.

@@ -332,6 +332,14 @@ Verilator with the same testbench, and the run stopped at 60 errors.
    run              BENCH PASS in 3.2 s                        BENCH FAIL in 5.1 s
    ================ ========================================== ==========================================
 
+The arbiter of commit c79c2a9 decodes the same order from its pointer and
+claim registers. On it the refused run gave the same figures in the
+four-state simulator (misses within 239 cycles, the flush within 126
+cycles, the restart in rounds 1, 4, 9 and 11) and passed. On a copy of that
+arbiter whose order leaves the claim out, the run failed with 65 errors,
+the first at cycle 22,086 on two misses of bank 6 without a fetch after
+19,737 cycles.
+
 5 Figures
 =========
 
@@ -416,10 +424,11 @@ fail on the mutant that they answer.
 
 The mutant check draws 30 mutants over all modules and 20 in control
 logic, and a mutant is caught when a run fails or hangs. The bars are 26 of
-30 and 14 of 20. The table below gives three checks. The first two were made
+30 and 14 of 20. The table below gives four checks. The first two were made
 before and after the tests of the next table, on the RTL before the bank
 claim. The third was made on the RTL with the bank claim and the twelve runs
-of section 6.
+of section 6, and the fourth is that of the top's whole sign-off run on the
+arbiter of commit c79c2a9.
 
 .. table:: Mutant results
 
@@ -429,6 +438,7 @@ of section 6.
    before the tests               24 of 30     17 of 20     earlier run, older testbench
    after the tests                27 of 30     19 of 20     ``build/mau/signoff_mutants``
    RTL with the bank claim        26 of 30     19 of 20     ``OUT``, outside the checkout
+   arbiter of commit c79c2a9      27 of 30     19 of 20     sign-off run signoff-top-7
    ============================== ============ ============ ==============================
 
 The first two were made with the command below, which CI repeats as its

@@ -293,12 +293,58 @@ at FF, and the DRC count is the router's.
    ci-13                   both     CI, clean     n/a        n/a          n/a        n/a        0          commit 2c05e48; stopped after 21
                                     clone,                                                                 steps (all PASS or OPEN) to free
                                     stopped                                                                memory for signoff-top-6
+   arb-7                   mau      RTL compare   n/a        n/a          n/a        n/a        n/a        new arbiter against the old,
+                                                                                                           400,000 cycles; same grant
+   bench-7                 mau      top bench     n/a        n/a          n/a        n/a        n/a        16 of 16 items on c79c2a9;
+                                                                                                           refused fails without the claim
+   layout-7a               both     GDS           +10.0 tp,  0 tp, -6,413 +6.6 tp,   0          0          commit 0a81e17; partition DEF
+                                                  -67.1 top  top (ECO)    +2.5 top                         20c1aaa6
+                                                  (ECO)                   (ECO)
+   slack-top-7a            mau      slack and     -54.0      -3,379       n/a        n/a        n/a        233 L2 inputs over-held; 56
+                                    electrical                                                             pins over 0.32 ns
+   eco-7b                  mau      ECO           -3.79      -3.8         +2.5       n/a        0          373 hold buffers bypassed on
+                                                                                                           277 input paths
+   slack-top-7b            mau      slack and     -1.5       -1.5         n/a        n/a        n/a        u_tp3's scan input; clock pin
+                                    electrical                                                             slew 56.3 ps at TT
+   route-7x                mau      GDS           -31.98     -1,139       +2.7       n/a        0          leaf buffers in the L2 fence;
+                                                  (ECO)      (ECO)        (ECO)                            not kept
+   eco-7c                  mau      ECO           -0.68      -0.7         +1.0       n/a        0          balance 2 ps late at FF; scan
+                                                                                                           enable tree repaired last
+   slack-top-7c            mau      slack and     +0.9       0            n/a        n/a        n/a        20 pins over 0.32 ns, on long
+                                    electrical                                                             spine nets
+   eco-7d                  mau      ECO           -307.05    -385.6       +1.1       n/a        0          long nets repaired to half the
+                                                                                                           slew limit; not kept
+   eco-7e                  mau      ECO           -199.46    -527.7       +1.1       n/a        0          long nets repaired to the limit;
+                                                                                                           not kept
+   eco-7f                  both     GDS           -0.68 top  -0.7 top     +1.0 top   0          0          ``make`` at e7b9c4e; DEFs
+                                                  (ECO)      (ECO)        (ECO)                            20c1aaa6 and 47f812df
+   signoff-tp-7            mau_tp   whole         +10.0      0            +6.6       n/a        0          every design check passes; FAIL
+                                    sign-off                                                               on four stale rows and record
+   signoff-tp-7b           mau_tp   whole         +10.0      0            +6.6       n/a        0          SIGNOFF PASS, 28 checks
+                                    sign-off
+   checks-7                both     project       +3.11 flat 0 flat       +3.12 flat n/a        n/a        latency 6, sustained 4.000;
+                                    checks                                                                 figures 109 of 110 (flat setup
+                                                                                                           row stale); channel 0 markers
+   eco-7g                  both     GDS           -0.73 top  -0.7 top     +1.0 top   0          0          ``make`` at a46bd11; 21 repeaters;
+                                                  (ECO)      (ECO)        (ECO)                            DEFs 20c1aaa6 and 92da1f1a
+   slack-top-7g            mau      slack and     +1.1       0            +1.8       n/a        n/a        no pin over 0.32 ns; clock pin
+                                    electrical                                                             slew 56.3 ps at TT
+   signoff-top-7f          mau      whole         n/a        n/a          n/a        n/a        n/a        eco-7f's top; stopped for
+                                    sign-off,                                                              eco-7g
+                                    stopped
+   checks-7g               both     project       +3.46 flat 0 flat       +3.21 flat n/a        n/a        latency 6, sustained 4.000;
+                                    checks                                                                 figures 110 of 110; channel 0
+                                                                                                           markers
+   signoff-top-7           mau      whole         +1.1       0            +1.8       n/a        0          SIGNOFF OPEN: 26 pass; open ir
+                                    sign-off                                                               (tool), electrical (TP ports),
+                                                                                                           goals
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL was frozen from commit 1bb4787 on (route-2 to release-5). The bank
 claim and the partition's repeat turns and flush restart rule changed it in
-commits 2c2d887 and 3e6ffb3 (runs route-6 and later); the outline that 64%
-gives is stated in the README, section 5.
+commits 2c2d887 and 3e6ffb3 (runs route-6 and later), and the arbiter's
+order decoded from its registers in commit c79c2a9 (runs layout-7a and
+later); the outline that 64% gives is stated in the README, section 5.
 
 The estimates ("est.") are the synthesis tool's own, with wires by fan-out
 and an ideal clock. The records of the runs are listed below.
@@ -364,6 +410,19 @@ and an ideal clock. The records of the runs are listed below.
    signoff-tp-6b,
    flat-ir-6,
    signoff-top-6, ci-13
+   arb-7, bench-7,         The arbiter's order and the top's closing ECO (its own record)
+   layout-7a to eco-7f,
+   slack-top-7a to
+   slack-top-7c,
+   route-7x,
+   signoff-tp-7,
+   signoff-tp-7b,
+   checks-7, eco-7g,
+   slack-top-7g,
+   signoff-top-7f,
+   checks-7g,
+   signoff-top-7,
+   flat-ir-7
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
