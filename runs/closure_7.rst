@@ -227,6 +227,13 @@ the 1,800 TP ports that join the partitions' pins with no buffer, ir on its
 tool item (2.72% and 3.16% at the partitions' nodes) and goals on the die
 area. The run took 49 minutes.
 
+The flat IR check of eco-7g (flat-ir-7) passed: 2.36% on VDD and 2.23% on
+VSS against 3%, the worst at lane 0's park buffers of ``u_tp3`` and
+``u_tp0``, which now stand at the partition's west edge, and the top's
+cells 1.88% and 1.92% against 2.5%. A clean clone of commit f2373bd ran CI
+in 40.2 minutes (ci-14): it built the DEFs 20c1aaa6 and 92da1f1a again,
+and every step passed but the floorplan check, open on its listed rows.
+
 8 What was not run
 ==================
 

@@ -338,6 +338,10 @@ at FF, and the DRC count is the router's.
    signoff-top-7           mau      whole         +1.1       0            +1.8       n/a        0          SIGNOFF OPEN: 26 pass; open ir
                                     sign-off                                                               (tool), electrical (TP ports),
                                                                                                            goals
+   flat-ir-7               both     IR only       n/a        n/a          n/a        n/a        n/a        make flat-ir on eco-7g: 2.36%
+                                                                                                           VDD, 2.23% VSS; PASS
+   ci-14                   both     CI, clean     +3.46 flat 0 flat       +3.21 flat n/a        0          commit f2373bd; CI PASS in 40.2
+                                    clone                                                                  min, eco-7g's DEFs again
    ======================= ======== ============= ========== ============ ========== ========== ========== ================================
 
 The RTL was frozen from commit 1bb4787 on (route-2 to release-5). The bank
@@ -422,7 +426,7 @@ and an ideal clock. The records of the runs are listed below.
    signoff-top-7f,
    checks-7g,
    signoff-top-7,
-   flat-ir-7
+   flat-ir-7, ci-14
    release-1, release-2,   Release 1.0 (its own record)
    release-tp-1,
    release-top-1, drc-5,
