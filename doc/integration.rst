@@ -692,7 +692,7 @@ Each of them keeps the design from sign-off.
    ========================================= ================================================== ===============
    Item                                      Figure                                             Run
    ========================================= ================================================== ===============
-   ``mau:electrical:port_buffers``           the 1,800 TP ports join the partitions' pins with  slack-top-7c
+   ``mau:electrical:port_buffers``           the 1,800 TP ports join the partitions' pins with  signoff-top-7
                                              no buffer
    ``mau:ir``                                a tool item: the sign-off's figure lies at the     signoff-top-7,
                                              partitions' single nodes (section 7.3); the flat   flat-ir-7
